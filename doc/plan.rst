@@ -1,0 +1,393 @@
+.. ===========================================================================
+.. plan.rst : Treehopper-PCS specification and implementation plan
+.. ===========================================================================
+
+==================================
+Treehopper-PCS specification
+==================================
+
+1 Design
+========
+
+Treehopper-PCS is the lane stimulus and deskew checker of a PCIe Gen5 x16
+exerciser. It sits between the SerDes PHY row to the south and the trace
+engine to the north, in ASAP7, with a 1.125 GHz core clock (``clk``, 0.889
+ns). Sixteen lanes are built as four copies of one hardened partition, the
+lane quad (``lane_quad``, instances ``u_quad0`` to ``u_quad3``), which holds
+the transmit generator, receive checker and deskew buffer of four lanes. The
+top level (``treehopper``) holds the alignment search, lane reversal, the
+transmit payload and error log SRAMs and the AXI4-Lite registers.
+
+Every lane moves one 130-bit block every 4 cycles in each direction. Across
+sixteen lanes that is 512 payload bits a cycle, or 576 Gb/s, which covers
+32 GT/s x16 with margin. Ports, formats and registers are given in the
+interface document; this document gives the structure, pipelines and
+physical plan behind them.
+
+2 Units
+=======
+
+2.1 Lane quad
+-------------
+
+Each lane quad contains four lanes and a register slave. The following table
+lists its units.
+
+=================  ==========================================================
+Unit               Function
+=================  ==========================================================
+``tx_lane``        start delay, EIEOS, SDS, data blocks with EDS before each
+                   SKP, SKP ordered sets, stop sequence, scrambler, parity
+``rx_lane``        block tracking, sync header and ordered-set checks, SKP
+                   length, interval and LFSR checks, descrambler, two
+                   training-set scramblers, CRC-32 signature, event counters,
+                   event records
+``deskew_lane``    one ``fakeregfile_128x64``, overflow queue, sync and start
+                   flops, marker latch, write and read pointers
+``quad_regs``      register slave for the four lanes, record arbiter
+=================  ==========================================================
+
+Each lane has ``EVENT_COUNTERS`` counters of 32 bits. The parameter is set
+in the package ``treehopper_pkg`` (section 11).
+
+2.2 Top level
+-------------
+
+The top level contains the following units.
+
+=================  ==========================================================
+Unit               Function
+=================  ==========================================================
+``axi_slave``      AXI4-Lite slave on ``aclk``, one transfer at a time
+``reg_core``       global registers on ``clk``, register bus to the four
+                   partitions, payload and log windows
+``seed_table``     sixteen seeds by logical lane, and the loader that copies
+                   them to the physical lanes
+``tx_payload``     payload row pointer, four ``fakeram_256x128``, transmit
+                   reversal of the payload words
+``align_search``   quiet window, arm, credits, common read, skew, errors
+``rx_reversal``    north output mux and flops
+``lane_order``     reversal detection from lanes 0 and 15, override
+``event_log``      record merge, timestamp, ``fakeram_256x64``
+=================  ==========================================================
+
+2.3 Wrappers
+------------
+
+Every SRAM, clock gate and synchronizer is instantiated through a wrapper,
+so that the RTL names no kit cell outside ``rtl/lib``.
+
+=====================  ======================================================
+Wrapper                Contents
+=====================  ======================================================
+``sram_2p_128x64``     ``fakeregfile_128x64``, write port with bit mask, read
+                       port
+``sram_1p_256x128``    ``fakeram_256x128``
+``sram_1p_256x64``     ``fakeram_256x64``
+``clock_gate``         integrated clock gate with a test enable
+``reset_sync``         two-stage reset synchronizer, asynchronous assertion,
+                       bypassed in test mode
+=====================  ======================================================
+
+3 Pipelines and cycle budgets
+=============================
+
+3.1 Receive path
+----------------
+
+Cycles are counted from the latest lane's word at the top's PHY pins (edge
+0). Every signal between a partition and the top is registered once inside
+the partition and once in the top, but ``dsk_data``, ``aln_go`` and
+``aln_read`` are not registered a second time at the top.
+
+=====  =====================================================================
+Edge   Stage
+=====  =====================================================================
+1      partition input flop at the PHY pin
+2      SRAM write through the mask; write strobe and SKP flag in the
+       partition's ``aln_`` output flops
+3      strobe and flag in the top's flops beside the partition
+4      ``aln_go`` and ``aln_read`` registered in ``align_search``
+5      ``aln_go`` and ``aln_read`` in the partition's input flops; the read
+       pointer is loaded
+6      SRAM read
+7      word select into the partition's ``dsk_`` output flop
+8      reversal mux into the north output flop
+=====  =====================================================================
+
+The latest lane reaches the north edge in 8 cycles, within the bound of 10.
+The spare 2 cycles are kept for a pipeline stage in the north band should the
+reversal wires not close in one cycle. The read pointers load at edge 5,
+3 cycles after the last marker flag leaves its partition, against the bound
+of 7.
+
+3.2 Read credits
+----------------
+
+``align_search`` keeps a credit for each lane: words written from the marker
+on, less words read. It raises ``aln_read`` in each cycle in which every
+enabled lane has a credit of at least one, counting the write strobe
+arriving in that cycle. Because the credit only counts words already
+written, no lane can underflow, whatever the gaps in its ``valid``. The
+latest lane's word is read in the cycle its strobe arrives, which gives the
+fixed 8-cycle latency above.
+
+3.3 Transmit path
+-----------------
+
+``tx_payload`` reads one row a cycle from the four payload SRAMs while
+transmit runs. Row ``r`` is read so that it reaches every partition's
+``pay_data`` in the cycle before the lanes send the words of cycle ``r``
+(interface section 4.2). ``pay_run`` and ``pay_data`` pass the same number
+of flops to all four partitions. In each partition ``pay_data`` is
+registered once, and ``tx_lane`` registers the word it sends at
+``phy_tx_*``.
+
+4 Lane units
+============
+
+4.1 Transmit generator
+----------------------
+
+``tx_lane`` is a state machine with the states idle, delay, EIEOS, SDS,
+data, SKP, stop-EIEOS. A word counter of 2 bits runs within four-word
+blocks, a block counter counts data blocks against ``SKP_BLOCKS`` and a
+delay counter counts the start delay. The scrambler advances 32 steps a
+cycle by an XOR network unrolled from the polynomial, and is loaded from
+``SEED`` after the last EIEOS word. The parity register collects the XOR of
+every scrambled data-block word and clears at SDS and after each SKP.
+
+4.2 Receive checker
+-------------------
+
+``rx_lane`` registers the PHY word once more before its checks, so that the
+recognisers, the descrambler and the CRC have a full cycle each. The CRC-32
+update of one 32-bit word is an XOR network of at most 33 inputs a bit. The
+two training-set scramblers advance with the main one but only feed the
+lane-number decode. Events are one-cycle pulses, and every counter has its
+own 4-bit select decoder.
+
+4.3 Deskew buffer
+-----------------
+
+The buffer holds 256 words in a ``fakeregfile_128x64`` of 128 entries of two
+words. Word address ``a`` (8 bits) is entry ``a[7:1]``, half ``a[0]``. A
+word is written through the write mask into its half. Its ``sync`` and
+``start`` are kept in 256 x 3 flops beside the SRAM, written with the same
+address.
+
+The write pointer runs from reset, so the buffer is a ring that is
+overwritten until a marker is taken. From the marker on, the occupancy is
+the number of words written less the words read. A word may enter the SRAM
+when the occupancy is below 256, except into the first half of an entry
+whose second half has not been read yet (occupancy 255 with an even write
+address). Otherwise it goes into an 8-word queue of flops ahead of the
+write port. While the queue holds a word, new words join its tail and its
+head enters the SRAM as reads free space, so the order is kept. A word that
+arrives at a full queue is lost and sets the overflow flag. The earliest
+lane can therefore hold at least 263 words, which removes a skew of 260
+cycles at full rate with the 3 cycles of credit loop to spare.
+
+The SRAM must never read and write one entry in the same cycle. This
+happens when the read pointer reaches the first half of the entry that is
+being filled, for example on the latest lane during a long SKP. The buffer
+therefore keeps a copy of the last word written into a first half, with
+its entry number. When a read addresses that entry in the cycle that its
+second half is written, the SRAM read is suppressed and the copy is used.
+
+The marker latch stores the word address of the marker, which is the first
+SKP word taken while ``aln_arm`` is high at the lane. ``aln_go`` loads the
+read pointer with it. ``aln_read`` reads the word at the read pointer and
+advances it. Reads return the word one cycle after the SRAM read, through
+the half select, into the ``dsk_`` flops.
+
+4.4 Register slave
+------------------
+
+``quad_regs`` decodes ``reg_addr[9:6]`` as the lane (bits 9 and 8, bits 7
+and 6 zero) and ``reg_addr[5:0]`` as the register word, and answers every
+request two cycles after it is registered at the port. A request to an
+unused address reads 0 and is acknowledged. The top treats the register bus
+as in order, one request at a time per partition.
+
+5 Top-level units
+=================
+
+5.1 Alignment search
+--------------------
+
+The search has the states idle, quiet, armed, aligned and error. In quiet it
+counts cycles since any enabled lane's last ``aln_seen`` and moves to armed
+after 256. In armed it holds ``aln_arm`` high. Any ``aln_seen`` that arrives
+in the first 4 cycles of armed comes from a SKP that reached its lane before
+the arm did, so the search drops ``aln_arm``, which clears the markers, and
+returns to quiet. When every enabled lane has a credit it raises ``aln_go``
+and moves to aligned, in which ``aln_read`` follows the credits. The skew of
+a lane is the cycle of its first write strobe less that of the earliest
+lane's.
+
+5.2 Register bridge and resets
+------------------------------
+
+``aclk`` is ``clk`` divided by two, with coinciding rising edges, so the
+bridge between ``axi_slave`` and ``reg_core`` is a handshake timed as
+synchronous: a request register in the ``aclk`` domain, held until the
+``clk`` side answers, and a response register in the ``clk`` domain, held
+until the ``aclk`` side takes it. Each request carries a one-bit tag that
+toggles with every request, and the ``aclk`` side accepts only a response
+that carries the tag of its request in flight.
+
+Each reset is synchronized into its own domain by a ``reset_sync`` and into
+the other domain by a second one. The synchronized core reset drives every
+``clk`` flop, the partitions' ``rst_n`` included, through one more flop
+stage in the top. The slave holds its ready outputs low while either
+synchronized reset is asserted. A core reset during a transfer answers it
+with SLVERR from the ``aclk`` side.
+
+5.3 Transmit payload
+--------------------
+
+The row pointer resets to 0 at a transmit start and advances every cycle
+while ``TX_BUSY`` is 1, wrapping after ``PAY_LEN``. Each SRAM reads the
+row, and the sixteen words are permuted for reversal before they are
+registered towards the partitions. A host write is a read-modify-write of
+one row of one SRAM and is refused while ``TX_BUSY`` is 1.
+
+5.4 Reversal and lane order
+---------------------------
+
+``rx_reversal`` selects for north field ``i`` either physical lane ``i`` or
+``15 - i`` and registers the result at the north pins. ``lane_order`` keeps
+the last reported lane numbers of physical lanes 0 and 15 and decides
+reversal as the interface document states.
+
+5.5 Event log
+-------------
+
+``event_log`` registers the four partitions' records, keeps the
+lowest-numbered partition's, and writes it with its timestamp in an even
+cycle. Host reads take odd cycles.
+
+6 Memories
+==========
+
+The design uses 21 SRAMs, each behind a wrapper.
+
+=======================  =====  ================================  =========
+Memory                   Count  Use                               Wrapper
+=======================  =====  ================================  =========
+``fakeregfile_128x64``   16     deskew buffer, 4 a partition      ``sram_2p_128x64``
+``fakeram_256x128``      4      transmit payload                  ``sram_1p_256x128``
+``fakeram_256x64``       1      error log                         ``sram_1p_256x64``
+=======================  =====  ================================  =========
+
+The kit has only typical views of these macros. Their instances get a 10%
+derate, and every figure that rests on them is an estimate. The kit's model
+of ``fakeregfile_128x64`` has the wrong ports, so the project keeps its own
+in ``rtl/lib/models``. The kit's ``fakeram`` models OR a write into the old
+word; the project's models write it.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+=========  ===========  ===========  ============================================
+Clock      Period (ns)  Source       Notes
+=========  ===========  ===========  ============================================
+``clk``    0.889        port         core, both levels
+``aclk``   1.778        port         ``clk`` / 2, edges coincide, top only
+=========  ===========  ===========  ============================================
+
+Setup is timed at SS 0.63 V 100 C with 5% OCV and 27 ps of uncertainty, and
+hold at SS and FF with 8 ps. Between ``clk`` and ``aclk`` the uncertainty
+carries another 20 ps of port skew (interface section 9).
+
+7.2 Modes
+---------
+
+=========  ===========  =============  ===================================
+Mode       ``scan_en``  ``test_mode``  Clocks
+=========  ===========  =============  ===================================
+``func``   0            0              ``clk`` 0.889 ns, ``aclk`` 1.778 ns
+``shift``  1            1              every clock at 10 ns
+=========  ===========  =============  ===================================
+
+Every flop is a scan flop except the reset synchronizers' stages. Each
+partition has 4 chains and the top 4 on ``clk`` and 1 on ``aclk``, 21 in
+all. No chain crosses a clock domain.
+
+7.3 Port budgets
+----------------
+
+The top's budgets are the specification's: 350 ps of input and output delay
+at the PHY pins, 400 ps at the trace engine pins and 0.9 ns against ``aclk``
+at the AXI4-Lite pins, counted from the clock's mean arrival at the port
+registers. Every partition port is registered at the partition's edge, so
+its budget is one set that holds for all four instances:
+
+=====================  =============  ==========================================
+Partition ports        Budget (ns)    Reason
+=====================  =============  ==========================================
+``phy_*``              0.35 in / out  the top wires them straight to its pins
+north inputs           0.45           top flop, wire over up to 100 um
+north outputs          0.45           wire to the top flop beside the partition
+=====================  =============  ==========================================
+
+8 Floorplan
+===========
+
+The outline is a strip about five times as long as it is high. The PHY row
+to the south and the trace engine to the north fix its height. The sizes
+below are derived from the first synthesis (section 11).
+
+=====================  ===========  ==========================================
+Region                 Size (um)    Contents
+=====================  ===========  ==========================================
+West region            120 x 116    AXI4-Lite slave, registers, seed table,
+                                    event log, four ``fakeram_256x128``,
+                                    ``fakeram_256x64``
+Partitions             4 x 110 x 75 ``u_quad0`` to ``u_quad3`` west to east,
+                                    10 um channels
+North band             480 x 40     reversal and north flops, payload and
+                                    register pipelines, ``align_search``
+=====================  ===========  ==========================================
+
+Inside a partition each lane has a column of 27.5 um in lane order. The
+lane's ``fakeregfile_128x64`` (8.36 x 33.6 um, pins on its west edge) stands
+upright at the east side of its column with its pins facing the lane's
+logic. The PHY flops lie along the south edge and the north-port flops along
+the north edge. Partitions route on M1 to M6 and the top on M1 to M7, so
+over a partition the top has only M7, and every signal along the strip runs
+in the north band.
+
+9 Power and clock distribution
+==============================
+
+The partition's grid has M1 and M2 rails and M5 and M6 stripes, and its
+supply pins are the M6 stripes. The top adds M7 stripes over the whole die,
+which join the partitions' M6 pins, and an M8 and M9 mesh whose M9 stripes
+are the supply pins. The 3% drop per rail is shared as 1% in the partition
+and 2% in the top. The IR analysis feeds the top at the bump sites, 50 um
+apart on each rail, along the M9 stripes under each 16 um pad.
+
+Clock gates with a test enable sit at the unit level. The top's tree is
+balanced to the partitions' insertion delay from their timing views, and
+``aclk``'s tree to ``clk``'s at the register bridge.
+
+10 Late change
+==============
+
+After closure the receive checker gains the control SKP ordered set (SKP_END
+symbol ``78``), a running even parity of each lane's received data-block
+payload since the last SDS or SKP, and a mismatch event (code 14) that an
+existing counter can select. The change is an ECO on the closed partition
+database, with its outline and pins unchanged.
+
+11 Size
+=======
+
+The estimate is 22,000 cells a partition and 15,000 at the top, about
+103,000 placed. ``EVENT_COUNTERS`` is set from the first synthesis to bring
+the partition nearest 22,000 cells.
