@@ -127,6 +127,33 @@ Port                     Dir    Width   Function
 ``scan_out``             out    4       scan chain outputs
 =======================  =====  ======  ==========================================
 
+2.3 Partition port timing
+-------------------------
+
+The top and the partitions meet on the following cycle rules. A cycle is
+named by the cycle in which a value is at the partition's port.
+
+* ``pay_run`` rises together with row 0 of the payload on ``pay_data``, and
+  ``pay_data`` carries row ``n mod PAY_LEN`` in the nth cycle after that,
+  with ``pay_valid`` high, until ``pay_run`` has been low for 32 cycles.
+  A lane with start delay ``d`` drives its first word on ``phy_tx_*`` 2 + d
+  cycles after ``pay_run`` first rose, and the word that a lane drives in
+  cycle ``c`` is built from ``pay_data`` of cycle ``c - 2``.
+* A word on ``phy_rx_*`` in cycle ``t`` gives ``aln_seen`` (if it is the
+  first word of a SKP) and ``aln_written`` (if it is stored at or after the
+  marker) in cycle ``t + 2``. It is a marker if ``aln_arm`` is high in cycle
+  ``t``, it is the first word of a SKP, and the lane has no marker yet.
+  ``aln_arm`` low clears the marker and the stored-word count.
+* ``aln_go`` in cycle ``g`` loads the read pointer with the marker's
+  address. ``aln_read`` in cycle ``r`` reads the word at the read pointer
+  (after the load, if ``aln_go`` is high in the same cycle) and advances it.
+  The word is on ``dsk_data`` with ``dsk_valid`` high in cycle ``r + 3``.
+* ``reg_ack`` comes at least one cycle after ``reg_req``. The top has at
+  most one request outstanding to a partition.
+* ``log_valid`` and ``aln_lane_num_valid`` are one-cycle pulses with a free
+  latency. A partition gives an overflow record (code 12) ahead of any
+  other record in the same cycle, so that the top always sees it.
+
 3 Word and block format
 =======================
 
@@ -337,7 +364,8 @@ Code   Detail
 =====  ============================================================
 
 A lane quad sends at most one record a cycle. When several of its lanes
-give a record in the same cycle, the lowest-numbered lane's is sent and the
+give a record in the same cycle, an overflow record goes first, else the
+lowest-numbered lane's, and the
 others are dropped and counted in the dropped lane's ``LOG_LOST``
 register. Dropped records are counted, never queued.
 

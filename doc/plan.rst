@@ -218,10 +218,10 @@ as in order, one request at a time per partition.
 
 The search has the states idle, quiet, armed, aligned and error. In quiet it
 counts cycles since any enabled lane's last ``aln_seen`` and moves to armed
-after 256. In armed it holds ``aln_arm`` high. Any ``aln_seen`` that arrives
-in the first 4 cycles of armed comes from a SKP that reached its lane before
-the arm did, so the search drops ``aln_arm``, which clears the markers, and
-returns to quiet. When every enabled lane has a credit it raises ``aln_go``
+after 256. In armed it holds ``aln_arm`` high. An ``aln_seen`` that reaches the
+search in the first 3 cycles of armed (the round trip of the port flops)
+comes from a SKP that reached its lane before the arm did, so the search
+drops ``aln_arm``, which clears the markers, and returns to quiet. When every enabled lane has a credit it raises ``aln_go``
 and moves to aligned, in which ``aln_read`` follows the credits. The skew of
 a lane is the cycle of its first write strobe less that of the earliest
 lane's.
