@@ -1,0 +1,522 @@
+# ===========================================================================
+# procs.tcl : stage, pin and scan procedures for both levels
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Libraries and stage databases
+# ---------------------------------------------------------------------------
+proc read_libraries {tag} {
+  foreach file [concat [liberty_files $tag] [macro_liberty_files]] {
+    read_liberty $file
+  }
+  foreach file [extra_liberty_files $tag] {
+    read_liberty $file
+  }
+}
+
+proc read_physical {} {
+  global tech_lef
+  read_lef -tech $tech_lef
+  foreach file [concat [cell_lef_files] [macro_lef_files] [extra_lef_files]] {
+    read_lef -library $file
+  }
+}
+
+# Hardened blocks that the top reads as views; a partition reads none.
+proc extra_lef_files {} {
+  global extra_lefs
+  if {[info exists extra_lefs]} { return $extra_lefs }
+  return {}
+}
+
+proc extra_liberty_files {tag} {
+  global extra_libs
+  if {[info exists extra_libs($tag)]} { return $extra_libs($tag) }
+  return {}
+}
+
+proc open_stage {stage {tag SS}} {
+  global run_dir
+  read_libraries $tag
+  read_db $run_dir/$stage.odb
+}
+
+proc save_stage {stage} {
+  global run_dir
+  write_db $run_dir/$stage.odb
+  write_def $run_dir/$stage.def
+}
+
+# An SDC line that matches nothing stops the flow, since it leaves a path untimed.
+proc read_constraints {file} {
+  tee -quiet -variable ::sdc_log [list read_sdc $file]
+  puts -nonewline $::sdc_log
+  set missing [regexp -all -line {^\[WARNING STA-\d+\] .* not found} $::sdc_log]
+  if {$missing > 0} {
+    error "$file: $missing constraint objects match nothing"
+  }
+}
+
+proc set_layer_parasitics {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+}
+
+# ---------------------------------------------------------------------------
+# Queries
+# ---------------------------------------------------------------------------
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc dbu {} {
+  return [[ord::get_db_tech] getDbUnitsPerMicron]
+}
+
+proc um {value} {
+  return [expr {double($value) / [dbu]}]
+}
+
+proc macro_insts {master} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_inst_names $found]
+}
+
+proc compare_inst_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+proc std_cell_area {} {
+  set area 0.0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+
+proc master_area {master} {
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# First number after a "lane" or "quad" word in an instance path.
+proc path_index {name word} {
+  if {[regexp "${word}\[^0-9\]*(\[0-9\]+)" $name -> index]} {
+    return $index
+  }
+  return -1
+}
+
+# Snaps down, up or to the nearest multiple of step, counted from origin.
+proc snap {value step {origin 0.0} {direction down}} {
+  set count [expr {($value - $origin) / $step}]
+  if {$direction eq "up"} {
+    set count [expr {ceil($count - 1e-6)}]
+  } elseif {$direction eq "nearest"} {
+    set count [expr {round($count)}]
+  } else {
+    set count [expr {floor($count + 1e-6)}]
+  }
+  return [expr {$origin + $count * $step}]
+}
+
+# ---------------------------------------------------------------------------
+# Supplies
+# ---------------------------------------------------------------------------
+# Stops the flow on any cell supply pin left off its net, or a grid that
+# does not reach every pin.
+proc check_supplies {} {
+  set open 0
+  foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open
+        if {$open <= 10} {
+          puts "supply: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        }
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open supply pins are not connected"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+# Spreads ports evenly over a span of one edge, in the order given, on tracks.
+proc place_pin_span {ports edge x_low x_high} {
+  global pin_layer
+  set count [llength $ports]
+  if {$count == 0} { return }
+  set die [[block] getDieArea]
+  set pitch 0.048
+  set offset 0.012
+  set step [expr {($x_high - $x_low) / $count}]
+  if {$step < 2 * $pitch} {
+    error "[llength $ports] pins do not fit between $x_low and $x_high"
+  }
+  set length 0.192
+  if {$edge eq "south"} {
+    set y [expr {[um [$die yMin]] + $length / 2}]
+  } else {
+    set y [expr {[um [$die yMax]] - $length / 2}]
+  }
+  set index 0
+  foreach port $ports {
+    set x [snap [expr {$x_low + ($index + 0.5) * $step}] $pitch $offset]
+    place_pin -pin_name $port -layer $pin_layer -location [list $x $y] -pin_size [list 0.024 $length]
+    incr index
+  }
+}
+
+# Port names grouped by bus, each bus low bit first.
+proc port_buses {} {
+  set buses {}
+  foreach bterm [[block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} { continue }
+    if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
+      dict lappend buses $base [list $bit $name]
+    } else {
+      dict lappend buses $name [list 0 $name]
+    }
+  }
+  set sorted {}
+  foreach base [dict keys $buses] {
+    dict set sorted $base [lmap item [lsort -integer -index 0 [dict get $buses $base]] {lindex $item 1}]
+  }
+  return $sorted
+}
+
+# The bits of a bus that belong to lane j of count lanes.
+proc lane_slice {bits lane count} {
+  set width [expr {[llength $bits] / $count}]
+  if {$width * $count != [llength $bits]} {
+    error "a bus of [llength $bits] bits does not split into $count lanes"
+  }
+  return [lrange $bits [expr {$lane * $width}] [expr {($lane + 1) * $width - 1}]]
+}
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+# Plain flop master prefix, scan master prefix, output pin of the plain flop.
+set scan_map {
+  DFFHQN SDFH QN
+  DFFLQN SDFL QN
+  DFFHQ  SDFH Q
+  DFFLQ  SDFL Q
+}
+
+proc scan_master_for {master_name} {
+  global scan_map
+  foreach {plain scan output} $scan_map {
+    if {[regexp "^${plain}x(\[0-9\]+)_ASAP7_75t_(\[A-Z\]+)$" $master_name -> drive vt]} {
+      return [list ${scan}x${drive}_ASAP7_75t_$vt $output]
+    }
+  }
+  return {}
+}
+
+# Swaps every plain flop outside the excluded patterns for its scan twin.
+# The ASAP7 scan flops have QN only, so a flop with Q gets an inverter on D.
+proc swap_scan_flops {exclude} {
+  set db [ord::get_db]
+  set block [block]
+  set swapped 0
+  set inverted 0
+  set kept {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(DFF|DHL|DLL|SDF)} $master_name]} { continue }
+    set name [$inst getName]
+    set skip 0
+    foreach pattern $exclude {
+      if {[string match $pattern $name]} { set skip 1 }
+    }
+    set target [scan_master_for $master_name]
+    if {$skip || [llength $target] == 0} {
+      if {![string match SDF* $master_name]} {
+        lappend kept "$name $master_name"
+      }
+      continue
+    }
+    lassign $target scan_name output
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set nets [[$iterm getMTerm] getName] $net
+      }
+    }
+    set location [$inst getLocation]
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block [$db findMaster $scan_name] $name]
+    $scan_inst setLocation {*}$location
+    [$scan_inst findITerm CLK] connect [dict get $nets CLK]
+    [$scan_inst findITerm QN] connect [dict get $nets $output]
+    if {$output eq "QN"} {
+      [$scan_inst findITerm D] connect [dict get $nets D]
+    } else {
+      regexp {_ASAP7_75t_([A-Z]+)$} $master_name -> vt
+      set d_net [odb::dbNet_create $block ${name}_d_inv]
+      set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_$vt] ${name}_d_inv]
+      [$inverter findITerm A] connect [dict get $nets D]
+      [$inverter findITerm Y] connect $d_net
+      [$scan_inst findITerm D] connect $d_net
+      incr inverted
+    }
+    incr swapped
+  }
+  puts "scan swap: $swapped flops to scan flops, $inverted with an inverter on D"
+  foreach line $kept {
+    puts "scan swap: kept $line"
+  }
+  return $kept
+}
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[block] getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc flop_clock {inst} {
+  set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+  if {[llength $clocks] != 1} {
+    error "[$inst getName]: clocked by [llength $clocks] clocks"
+  }
+  return [get_name [lindex $clocks 0]]
+}
+
+# Orders flops along a U: down the west half in serpentine strips, then up
+# the east half, so that both ends of the chain lie at the north edge.
+proc order_chain {flops strip} {
+  set items {}
+  set x_sum 0.0
+  foreach inst $flops {
+    lassign [inst_centre $inst] x y
+    lappend items [list $inst $x $y]
+    set x_sum [expr {$x_sum + $x}]
+  }
+  set sorted [lsort -real -index 1 $items]
+  set half [expr {[llength $sorted] / 2}]
+  set west [lrange $sorted 0 [expr {$half - 1}]]
+  set east [lrange $sorted $half end]
+  return [concat [serpentine $west $strip down] [serpentine $east $strip up]]
+}
+
+proc serpentine {items strip direction} {
+  set strips {}
+  foreach item $items {
+    set key [expr {int(floor([lindex $item 2] / $strip))}]
+    dict lappend strips $key $item
+  }
+  set keys [lsort -integer [dict keys $strips]]
+  if {$direction eq "down"} {
+    set keys [lreverse $keys]
+  }
+  set ordered {}
+  set east_first 0
+  foreach key $keys {
+    set row [lsort -real -index 1 [dict get $strips $key]]
+    if {$east_first} {
+      set row [lreverse $row]
+    }
+    foreach item $row {
+      lappend ordered [lindex $item 0]
+    }
+    set east_first [expr {!$east_first}]
+  }
+  return $ordered
+}
+
+# Splits flops into count groups of equal size by x, west to east.
+proc split_by_x {flops count} {
+  set items {}
+  foreach inst $flops {
+    lappend items [list $inst [lindex [inst_centre $inst] 0]]
+  }
+  set sorted [lsort -real -index 1 $items]
+  set total [llength $sorted]
+  set groups {}
+  for {set group 0} {$group < $count} {incr group} {
+    set first [expr {($group * $total) / $count}]
+    set last [expr {(($group + 1) * $total) / $count - 1}]
+    set members {}
+    foreach item [lrange $sorted $first $last] {
+      lappend members [lindex $item 0]
+    }
+    lappend groups $members
+  }
+  return $groups
+}
+
+# Joins a port's net to an instance pin. The port's old net keeps its other
+# pins, which for an unused scan output is only a tie cell.
+proc port_net {port_name} {
+  set block [block]
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL"} {
+    error "no port $port_name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $port_name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc free_output_port {port_name} {
+  set block [block]
+  set bterm [$block findBTerm $port_name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $port_name]
+    $bterm connect $net
+    return $net
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![regexp {^TIE(HI|LO)} [[$driver getMaster] getName]]} {
+      error "$port_name has [$driver getName] on its net, not only a tie cell"
+    }
+    $iterm disconnect
+    set used 0
+    foreach other [$driver getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set used 1 }
+    }
+    if {!$used} {
+      odb::dbInst_destroy $driver
+    }
+  }
+  return $net
+}
+
+# Stitches one chain: scan_in port, each flop's SI from the QN before it,
+# the last QN to the scan_out port.
+proc stitch_chain {flops scan_in scan_out} {
+  set previous [port_net $scan_in]
+  foreach inst $flops {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      $si disconnect
+    }
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create [block] [$inst getName]_qn]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+  set out_net [free_output_port $scan_out]
+  # The scan output is driven by the last flop through a buffer, so the
+  # port does not load the flop's functional net.
+  set last [lindex $flops end]
+  regexp {_ASAP7_75t_([A-Z]+)$} [[$last getMaster] getName] -> vt
+  set buffer_name [string map {[ _ ] {}} $scan_out]_buf
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt] $buffer_name]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+  $buffer setLocation {*}[[$last getBBox] ll]
+}
+
+# Buffers a high-fanout net as a tree by recursive bisection of its loads.
+proc build_buffer_tree {net_name master fanout prefix} {
+  set block [block]
+  set net [$block findNet $net_name]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [inst_centre [$iterm getInst]] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set level 0
+  set buffers {}
+  while {[llength $sinks] > $fanout} {
+    set next {}
+    set index 0
+    foreach group [bisect $sinks $fanout] {
+      set name ${prefix}_${level}_$index
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      set out [odb::dbNet_create $block $name]
+      [$buffer findITerm Y] connect $out
+      set x_sum 0.0
+      set y_sum 0.0
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $out
+        set x_sum [expr {$x_sum + [lindex $sink 1]}]
+        set y_sum [expr {$y_sum + [lindex $sink 2]}]
+      }
+      set x [expr {$x_sum / [llength $group]}]
+      set y [expr {$y_sum / [llength $group]}]
+      $buffer setLocation [expr {round($x * [dbu])}] [expr {round($y * [dbu])}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      lappend next [list [$buffer findITerm A] $x $y]
+      lappend buffers $buffer
+      incr index
+    }
+    set sinks $next
+    incr level
+  }
+  puts "tree on $net_name: [llength $buffers] buffers in $level levels"
+  return $buffers
+}
+
+proc bisect {sinks fanout} {
+  if {[llength $sinks] <= $fanout} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
+                 [bisect [lrange $sorted $half end] $fanout]]
+}
+
+# Chain record for the scan shift simulation: one line a flop, in shift
+# order from scan_in. Every ASAP7 scan flop inverts from SI to QN.
+proc write_chain_record {file chains} {
+  set out [open $file w]
+  puts $out "# chain scan_in scan_out clock position instance"
+  foreach chain $chains {
+    lassign $chain name scan_in scan_out clock flops
+    set position 0
+    foreach inst $flops {
+      puts $out "$name $scan_in $scan_out $clock $position [$inst getName]"
+      incr position
+    }
+  }
+  close $out
+}

@@ -1,0 +1,116 @@
+# ===========================================================================
+# 1_floorplan.tcl : lane quad outline, deskew SRAMs and scan flops
+# ===========================================================================
+
+source flow/common/settings.tcl
+source flow/common/procs.tcl
+
+# ---------------------------------------------------------------------------
+# Netlist
+# ---------------------------------------------------------------------------
+read_physical
+read_libraries SS
+read_verilog $::env(NETLIST)
+link_design lane_quad
+read_constraints $::env(SDC)
+
+set srams [macro_insts fakeregfile_128x64]
+if {[llength $srams] != 4} {
+  error "expected 4 deskew SRAMs, found [llength $srams]"
+}
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+# The strip's height is fixed by the PHY row and the trace engine, so the
+# partition keeps a height of 75 um and its width follows from the area.
+set margin      1.08
+set die_height  75.06
+set core_height [expr {$die_height - 2 * $margin}]
+set column_step 0.432
+
+set sram_master [[lindex $srams 0] getMaster]
+set sram_width  [um [$sram_master getWidth]]
+set sram_height [um [$sram_master getHeight]]
+set cell_area   [std_cell_area]
+set macro_area  [expr {4 * [master_area $sram_master]}]
+set core_need   [expr {($cell_area + $macro_area) / $start_utilization}]
+set column      [snap [expr {$core_need / $core_height / 4}] $column_step 0 nearest]
+set core_width  [expr {4 * $column}]
+set die_width   [expr {$core_width + 2 * $margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+
+puts "outline: standard cells           [format %9.1f $cell_area] um2"
+puts "outline: 4 x fakeregfile_128x64   [format %9.1f $macro_area] um2"
+puts "outline: core at [format %.0f%% [expr {100 * $start_utilization}]]           [format %9.1f $core_need] um2"
+puts "outline: core height              [format %9.2f $core_height] um"
+puts "outline: lane column              [format %9.3f $column] um"
+puts "outline: core                     [format %9.3f $core_width] x [format %.2f $core_height] um"
+puts "outline: die                      [format %9.3f $die_width] x [format %.2f $die_height] um"
+puts "outline: starting utilization     [format %9.1f%% [expr {100 * $utilization}]]"
+
+initialize_floorplan -site $site \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# ---------------------------------------------------------------------------
+# Deskew SRAMs
+# ---------------------------------------------------------------------------
+# Lane j's SRAM stands upright at the east side of column j with its pins
+# facing west into the lane's logic. Its y is a multiple of 2.16 um, where
+# the rows (0.27 um) and the M4 tracks of its pins (0.048 um) meet.
+set sram_y [snap [expr {$margin + ($core_height - $sram_height) / 2}] 2.16]
+foreach sram $srams {
+  set lane [path_index [$sram getName] lane]
+  if {$lane < 0 || $lane > 3} {
+    error "[$sram getName]: no lane index in its path"
+  }
+  set east [expr {$margin + ($lane + 1) * $column}]
+  set x [snap [expr {$east - $sram_width}] $site_width $margin]
+  place_macro -macro_name [$sram getName] -location [list $x $sram_y] -orientation R0 -exact
+  $sram setPlacementStatus FIRM
+  puts [format "sram: lane %d %s at (%.3f, %.3f) R0" $lane [$sram getName] $x $sram_y]
+}
+
+# ---------------------------------------------------------------------------
+# Keep-outs
+# ---------------------------------------------------------------------------
+# The rows stop 1.08 um short of each SRAM (cut with the taps). West of that,
+# a strip at reduced density keeps room for about five hold buffers on every
+# SRAM input, which the fast corner will need.
+set hold_buffer   [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set sram_inputs   0
+foreach mterm [$sram_master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+    incr sram_inputs
+  }
+}
+set hold_area     [expr {5 * $sram_inputs * [master_area $hold_buffer]}]
+set hold_density  40
+set hold_width    [snap [expr {$hold_area / ($sram_height * (1 - $hold_density / 100.0))}] $site_width 0 up]
+lassign $macro_row_halo row_halo_x row_halo_y
+
+puts "keep-out: $sram_inputs SRAM inputs, hold room [format %.1f $hold_area] um2, strip [format %.3f $hold_width] um at $hold_density%"
+
+foreach sram $srams {
+  set box [$sram getBBox]
+  set x_high [expr {[um [$box xMin]] - $row_halo_x}]
+  set x_low  [expr {$x_high - $hold_width}]
+  create_blockage -region [list $x_low [um [$box yMin]] $x_high [um [$box yMax]]] \
+    -max_density $hold_density
+}
+
+# ---------------------------------------------------------------------------
+# Scan flops
+# ---------------------------------------------------------------------------
+# The partition has no synchronizer, so every flop becomes a scan flop.
+set kept [swap_scan_flops {}]
+if {[llength $kept] > 0} {
+  error "[llength $kept] flops have no scan twin"
+}
+
+set cell_area [std_cell_area]
+puts "outline: utilization with scan    [format %9.1f%% [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]"
+
+save_stage 1_floorplan
