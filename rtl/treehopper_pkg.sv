@@ -46,4 +46,75 @@ package treehopper_pkg;
     default_seed = 23'h1D_BFBC ^ {3'd0, lane, 16'd0};
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Lane register words
+  // ---------------------------------------------------------------------------
+
+  // Word index of a lane register on reg_addr[5:0]
+  localparam logic [5:0] LANE_REG_CTRL       = 6'h00;
+  localparam logic [5:0] LANE_REG_SEED       = 6'h01;
+  localparam logic [5:0] LANE_REG_ALT_SEED   = 6'h02;
+  localparam logic [5:0] LANE_REG_SKP_CTRL   = 6'h03;
+  localparam logic [5:0] LANE_REG_RX_SKP_MAX = 6'h04;
+  localparam logic [5:0] LANE_REG_STATUS     = 6'h05;
+  localparam logic [5:0] LANE_REG_SIGNATURE  = 6'h06;
+  localparam logic [5:0] LANE_REG_EVENT_SEL  = 6'h07;
+  localparam logic [5:0] LANE_REG_COUNT      = 6'h08;
+  localparam logic [5:0] LANE_REG_LOG_LOST   = 6'h10;
+
+  localparam logic [15:0] SKP_BLOCKS_RESET = 16'd370;
+  localparam logic [2:0]  SKP_LEN_RESET    = 3'd4;
+  localparam logic [15:0] RX_SKP_MAX_RESET = 16'd375;
+
+  // ---------------------------------------------------------------------------
+  // Scrambler
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [22:0] lfsr_step(input logic [22:0] state);
+    lfsr_step = {state[21:0], state[22] ^ state[20] ^ state[15] ^ state[7] ^ state[4] ^ state[1]};
+  endfunction
+
+  // State after the 32 steps of one word
+  function automatic logic [22:0] lfsr_advance(input logic [22:0] state);
+    logic [22:0] next;
+    next = state;
+    for (int i = 0; i < 32; i++) begin
+      next = lfsr_step(next);
+    end
+    lfsr_advance = next;
+  endfunction
+
+  // Scrambler output for the 32 bits of one word, bit 0 first
+  function automatic logic [31:0] lfsr_keystream(input logic [22:0] state);
+    logic [22:0] next;
+    logic [31:0] stream;
+    next = state;
+    for (int i = 0; i < 32; i++) begin
+      stream[i] = next[22];
+      next = lfsr_step(next);
+    end
+    lfsr_keystream = stream;
+  endfunction
+
+  function automatic logic [31:0] skp_end_word(input logic [22:0] state, input logic parity);
+    skp_end_word = {state[7:0], state[15:8], parity, state[22:16], SYMBOL_SKP_END};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Signature
+  // ---------------------------------------------------------------------------
+
+  localparam logic [31:0] CRC32_POLY = 32'h04C1_1DB7;
+
+  function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [31:0] word);
+    logic [31:0] next;
+    logic        feedback;
+    next = crc;
+    for (int i = 0; i < 32; i++) begin
+      feedback = next[31] ^ word[i];
+      next     = {next[30:0], 1'b0} ^ (feedback ? CRC32_POLY : 32'd0);
+    end
+    crc32_word = next;
+  endfunction
+
 endpackage
