@@ -1,0 +1,282 @@
+// ===========================================================================
+// align_search.sv : marker search, read credits and skew
+// ===========================================================================
+
+module align_search
+  import treehopper_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             arm,
+  input  logic [15:0]      rx_enable,
+  input  logic [15:0]      align_timeout,
+  input  logic [2:0]       error_clear,
+
+  input  logic [15:0]      marker_seen,
+  input  logic [15:0]      word_written,
+  input  logic [3:0]       record_valid,
+  input  logic [3:0][1:0]  record_lane,
+  input  logic [3:0][3:0]  record_code,
+
+  output logic             aln_arm,
+  output logic [3:0]       aln_go,
+  output logic [3:0]       aln_read,
+  output logic [15:0][8:0] skew,
+  output logic             aligned,
+  output logic             searching,
+  output logic [2:0]       align_error
+);
+
+  localparam int QUIET_CYCLES = 256;
+
+  // An aln_seen that reaches the search in its first four armed cycles left
+  // its lane before aln_arm arrived there: one cycle to the port flop, two
+  // in the partition and one back through the port flop.
+  localparam int CANCEL_CYCLES = 4;
+
+  // SKP interval counter value for "no SKP within 512 cycles"
+  localparam logic [9:0] INTERVAL_CLEAR = 10'd513;
+
+  localparam logic [8:0] SKEW_MAX = 9'd511;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    QUIET,
+    ARMED,
+    ALIGNED,
+    FAILED
+  } state_t;
+
+  state_t            state;
+  state_t            state_next;
+
+  logic [15:0]       seen;
+  logic [15:0]       written;
+  logic [7:0]        quiet_count;
+  logic [2:0]        armed_age;
+  logic              cancel;
+
+  logic [15:0][8:0]  credit;
+  logic [15:0]       credit_nonzero;
+  logic [15:0]       has_word;
+  logic              all_ready;
+  logic              go;
+  logic              read;
+  logic              keep_credits;
+
+  logic [15:0]       marked;
+  logic              marked_any;
+  logic [15:0]       elapsed;
+  logic [8:0]        elapsed_skew;
+
+  logic [15:0][9:0]  interval;
+  logic [15:0]       interval_close;
+  logic [15:0]       lane_overflow;
+  logic              overflow_error;
+  logic              timeout_error;
+  logic              interval_error;
+  logic [2:0]        new_error;
+  logic              fail;
+
+  assign seen    = marker_seen  & rx_enable;
+  assign written = word_written & rx_enable;
+
+  // ---------------------------------------------------------------------------
+  // Error causes
+  // ---------------------------------------------------------------------------
+
+  for (genvar lane = 0; lane < 16; lane++) begin : g_overflow
+    assign lane_overflow[lane] = record_valid[lane / 4]
+                               & (record_code[lane / 4] == EV_OVERFLOW)
+                               & (record_lane[lane / 4] == 2'(lane % 4));
+  end
+
+  assign overflow_error = ((state == ARMED) | (state == ALIGNED)) & |(lane_overflow & rx_enable);
+
+  assign timeout_error = (state == ARMED) & marked_any & ~all_ready & (elapsed >= align_timeout);
+
+  assign interval_error = ((state == QUIET) | (state == ARMED)) & |(seen & interval_close);
+
+  assign new_error = {interval_error, timeout_error, overflow_error};
+  assign fail      = |new_error;
+
+  // ---------------------------------------------------------------------------
+  // Search state
+  // ---------------------------------------------------------------------------
+
+  assign cancel = (state == ARMED) & (armed_age < 3'(CANCEL_CYCLES)) & |seen;
+
+  // Every enabled lane has a stored word, counting the strobe of this cycle
+  assign has_word  = credit_nonzero | written;
+  assign all_ready = &(has_word | ~rx_enable) & |rx_enable;
+
+  assign go   = (state == ARMED) & all_ready & ~fail & ~cancel & ~arm;
+  assign read = go | ((state == ALIGNED) & all_ready & ~fail & ~arm);
+
+  always_comb begin
+    state_next = state;
+    if (arm) begin
+      state_next = QUIET;
+    end else begin
+      case (state)
+        QUIET: begin
+          if (fail) begin
+            state_next = FAILED;
+          end else if (quiet_count == 8'(QUIET_CYCLES - 1) && !(|seen)) begin
+            state_next = ARMED;
+          end
+        end
+        ARMED: begin
+          if (fail) begin
+            state_next = FAILED;
+          end else if (cancel) begin
+            state_next = QUIET;
+          end else if (go) begin
+            state_next = ALIGNED;
+          end
+        end
+        ALIGNED: begin
+          if (fail) begin
+            state_next = FAILED;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state    <= IDLE;
+      aln_arm  <= 1'b0;
+      aln_go   <= '0;
+      aln_read <= '0;
+    end else begin
+      state    <= state_next;
+      aln_arm  <= (state_next == ARMED) | (state_next == ALIGNED);
+      aln_go   <= {4{go}};
+      aln_read <= {4{read}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != QUIET || arm || |seen) begin
+      quiet_count <= '0;
+    end else begin
+      quiet_count <= quiet_count + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != ARMED) begin
+      armed_age <= '0;
+    end else if (armed_age != 3'(CANCEL_CYCLES)) begin
+      armed_age <= armed_age + 3'd1;
+    end
+  end
+
+  assign aligned   = (state == ALIGNED);
+  assign searching = (state == QUIET) | (state == ARMED);
+
+  // ---------------------------------------------------------------------------
+  // Read credits
+  // ---------------------------------------------------------------------------
+
+  assign keep_credits = (state_next == ARMED) | (state_next == ALIGNED);
+
+  for (genvar lane = 0; lane < 16; lane++) begin : g_credit
+    always_ff @(posedge clk) begin
+      if (!rst_n || !keep_credits || !rx_enable[lane]) begin
+        credit[lane]         <= '0;
+        credit_nonzero[lane] <= 1'b0;
+      end else if (written[lane] && !read) begin
+        credit[lane]         <= credit[lane] + 9'd1;
+        credit_nonzero[lane] <= 1'b1;
+      end else if (read && !written[lane]) begin
+        credit[lane]         <= credit[lane] - 9'd1;
+        credit_nonzero[lane] <= (credit[lane] != 9'd1);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Markers and skew
+  // ---------------------------------------------------------------------------
+
+  // A lane's first strobe after the arm is its marker word
+  assign marked_any = |marked;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state_next == QUIET || state_next == IDLE) begin
+      marked <= '0;
+    end else if (state == ARMED) begin
+      marked <= marked | written;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state_next == QUIET || state_next == IDLE) begin
+      elapsed <= '0;
+    end else if ((marked_any || |written) && elapsed != 16'hFFFF) begin
+      elapsed <= elapsed + 16'd1;
+    end
+  end
+
+  assign elapsed_skew = (elapsed > 16'(SKEW_MAX)) ? SKEW_MAX : elapsed[8:0];
+
+  for (genvar lane = 0; lane < 16; lane++) begin : g_skew
+    always_ff @(posedge clk) begin
+      if (!rst_n || arm) begin
+        skew[lane] <= '0;
+      end else if (state == ARMED && written[lane] && !marked[lane]) begin
+        skew[lane] <= marked_any ? elapsed_skew : 9'd0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // SKP interval
+  // ---------------------------------------------------------------------------
+
+  for (genvar lane = 0; lane < 16; lane++) begin : g_interval
+    always_ff @(posedge clk) begin
+      if (!rst_n || arm) begin
+        interval[lane] <= INTERVAL_CLEAR;
+      end else if (seen[lane]) begin
+        interval[lane] <= 10'd1;
+      end else if (interval[lane] != INTERVAL_CLEAR) begin
+        interval[lane] <= interval[lane] + 10'd1;
+      end
+    end
+
+    assign interval_close[lane] = (interval[lane] != INTERVAL_CLEAR);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Error register
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      align_error <= '0;
+    end else begin
+      align_error <= (align_error & ~error_clear) | (arm ? 3'd0 : new_error);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  for (genvar lane = 0; lane < 16; lane++) begin : g_check
+    always_ff @(posedge clk) begin
+      if (rst_n && rx_enable[lane]) begin
+        assert (!(read && !has_word[lane]));
+        assert (credit[lane] != 9'h1FF);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,217 @@
+// ===========================================================================
+// event_log.sv : event record merge, timestamp and log SRAM
+// ===========================================================================
+
+module event_log (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic [3:0]       record_valid,
+  input  logic [3:0][1:0]  record_lane,
+  input  logic [3:0][3:0]  record_code,
+  input  logic [3:0][15:0] record_info,
+
+  input  logic             dropped_clear,
+  output logic [39:0]      time_stamp,
+  output logic [8:0]       log_pointer,
+  output logic [31:0]      log_dropped,
+
+  input  logic             host_req,
+  input  logic [7:0]       host_record,
+  input  logic             host_high,
+  output logic             host_ack,
+  output logic [31:0]      host_rdata
+);
+
+  // Cycles from the partition's log port to this unit's input
+  localparam int RECORD_DELAY = 2;
+
+  logic [39:0] record_time;
+
+  logic [2:0]  valid_count;
+  logic        merged_valid;
+  logic [63:0] merged_record;
+  logic [1:0]  merged_drops;
+
+  logic [1:0]  queue_count;
+  logic [63:0] queue_head;
+  logic [63:0] queue_tail;
+  logic        queue_push;
+  logic        queue_pop;
+  logic        queue_drop;
+
+  logic [7:0]  write_pointer;
+  logic        wrapped;
+  logic [32:0] dropped_sum;
+
+  logic        host_pending;
+  logic        host_read;
+  logic        host_read_done;
+  logic        host_word_high;
+  logic [7:0]  host_addr;
+  logic        sram_enable;
+  logic [7:0]  sram_addr;
+  logic [63:0] sram_rdata;
+
+  // ---------------------------------------------------------------------------
+  // Timestamp
+  // ---------------------------------------------------------------------------
+
+  // Records carry the time at which they were at the partition's port, so
+  // a second counter runs RECORD_DELAY cycles behind the timestamp.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      time_stamp  <= '0;
+      record_time <= -40'(RECORD_DELAY);
+    end else begin
+      time_stamp  <= time_stamp + 40'd1;
+      record_time <= record_time + 40'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Merge
+  // ---------------------------------------------------------------------------
+
+  // The lowest-numbered partition wins and the others count as dropped
+  assign valid_count = 3'(record_valid[0]) + 3'(record_valid[1])
+                     + 3'(record_valid[2]) + 3'(record_valid[3]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merged_valid <= 1'b0;
+      merged_drops <= '0;
+    end else begin
+      merged_valid <= |record_valid;
+      merged_drops <= (record_valid == 4'd0) ? 2'd0 : 2'(valid_count - 3'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_valid[0]) begin
+      merged_record <= {record_time, 2'd0, record_lane[0], record_code[0], record_info[0]};
+    end else if (record_valid[1]) begin
+      merged_record <= {record_time, 2'd1, record_lane[1], record_code[1], record_info[1]};
+    end else if (record_valid[2]) begin
+      merged_record <= {record_time, 2'd2, record_lane[2], record_code[2], record_info[2]};
+    end else if (record_valid[3]) begin
+      merged_record <= {record_time, 2'd3, record_lane[3], record_code[3], record_info[3]};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write queue
+  // ---------------------------------------------------------------------------
+
+  // Records are written in even cycles of the timestamp and host reads use
+  // odd ones. Two records can wait, and a third is dropped.
+  assign queue_push = merged_valid;
+  assign queue_pop  = ~time_stamp[0] & (queue_count != 2'd0);
+  assign queue_drop = queue_push & ~queue_pop & (queue_count == 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+    end else if (queue_push && !queue_pop && queue_count != 2'd2) begin
+      queue_count <= queue_count + 2'd1;
+    end else if (queue_pop && !queue_push) begin
+      queue_count <= queue_count - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      queue_head <= (queue_count == 2'd2 || !queue_push) ? queue_tail : merged_record;
+      if (queue_count == 2'd2 && queue_push) begin
+        queue_tail <= merged_record;
+      end
+    end else if (queue_push) begin
+      if (queue_count == 2'd0) begin
+        queue_head <= merged_record;
+      end else if (queue_count == 2'd1) begin
+        queue_tail <= merged_record;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      wrapped       <= 1'b0;
+    end else if (queue_pop) begin
+      write_pointer <= write_pointer + 8'd1;
+      if (write_pointer == 8'd255) begin
+        wrapped <= 1'b1;
+      end
+    end
+  end
+
+  assign log_pointer = {wrapped, write_pointer};
+
+  // ---------------------------------------------------------------------------
+  // Dropped records
+  // ---------------------------------------------------------------------------
+
+  assign dropped_sum = {1'b0, log_dropped} + 33'(merged_drops) + 33'(queue_drop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || dropped_clear) begin
+      log_dropped <= '0;
+    end else if (dropped_sum[32]) begin
+      log_dropped <= '1;
+    end else begin
+      log_dropped <= dropped_sum[31:0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Log SRAM
+  // ---------------------------------------------------------------------------
+
+  assign host_read   = host_pending & time_stamp[0];
+  assign sram_enable = queue_pop | host_read;
+  assign sram_addr   = queue_pop ? write_pointer : host_addr;
+
+  sram_1p_256x64 u_sram (
+    .clk     (clk),
+    .en      (sram_enable),
+    .wr_en   (queue_pop),
+    .addr    (sram_addr),
+    .wr_data (queue_head),
+    .rd_data (sram_rdata)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Host reads
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_pending   <= 1'b0;
+      host_read_done <= 1'b0;
+      host_ack       <= 1'b0;
+    end else begin
+      if (host_req) begin
+        host_pending <= 1'b1;
+      end else if (host_read) begin
+        host_pending <= 1'b0;
+      end
+      host_read_done <= host_read;
+      host_ack       <= host_read_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (host_req) begin
+      host_addr      <= host_record;
+      host_word_high <= host_high;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (host_read_done) begin
+      host_rdata <= host_word_high ? sram_rdata[63:32] : sram_rdata[31:0];
+    end
+  end
+
+endmodule
