@@ -17,6 +17,12 @@ read_def $::env(DEF)
 
 # The image is drawn by the GUI's own offscreen window.
 proc draw_picture {} {
+  gui::set_display_controls "Layers/*" visible false
+  foreach layer {M5 M6 M7 M8 M9} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Nets/Signal" visible false
   gui::set_display_controls "Nets/Clock" visible false
   gui::set_display_controls "Instances/Physical/*" visible false

@@ -57,6 +57,27 @@ proc read_constraints {file} {
   }
 }
 
+# Stops the flow on an unconstrained endpoint or an unclocked register.
+proc check_constrained {} {
+  tee -quiet -variable ::setup_log {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks}
+  puts -nonewline $::setup_log
+  if {[string trim $::setup_log] ne ""} {
+    error "the constraints leave paths untimed"
+  }
+}
+
+# Slack summary on the log, worst paths and endpoints in files.
+proc report_placed_timing {prefix} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  puts [format "timing: setup WNS %.1f ps, TNS %.1f ps" $worst $total]
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} -digits 1 > $prefix.paths.rpt
+  report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -format end -digits 1 > $prefix.endpoints.rpt
+  report_design_area
+}
+
 proc set_layer_parasitics {} {
   global platform_dir
   source $platform_dir/setRC.tcl
@@ -128,11 +149,62 @@ proc snap {value step {origin 0.0} {direction down}} {
 }
 
 # ---------------------------------------------------------------------------
+# Column regions
+# ---------------------------------------------------------------------------
+# The core split into count columns, west to east, as placement regions.
+# The placer closes a region to cells of no group, so every movable cell
+# must join one.
+proc create_column_regions {count} {
+  set core [[block] getCoreArea]
+  set step [expr {([$core xMax] - [$core xMin]) / $count}]
+  set groups {}
+  for {set index 0} {$index < $count} {incr index} {
+    set region [odb::dbRegion_create [block] column$index]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {[$core xMin] + $index * $step}] [$core yMin] \
+      [expr {[$core xMin] + ($index + 1) * $step}] [$core yMax]
+    lappend groups [odb::dbGroup_create $region column$index]
+  }
+  return $groups
+}
+
+proc column_of {inst count} {
+  set core [[block] getCoreArea]
+  set width [expr {[$core xMax] - [$core xMin]}]
+  set x [expr {[lindex [inst_centre $inst] 0] * [dbu] - [$core xMin]}]
+  set index [expr {int(floor($x * $count / $width))}]
+  return [expr {max(0, min($count - 1, $index))}]
+}
+
+proc remove_regions {} {
+  foreach group [[block] getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  foreach region [[block] getRegions] {
+    odb::dbRegion_destroy $region
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Supplies
 # ---------------------------------------------------------------------------
+# Joins the supply pins of every cell, new ones too, to VDD and VSS. The
+# grid's reach is checked only where every cell stands on a row.
+proc connect_supplies {{legal 1}} {
+  if {[llength [[block] getGlobalConnects]] == 0} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  }
+  global_connect
+  check_supplies $legal
+}
+
 # Stops the flow on any cell supply pin left off its net, or a grid that
 # does not reach every pin.
-proc check_supplies {} {
+proc check_supplies {legal} {
   set open 0
   foreach inst [[block] getInsts] {
     foreach iterm [$inst getITerms] {
@@ -147,8 +219,10 @@ proc check_supplies {} {
   if {$open > 0} {
     error "$open supply pins are not connected"
   }
-  foreach net {VDD VSS} {
-    check_power_grid -net $net
+  if {$legal} {
+    foreach net {VDD VSS} {
+      check_power_grid -net $net
+    }
   }
 }
 
@@ -230,11 +304,13 @@ proc scan_master_for {master_name} {
   return {}
 }
 
-# Swaps every plain flop outside the excluded patterns for its scan twin.
-# The ASAP7 scan flops have QN only, so a flop with Q gets an inverter on D.
-proc swap_scan_flops {exclude} {
+# Swaps every plain flop outside the excluded patterns for its scan twin,
+# with its scan enable on the enable port. The ASAP7 scan flops have QN
+# only, so a flop with Q gets an inverter on D.
+proc swap_scan_flops {exclude enable_port} {
   set db [ord::get_db]
   set block [block]
+  set enable [port_net $enable_port]
   set swapped 0
   set inverted 0
   set kept {}
@@ -266,6 +342,7 @@ proc swap_scan_flops {exclude} {
     set scan_inst [odb::dbInst_create $block [$db findMaster $scan_name] $name]
     $scan_inst setLocation {*}$location
     [$scan_inst findITerm CLK] connect [dict get $nets CLK]
+    [$scan_inst findITerm SE] connect $enable
     [$scan_inst findITerm QN] connect [dict get $nets $output]
     if {$output eq "QN"} {
       [$scan_inst findITerm D] connect [dict get $nets D]
@@ -390,6 +467,8 @@ proc port_net {port_name} {
   return $net
 }
 
+# Frees an output port that the RTL ties low, through its port buffer, for
+# a chain's end. Cells left driving nothing are removed.
 proc free_output_port {port_name} {
   set block [block]
   set bterm [$block findBTerm $port_name]
@@ -401,19 +480,62 @@ proc free_output_port {port_name} {
   }
   foreach iterm [$net getITerms] {
     set driver [$iterm getInst]
-    if {![$iterm isOutputSignal] || ![regexp {^TIE(HI|LO)} [[$driver getMaster] getName]]} {
-      error "$port_name has [$driver getName] on its net, not only a tie cell"
+    if {![$iterm isOutputSignal] || ![constant_driver $driver]} {
+      error "$port_name has [$driver getName] on its net, not only a constant"
     }
     $iterm disconnect
-    set used 0
-    foreach other [$driver getITerms] {
-      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set used 1 }
-    }
-    if {!$used} {
-      odb::dbInst_destroy $driver
-    }
+    remove_unloaded $driver
   }
   return $net
+}
+
+proc constant_driver {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^TIE(HI|LO)} $master]} {
+    return 1
+  }
+  if {[regexp {^BUF} $master]} {
+    set input [[$inst findITerm A] getNet]
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [constant_driver [$iterm getInst]]
+      }
+    }
+  }
+  return 0
+}
+
+proc remove_unloaded {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return
+    }
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+      foreach iterm $drivers {
+        $iterm disconnect
+        remove_unloaded [$iterm getInst]
+      }
+      odb::dbNet_destroy $net
+    }
+  }
 }
 
 # Stitches one chain: scan_in port, each flop's SI from the QN before it,
@@ -441,10 +563,14 @@ proc stitch_chain {flops scan_in scan_out} {
   set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt] $buffer_name]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $out_net
-  $buffer setLocation {*}[[$last getBBox] ll]
+  set box [$last getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
-# Buffers a high-fanout net as a tree by recursive bisection of its loads.
+# Buffers a high-fanout net as a tree by recursive bisection of its loads,
+# up to one root buffer at the driver.
 proc build_buffer_tree {net_name master fanout prefix} {
   set block [block]
   set net [$block findNet $net_name]
@@ -457,7 +583,7 @@ proc build_buffer_tree {net_name master fanout prefix} {
   }
   set level 0
   set buffers {}
-  while {[llength $sinks] > $fanout} {
+  while {[llength $sinks] > 1} {
     set next {}
     set index 0
     foreach group [bisect $sinks $fanout] {

@@ -76,36 +76,35 @@ foreach sram $srams {
 # ---------------------------------------------------------------------------
 # Keep-outs
 # ---------------------------------------------------------------------------
-# The rows stop 1.08 um short of each SRAM (cut with the taps). West of that,
-# a strip at reduced density keeps room for about five hold buffers on every
-# SRAM input, which the fast corner will need.
-set hold_buffer   [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set sram_inputs   0
+# The rows stop short of each SRAM (cut with the taps). West of that, a soft
+# blockage keeps the placer out of a strip that holds about five hold
+# buffers on every SRAM input, which the fast corner will need; legalization
+# may use it.
+set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set sram_inputs 0
 foreach mterm [$sram_master getMTerms] {
   if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
     incr sram_inputs
   }
 }
-set hold_area     [expr {5 * $sram_inputs * [master_area $hold_buffer]}]
-set hold_density  40
-set hold_width    [snap [expr {$hold_area / ($sram_height * (1 - $hold_density / 100.0))}] $site_width 0 up]
+set hold_area  [expr {5 * $sram_inputs * [master_area $hold_buffer]}]
+set hold_width [snap [expr {$hold_area / $sram_height}] $site_width 0 up]
 lassign $macro_row_halo row_halo_x row_halo_y
 
-puts "keep-out: $sram_inputs SRAM inputs, hold room [format %.1f $hold_area] um2, strip [format %.3f $hold_width] um at $hold_density%"
+puts "keep-out: $sram_inputs SRAM inputs, hold room [format %.1f $hold_area] um2, strip [format %.3f $hold_width] um"
 
 foreach sram $srams {
   set box [$sram getBBox]
   set x_high [expr {[um [$box xMin]] - $row_halo_x}]
   set x_low  [expr {$x_high - $hold_width}]
-  create_blockage -region [list $x_low [um [$box yMin]] $x_high [um [$box yMax]]] \
-    -max_density $hold_density
+  create_blockage -region [list $x_low [um [$box yMin]] $x_high [um [$box yMax]]] -soft
 }
 
 # ---------------------------------------------------------------------------
 # Scan flops
 # ---------------------------------------------------------------------------
 # The partition has no synchronizer, so every flop becomes a scan flop.
-set kept [swap_scan_flops {}]
+set kept [swap_scan_flops {} scan_en]
 if {[llength $kept] > 0} {
   error "[llength $kept] flops have no scan twin"
 }

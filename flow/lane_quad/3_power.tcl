@@ -47,6 +47,6 @@ define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -voltage_domains COR
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
-check_supplies
+connect_supplies
 
 save_stage 3_power

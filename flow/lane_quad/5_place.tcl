@@ -1,0 +1,44 @@
+# ===========================================================================
+# 5_place.tcl : lane quad timing-driven placement
+# ===========================================================================
+
+source flow/common/settings.tcl
+source flow/common/procs.tcl
+
+open_stage 4_scan
+read_constraints $::env(SDC)
+set_layer_parasitics
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers(lane_quad) -] -clock [join $clock_layers(lane_quad) -]
+
+check_constrained
+
+# ---------------------------------------------------------------------------
+# Global placement
+# ---------------------------------------------------------------------------
+# Starts from the column placement, which the chains were ordered by. The
+# netlist stays as it is while the columns hold, since new buffers would
+# join no column. With the columns lifted, a second pass from those places
+# buffers and sizes for timing.
+global_placement -timing_driven -skip_initial_place -keep_resize_below_overflow 0 \
+  -density $place_density -random_seed 1
+remove_regions
+global_placement -timing_driven -incremental -density $place_density -random_seed 1
+
+# ---------------------------------------------------------------------------
+# Ports and electrical repair
+# ---------------------------------------------------------------------------
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# ---------------------------------------------------------------------------
+# Legal placement
+# ---------------------------------------------------------------------------
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+connect_supplies
+report_placed_timing $run_dir/5_place
+save_stage 5_place
