@@ -1,0 +1,91 @@
+# ===========================================================================
+# flow.mk : layout stages of both levels
+# ===========================================================================
+
+include tools/pnr.mk
+
+PNR_DIR     ?= $(BUILD)/pnr
+PNR_THREADS ?= 4
+PNR_COMMON  := flow/common/settings.tcl flow/common/procs.tcl
+PNR_VIEWS   := slow typical fast
+
+NETLIST_lane_quad  ?= $(BUILD)/synth/lane_quad/synth.v
+NETLIST_treehopper ?= $(BUILD)/synth/treehopper/synth.v
+PNR_SDC_lane_quad  := constraints/lane_quad_func.sdc
+PNR_SDC_treehopper := constraints/treehopper_func.sdc
+
+LANE_QUAD_PNR_VIEWS := $(PNR_DIR)/lane_quad/views
+PNR_BLOCKS_lane_quad  :=
+PNR_BLOCKS_treehopper := $(LANE_QUAD_PNR_VIEWS)/lane_quad.lef \
+                         $(foreach view,$(PNR_VIEWS),$(LANE_QUAD_PNR_VIEWS)/lane_quad_$(view).lib)
+
+pnr_env = DESIGN=$(1) RUN_DIR=$(PNR_DIR)/$(1) NETLIST=$(NETLIST_$(1)) \
+          SDC=$(PNR_SDC_$(1)) PNR_THREADS=$(PNR_THREADS) BLOCK_VIEWS=$(LANE_QUAD_PNR_VIEWS)
+
+# Runs one script of a level into its log; the log's tail shows a failure.
+# $(1) level, $(2) script, $(3) log name, $(4) extra environment
+define pnr_run
+	mkdir -p $(PNR_DIR)/$(1)
+	$(call pnr_env,$(1)) $(4) $(PNR) flow/$(1)/$(2).tcl > $(PNR_DIR)/$(1)/$(3).log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/$(1)/$(3).log; exit 1; }
+endef
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+# Each stage reads the database of the one before, so a change restarts the
+# flow from the stage that changed.
+# $(1) level, $(2) stage, $(3) previous stage or nothing
+define pnr_stage_rule
+$(PNR_DIR)/$(1)/$(2).odb: flow/$(1)/$(2).tcl $(if $(3),$(PNR_DIR)/$(1)/$(3).odb,$(NETLIST_$(1)) $(PNR_BLOCKS_$(1))) $(PNR_SDC_$(1)) $(PNR_COMMON)
+	$$(call pnr_run,$(1),$(2),$(2))
+endef
+
+PNR_ORDER := 1_floorplan:- 2_pins:1_floorplan 3_power:2_pins 4_scan:3_power 5_place:4_scan
+pnr_pair   = $(subst :, ,$(1))
+$(foreach level,lane_quad treehopper,\
+  $(foreach pair,$(PNR_ORDER),\
+    $(eval $(call pnr_stage_rule,$(level),$(word 1,$(call pnr_pair,$(pair))),$(filter-out -,$(word 2,$(call pnr_pair,$(pair))))))))
+
+# ---------------------------------------------------------------------------
+# Partition views
+# ---------------------------------------------------------------------------
+$(LANE_QUAD_PNR_VIEWS)/lane_quad.lef: flow/lane_quad/6_abstract.tcl $(PNR_DIR)/lane_quad/5_place.odb $(PNR_COMMON)
+	$(call pnr_run,lane_quad,6_abstract,6_abstract)
+
+$(LANE_QUAD_PNR_VIEWS)/lane_quad_%.lib: flow/lane_quad/7_timing_view.tcl $(PNR_DIR)/lane_quad/5_place.odb $(PNR_SDC_lane_quad) $(PNR_COMMON)
+	$(call pnr_run,lane_quad,7_timing_view,7_timing_view_$*,VIEW=$*)
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+# pnr-LEVEL: through placement; pnr-views: the partition's abstract and
+# timing views; pnr-check-LEVEL: floorplan and scan targets; pnr-early-LEVEL:
+# the sign-off command's early checks on the placed DEF; pnr-picture-LEVEL:
+# a picture of the placed level.
+.PHONY: pnr pnr-views $(addprefix pnr-,lane_quad treehopper) \
+        $(addprefix pnr-check-,lane_quad treehopper) \
+        $(addprefix pnr-early-,lane_quad treehopper) \
+        $(addprefix pnr-picture-,lane_quad treehopper)
+
+pnr: pnr-lane_quad pnr-treehopper
+pnr-lane_quad: $(PNR_DIR)/lane_quad/5_place.odb
+pnr-treehopper: $(PNR_DIR)/treehopper/5_place.odb
+pnr-views: $(PNR_BLOCKS_treehopper)
+
+$(addprefix pnr-check-,lane_quad treehopper): pnr-check-%: $(PNR_DIR)/%/5_place.odb
+	DESIGN=$* RUN_DIR=$(PNR_DIR)/$* NETLIST=$(NETLIST_$*) BLOCK_VIEWS=$(LANE_QUAD_PNR_VIEWS) \
+	  openroad -exit scripts/check_$*.tcl
+
+$(addprefix pnr-early-,lane_quad treehopper): pnr-early-%: $(PNR_DIR)/%/5_place.odb
+	$(SIGNOFF) run signoff/$*.toml --early $(PNR_DIR)/$*/5_place.def
+
+$(addprefix pnr-picture-,lane_quad treehopper): pnr-picture-%: $(PNR_DIR)/%/5_place.odb
+	mkdir -p doc/images
+	DEF=$(PNR_DIR)/$*/5_place.def IMAGE=doc/images/$*_placed.png \
+	  EXTRA_LEFS="$(if $(filter treehopper,$*),$(LANE_QUAD_PNR_VIEWS)/lane_quad.lef)" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/common/picture.tcl > $(PNR_DIR)/$*/picture.log 2>&1
+
+.PHONY: clean-pnr
+clean-pnr:
+	rm -rf $(PNR_DIR)

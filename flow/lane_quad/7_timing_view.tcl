@@ -1,0 +1,31 @@
+# ===========================================================================
+# 7_timing_view.tcl : lane quad timing view of one corner
+# ===========================================================================
+
+source flow/common/settings.tcl
+source flow/common/procs.tcl
+
+# One session a corner: with several corners loaded, every view gets the
+# slow corner's clock-to-output and hides hold misses at the top.
+set view $::env(VIEW)
+set tags {slow SS typical TT fast FF}
+open_stage 5_place [dict get $tags $view]
+file mkdir $run_dir/views
+
+# The view is written from the constraints less set_driving_cell, since
+# the port's driving cell would count into every arc.
+set view_sdc $run_dir/views/lane_quad_view.sdc
+set input [open $::env(SDC)]
+set output [open $view_sdc w]
+while {[gets $input line] >= 0} {
+  if {![regexp {^\s*set_driving_cell} $line]} {
+    puts $output $line
+  }
+}
+close $input
+close $output
+
+read_constraints $view_sdc
+set_layer_parasitics
+estimate_parasitics -placement
+write_timing_model -library_name lane_quad_$view -cell_name lane_quad $run_dir/views/lane_quad_$view.lib
