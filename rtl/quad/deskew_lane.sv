@@ -286,7 +286,6 @@ module deskew_lane
   logic [7:0]  fetch_addr;
   logic [31:0] fetch_data;
   logic [2:0]  fetch_tag;
-  logic        dsk_gclk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -315,23 +314,19 @@ module deskew_lane
     end
   end
 
-  clock_gate u_dsk_gate (
-    .clk     (clk),
-    .en      (fetch_valid || !rst_n),
-    .test_en (scan_en),
-    .gclk    (dsk_gclk)
-  );
-
-  always_ff @(posedge dsk_gclk) begin
+  // Port flops stay on the ungated clock
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       dsk_start <= 1'b0;
-    end else begin
+    end else if (fetch_valid) begin
       dsk_start <= fetch_tag[2];
     end
   end
 
-  always_ff @(posedge dsk_gclk) begin
-    dsk_word <= {fetch_tag[1:0], fetch_data};
+  always_ff @(posedge clk) begin
+    if (fetch_valid) begin
+      dsk_word <= {fetch_tag[1:0], fetch_data};
+    end
   end
 
   // ---------------------------------------------------------------------------

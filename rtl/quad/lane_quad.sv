@@ -82,17 +82,11 @@ module lane_quad
 
   // Payload row
   logic [127:0] pay_word;
-  logic         pay_gclk;
 
-  clock_gate u_pay_gate (
-    .clk     (clk),
-    .en      (pay_valid),
-    .test_en (scan_en),
-    .gclk    (pay_gclk)
-  );
-
-  always_ff @(posedge pay_gclk) begin
-    pay_word <= pay_data;
+  always_ff @(posedge clk) begin
+    if (pay_valid) begin
+      pay_word <= pay_data;
+    end
   end
 
   // Transmit and alignment controls

@@ -73,7 +73,6 @@ module quad_regs
   logic                  request_write;
   logic [9:0]            request_addr;
   logic [WDATA_BITS-1:0] request_wdata;
-  logic                  request_gclk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -83,17 +82,13 @@ module quad_regs
     end
   end
 
-  clock_gate u_request_gate (
-    .clk     (clk),
-    .en      (reg_req),
-    .test_en (scan_en),
-    .gclk    (request_gclk)
-  );
-
-  always_ff @(posedge request_gclk) begin
-    request_write <= reg_write;
-    request_addr  <= reg_addr;
-    request_wdata <= reg_wdata[WDATA_BITS-1:0];
+  // Port flops stay on the ungated clock
+  always_ff @(posedge clk) begin
+    if (reg_req) begin
+      request_write <= reg_write;
+      request_addr  <= reg_addr;
+      request_wdata <= reg_wdata[WDATA_BITS-1:0];
+    end
   end
 
   logic       access_valid;
