@@ -3,25 +3,23 @@
 // ===========================================================================
 
 module rx_reversal (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
+  input  logic              clk,
+  input  logic              rst_n,
 
-  input  logic             reversed,
+  input  logic              reversed,
   input  logic [3:0][135:0] dsk_data,
-  input  logic [3:0][3:0]  dsk_start,
-  input  logic [3:0]       dsk_valid,
+  input  logic [3:0][3:0]   dsk_start,
+  input  logic [3:0]        dsk_valid,
 
-  output logic [543:0]     trc_data,
-  output logic [15:0]      trc_start,
-  output logic             trc_valid
+  output logic [543:0]      trc_data,
+  output logic [15:0]       trc_start,
+  output logic              trc_valid
 );
 
   logic [15:0][33:0] lane_data;
   logic [15:0]       lane_start;
   logic [3:0]        reverse_select;
   logic              word_valid;
-  logic [3:0]        group_clock;
 
   // Physical lane 4q+j is field j of partition q
   for (genvar lane = 0; lane < 16; lane++) begin : g_lane
@@ -52,29 +50,14 @@ module rx_reversal (
   // North output flops
   // ---------------------------------------------------------------------------
 
-  // Field i takes physical lane i, or lane 15-i under reversal
-  for (genvar group = 0; group < 4; group++) begin : g_group
-    clock_gate u_gate (
-      .clk     (clk),
-      .en      (word_valid),
-      .test_en (scan_en),
-      .gclk    (group_clock[group])
-    );
-
-    logic [3:0][33:0] field_data;
-    logic [3:0]       field_start;
-
-    for (genvar j = 0; j < 4; j++) begin : g_field
-      localparam int FIELD = 4 * group + j;
-
-      always_ff @(posedge group_clock[group]) begin
-        field_data[j]  <= reverse_select[group] ? lane_data[15 - FIELD] : lane_data[FIELD];
-        field_start[j] <= reverse_select[group] ? lane_start[15 - FIELD] : lane_start[FIELD];
-      end
+  // The trc_ pin flops stay on the ungated clock to keep their arrival near
+  // the mean. They take a word every cycle, and a field is undefined while
+  // trc_valid is low.
+  for (genvar field = 0; field < 16; field++) begin : g_field
+    always_ff @(posedge clk) begin
+      trc_data[34*field +: 34] <= reverse_select[field / 4] ? lane_data[15 - field] : lane_data[field];
+      trc_start[field]         <= reverse_select[field / 4] ? lane_start[15 - field] : lane_start[field];
     end
-
-    assign trc_data[136*group +: 136] = field_data;
-    assign trc_start[4*group +: 4]    = field_start;
   end
 
 endmodule

@@ -424,7 +424,6 @@ module treehopper (
   rx_reversal u_rx_reversal (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
     .reversed  (reversed),
     .dsk_data  (dsk_data),
     .dsk_start (dsk_start),
