@@ -5,6 +5,7 @@
 module event_log (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [3:0]       record_valid,
   input  logic [3:0][1:0]  record_lane,
@@ -26,46 +27,64 @@ module event_log (
   // Cycles from the partition's log port to this unit's input
   localparam int RECORD_DELAY = 2;
 
-  logic [39:0] record_time;
+  logic [39:0]       record_time;
+  logic              write_slot;
 
-  logic [2:0]  valid_count;
-  logic        merged_valid;
-  logic [63:0] merged_record;
-  logic [1:0]  merged_drops;
+  logic [2:0]        valid_count;
+  logic              merged_valid;
+  logic [63:0]       merged_record;
+  logic [1:0]        merged_drops;
 
-  logic [1:0]  queue_count;
-  logic [63:0] queue_head;
-  logic [63:0] queue_tail;
-  logic        queue_push;
-  logic        queue_pop;
-  logic        queue_drop;
+  logic [1:0]        queue_count;
+  logic              queue_write_index;
+  logic              queue_read_index;
+  logic [1:0]        queue_clock;
+  logic [1:0][63:0]  queue_record;
+  logic              queue_push;
+  logic              queue_pop;
+  logic              queue_accept;
+  logic              queue_drop;
 
-  logic [7:0]  write_pointer;
-  logic        wrapped;
-  logic [32:0] dropped_sum;
+  logic [7:0]        write_pointer;
+  logic              wrapped;
+  logic [2:0]        drop_count;
+  logic [32:0]       dropped_sum;
 
-  logic        host_pending;
-  logic        host_read;
-  logic        host_read_done;
-  logic        host_word_high;
-  logic [7:0]  host_addr;
-  logic        sram_enable;
-  logic [7:0]  sram_addr;
-  logic [63:0] sram_rdata;
+  logic              host_pending;
+  logic              host_read;
+  logic              host_read_done;
+  logic              host_word_high;
+  logic [7:0]        host_addr;
+  logic              sram_enable;
+  logic [7:0]        sram_addr;
+  logic [63:0]       sram_rdata;
 
   // ---------------------------------------------------------------------------
   // Timestamp
   // ---------------------------------------------------------------------------
 
+  time_counter u_time (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .count (time_stamp)
+  );
+
   // Records carry the time at which they were at the partition's port, so
   // a second counter runs RECORD_DELAY cycles behind the timestamp.
+  time_counter #(
+    .RESET_VALUE (-40'(RECORD_DELAY))
+  ) u_record_time (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .count (record_time)
+  );
+
+  // Even timestamp cycles, known a cycle ahead
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      time_stamp  <= '0;
-      record_time <= -40'(RECORD_DELAY);
+      write_slot <= 1'b1;
     end else begin
-      time_stamp  <= time_stamp + 40'd1;
-      record_time <= record_time + 40'd1;
+      write_slot <= time_stamp[0];
     end
   end
 
@@ -105,33 +124,38 @@ module event_log (
 
   // Records are written in even cycles of the timestamp and host reads use
   // odd ones. Two records can wait, and a third is dropped.
-  assign queue_push = merged_valid;
-  assign queue_pop  = ~time_stamp[0] & (queue_count != 2'd0);
-  assign queue_drop = queue_push & ~queue_pop & (queue_count == 2'd2);
+  assign queue_push   = merged_valid;
+  assign queue_pop    = write_slot & (queue_count != 2'd0);
+  assign queue_accept = queue_push & ((queue_count != 2'd2) | queue_pop);
+  assign queue_drop   = queue_push & ~queue_accept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_count <= '0;
-    end else if (queue_push && !queue_pop && queue_count != 2'd2) begin
-      queue_count <= queue_count + 2'd1;
-    end else if (queue_pop && !queue_push) begin
-      queue_count <= queue_count - 2'd1;
+      queue_count       <= '0;
+      queue_write_index <= 1'b0;
+      queue_read_index  <= 1'b0;
+    end else begin
+      queue_count       <= queue_count + 2'(queue_accept) - 2'(queue_pop);
+      queue_write_index <= queue_write_index ^ queue_accept;
+      queue_read_index  <= queue_read_index ^ queue_pop;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      queue_head <= (queue_count == 2'd2 || !queue_push) ? queue_tail : merged_record;
-      if (queue_count == 2'd2 && queue_push) begin
-        queue_tail <= merged_record;
-      end
-    end else if (queue_push) begin
-      if (queue_count == 2'd0) begin
-        queue_head <= merged_record;
-      end else if (queue_count == 2'd1) begin
-        queue_tail <= merged_record;
-      end
+  for (genvar index = 0; index < 2; index++) begin : g_queue
+    logic [63:0] entry;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (queue_accept & (queue_write_index == 1'(index))),
+      .test_en (scan_en),
+      .gclk    (queue_clock[index])
+    );
+
+    always_ff @(posedge queue_clock[index]) begin
+      entry <= merged_record;
     end
+
+    assign queue_record[index] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -152,7 +176,16 @@ module event_log (
   // Dropped records
   // ---------------------------------------------------------------------------
 
-  assign dropped_sum = {1'b0, log_dropped} + 33'(merged_drops) + 33'(queue_drop);
+  // The count of one cycle is added in the next, to keep the adder short
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_count <= '0;
+    end else begin
+      drop_count <= 3'(merged_drops) + 3'(queue_drop);
+    end
+  end
+
+  assign dropped_sum = {1'b0, log_dropped} + 33'(drop_count);
 
   always_ff @(posedge clk) begin
     if (!rst_n || dropped_clear) begin
@@ -168,7 +201,7 @@ module event_log (
   // Log SRAM
   // ---------------------------------------------------------------------------
 
-  assign host_read   = host_pending & time_stamp[0];
+  assign host_read   = host_pending & ~write_slot;
   assign sram_enable = queue_pop | host_read;
   assign sram_addr   = queue_pop ? write_pointer : host_addr;
 
@@ -177,7 +210,7 @@ module event_log (
     .en      (sram_enable),
     .wr_en   (queue_pop),
     .addr    (sram_addr),
-    .wr_data (queue_head),
+    .wr_data (queue_record[queue_read_index]),
     .rd_data (sram_rdata)
   );
 

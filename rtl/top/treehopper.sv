@@ -365,6 +365,7 @@ module treehopper (
   event_log u_event_log (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .record_valid  (record_valid),
     .record_lane   (record_lane),
     .record_code   (record_code),
