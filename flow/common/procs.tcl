@@ -149,6 +149,38 @@ proc snap {value step {origin 0.0} {direction down}} {
 }
 
 # ---------------------------------------------------------------------------
+# Macro keep-outs
+# ---------------------------------------------------------------------------
+# The kit's SRAMs have every pin on one edge (west when upright, east when
+# mirrored) and need about five hold buffers an input at the fast corner. A
+# soft blockage keeps the placer out of a strip on the pin side, beyond the
+# rows' halo, that holds them; legalization may use it.
+proc reserve_hold_room {inst row_halo_x} {
+  set master [$inst getMaster]
+  set inputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    }
+  }
+  set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set box [$inst getBBox]
+  set height [um [expr {[$box yMax] - [$box yMin]}]]
+  set area [expr {5 * $inputs * [master_area $buffer]}]
+  set width [snap [expr {$area / $height}] 0.054 0 up]
+  if {[$inst getOrient] in {R0 MX}} {
+    set x_high [expr {[um [$box xMin]] - $row_halo_x}]
+    set x_low [expr {$x_high - $width}]
+  } else {
+    set x_low [expr {[um [$box xMax]] + $row_halo_x}]
+    set x_high [expr {$x_low + $width}]
+  }
+  create_blockage -region [list $x_low [um [$box yMin]] $x_high [um [$box yMax]]] -soft
+  puts [format "keep-out: %s, %d inputs, hold room %.1f um2, strip %.3f um" \
+    [$inst getName] $inputs $area $width]
+}
+
+# ---------------------------------------------------------------------------
 # Column regions
 # ---------------------------------------------------------------------------
 # The core split into count columns, west to east, as placement regions.
@@ -229,28 +261,33 @@ proc check_supplies {legal} {
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
-# Spreads ports evenly over a span of one edge, in the order given, on tracks.
-proc place_pin_span {ports edge x_low x_high} {
-  global pin_layer
+# Spreads ports evenly over a span of one edge, in the order given, on the
+# tracks of the pin layer: south and north edges on M5, west and east on M4.
+proc place_pin_span {ports edge low high} {
   set count [llength $ports]
   if {$count == 0} { return }
   set die [[block] getDieArea]
+  set length 0.192
   set pitch 0.048
   set offset 0.012
-  set step [expr {($x_high - $x_low) / $count}]
+  set step [expr {($high - $low) / $count}]
   if {$step < 2 * $pitch} {
-    error "[llength $ports] pins do not fit between $x_low and $x_high"
+    error "$count pins do not fit between $low and $high"
   }
-  set length 0.192
-  if {$edge eq "south"} {
-    set y [expr {[um [$die yMin]] + $length / 2}]
-  } else {
-    set y [expr {[um [$die yMax]] - $length / 2}]
+  switch $edge {
+    south { set layer M5; set fixed [expr {[um [$die yMin]] + $length / 2}] }
+    north { set layer M5; set fixed [expr {[um [$die yMax]] - $length / 2}] }
+    west  { set layer M4; set fixed [expr {[um [$die xMin]] + $length / 2}] }
+    east  { set layer M4; set fixed [expr {[um [$die xMax]] - $length / 2}] }
   }
   set index 0
   foreach port $ports {
-    set x [snap [expr {$x_low + ($index + 0.5) * $step}] $pitch $offset]
-    place_pin -pin_name $port -layer $pin_layer -location [list $x $y] -pin_size [list 0.024 $length]
+    set along [snap [expr {$low + ($index + 0.5) * $step}] $pitch $offset]
+    if {$edge in {south north}} {
+      place_pin -pin_name $port -layer $layer -location [list $along $fixed] -pin_size [list 0.024 $length]
+    } else {
+      place_pin -pin_name $port -layer $layer -location [list $fixed $along] -pin_size [list $length 0.024]
+    }
     incr index
   }
 }
@@ -338,9 +375,13 @@ proc swap_scan_flops {exclude enable_port} {
       }
     }
     set location [$inst getLocation]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block [$db findMaster $scan_name] $name]
     $scan_inst setLocation {*}$location
+    if {$group ne "NULL"} {
+      $group addInst $scan_inst
+    }
     [$scan_inst findITerm CLK] connect [dict get $nets CLK]
     [$scan_inst findITerm SE] connect $enable
     [$scan_inst findITerm QN] connect [dict get $nets $output]

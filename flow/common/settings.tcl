@@ -79,6 +79,16 @@ proc macro_lef_files {} {
   return $files
 }
 
+# The top reads the partition by its abstract and the timing view of the
+# corner.
+if {$design eq "treehopper"} {
+  set block_views      $::env(BLOCK_VIEWS)
+  set extra_lefs       [list $block_views/lane_quad.lef]
+  set extra_libs(SS)   [list $block_views/lane_quad_slow.lib]
+  set extra_libs(TT)   [list $block_views/lane_quad_typical.lib]
+  set extra_libs(FF)   [list $block_views/lane_quad_fast.lib]
+}
+
 # ---------------------------------------------------------------------------
 # Layers
 # ---------------------------------------------------------------------------
@@ -87,7 +97,6 @@ set signal_layers(lane_quad)  {M2 M6}
 set signal_layers(treehopper) {M2 M7}
 set clock_layers(lane_quad)   {M4 M6}
 set clock_layers(treehopper)  {M4 M7}
-set pin_layer                 M5
 
 # ---------------------------------------------------------------------------
 # Placement

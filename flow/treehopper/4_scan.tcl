@@ -1,0 +1,60 @@
+# ===========================================================================
+# 4_scan.tcl : top scan chains and scan enable tree
+# ===========================================================================
+
+source flow/common/settings.tcl
+source flow/common/procs.tcl
+
+open_stage 3_power
+read_constraints $::env(SDC)
+set_layer_parasitics
+
+# ---------------------------------------------------------------------------
+# First placement
+# ---------------------------------------------------------------------------
+global_placement -density $place_density -random_seed 1
+
+# ---------------------------------------------------------------------------
+# Chains
+# ---------------------------------------------------------------------------
+# The partitions' chains use scan_in[15:0]. The top's own flops form four
+# chains on clk, of equal length west to east along the strip, on
+# scan_in[19:16], and one on aclk on scan_in[20], so no chain crosses a
+# domain.
+set by_clock [dict create clk {} aclk {}]
+foreach inst [scan_flops] {
+  set clock [flop_clock $inst]
+  if {![dict exists $by_clock $clock]} {
+    error "[$inst getName] is clocked by $clock"
+  }
+  dict lappend by_clock $clock $inst
+}
+
+set chains {}
+set index 16
+foreach group [split_by_x [dict get $by_clock clk] 4] {
+  lappend chains [list chain$index "scan_in\[$index\]" "scan_out\[$index\]" clk [order_chain $group 2.7]]
+  incr index
+}
+lappend chains [list chain20 "scan_in\[20\]" "scan_out\[20\]" aclk [order_chain [dict get $by_clock aclk] 2.7]]
+
+foreach chain $chains {
+  lassign $chain name scan_in scan_out clock flops
+  set out_buffer [stitch_chain $flops $scan_in $scan_out]
+  set_dont_touch [$out_buffer getName]
+  puts "scan: $name on $clock, [llength $flops] flops"
+}
+write_chain_record $run_dir/scan_chains.txt $chains
+
+# ---------------------------------------------------------------------------
+# Scan enable
+# ---------------------------------------------------------------------------
+# The partitions' scan_en pins join the tree's leaves like any other load.
+set tree [build_buffer_tree scan_en BUFx4_ASAP7_75t_L 24 scan_en_tree]
+foreach buffer $tree {
+  set_dont_touch [$buffer getName]
+  set_dont_touch [[[$buffer findITerm Y] getNet] getName]
+}
+
+connect_supplies 0
+save_stage 4_scan

@@ -1,0 +1,37 @@
+# ===========================================================================
+# 5_place.tcl : top timing-driven placement
+# ===========================================================================
+
+source flow/common/settings.tcl
+source flow/common/procs.tcl
+
+open_stage 4_scan
+read_constraints $::env(SDC)
+set_layer_parasitics
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers(treehopper) -] -clock [join $clock_layers(treehopper) -]
+
+check_constrained
+
+# ---------------------------------------------------------------------------
+# Global placement
+# ---------------------------------------------------------------------------
+global_placement -timing_driven -skip_initial_place -density $place_density -random_seed 1
+
+# ---------------------------------------------------------------------------
+# Ports and electrical repair
+# ---------------------------------------------------------------------------
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# ---------------------------------------------------------------------------
+# Legal placement
+# ---------------------------------------------------------------------------
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+connect_supplies
+report_placed_timing $run_dir/5_place
+save_stage 5_place
