@@ -100,10 +100,12 @@ module lane_quad
   logic read;
   logic read_fetch;
 
+  // run and run_last reset high, so a pay_run still high after a reset is
+  // not taken as a start.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      run        <= 1'b0;
-      run_last   <= 1'b0;
+      run        <= 1'b1;
+      run_last   <= 1'b1;
       arm        <= 1'b0;
       arm_last   <= 1'b0;
       go         <= 1'b0;
