@@ -120,6 +120,7 @@ proc core_area {} {
   return [expr {[um [$core dx]] * [um [$core dy]]}]
 }
 
+# A target of 0 leaves the starting utilization unchecked.
 proc check_utilization {target tolerance placed_limit} {
   set macro_area 0.0
   set cell_area 0.0
@@ -132,12 +133,14 @@ proc check_utilization {target tolerance placed_limit} {
       set cell_area [expr {$cell_area + $area}]
     }
   }
-  set synthesized [netlist_area $::env(NETLIST)]
-  set start [expr {($synthesized + $macro_area) / [core_area]}]
   set placed [expr {($cell_area + $macro_area) / [core_area]}]
-  result utilization:start [expr {abs($start - $target) <= $tolerance}] \
-    [format "synthesized cells and macros %.1f%% of the core, target %.0f%% +- %.0f" \
-      [expr {100 * $start}] [expr {100 * $target}] [expr {100 * $tolerance}]]
+  if {$target > 0} {
+    set synthesized [netlist_area $::env(NETLIST)]
+    set start [expr {($synthesized + $macro_area) / [core_area]}]
+    result utilization:start [expr {abs($start - $target) <= $tolerance}] \
+      [format "synthesized cells and macros %.1f%% of the core, target %.0f%% +- %.0f" \
+        [expr {100 * $start}] [expr {100 * $target}] [expr {100 * $tolerance}]]
+  }
   result utilization:placed [expr {$placed <= $placed_limit}] \
     [format "placed %.1f%% of the core, at most %.0f%%" [expr {100 * $placed}] [expr {100 * $placed_limit}]]
 }
