@@ -28,12 +28,21 @@ module align_search
   output logic [2:0]       align_error
 );
 
-  localparam int QUIET_CYCLES = 256;
-
-  // An aln_seen that reaches the search in its first four armed cycles left
-  // its lane before aln_arm arrived there: one cycle to the port flop, two
-  // in the partition and one back through the port flop.
+  // An aln_seen reaches the search 3 cycles after its SKP was at the pins,
+  // and aln_arm reaches the lanes 1 cycle after the search arms. A SKP seen
+  // in the first four armed cycles therefore reached its lane unarmed and
+  // cancels the arm.
   localparam int CANCEL_CYCLES = 4;
+
+  // The lanes must have had no SKP for 256 cycles when the arm reaches
+  // them. The search sees 252 of them and the cancel window the other 4.
+  localparam int QUIET_CYCLES = 256 - CANCEL_CYCLES;
+
+  // Strobes of words stored under the previous marker still arrive for a few
+  // cycles after aln_arm falls (the port flops both ways, and the partition
+  // clears its marker a cycle after it sees the fall). The search keeps
+  // aln_arm low for 8 cycles before it arms again.
+  localparam int DRAIN_CYCLES = 8;
 
   // SKP interval counter value for "no SKP within 512 cycles"
   localparam logic [9:0] INTERVAL_CLEAR = 10'd513;
@@ -54,6 +63,8 @@ module align_search
   logic [15:0]       seen;
   logic [15:0]       written;
   logic [7:0]        quiet_count;
+  logic              quiet;
+  logic [2:0]        quiet_age;
   logic [2:0]        armed_age;
   logic              cancel;
 
@@ -123,7 +134,7 @@ module align_search
         QUIET: begin
           if (fail) begin
             state_next = FAILED;
-          end else if (quiet_count == 8'(QUIET_CYCLES - 1) && !(|seen)) begin
+          end else if (quiet && quiet_age == 3'(DRAIN_CYCLES - 1)) begin
             state_next = ARMED;
           end
         end
@@ -161,11 +172,23 @@ module align_search
     end
   end
 
+  // Cycles without a SKP on an enabled lane, counted in every state so that
+  // a quiet link arms soon after the host's ARM
   always_ff @(posedge clk) begin
-    if (!rst_n || state != QUIET || arm || |seen) begin
+    if (!rst_n || |seen) begin
       quiet_count <= '0;
-    end else begin
+    end else if (quiet_count != 8'(QUIET_CYCLES - 1)) begin
       quiet_count <= quiet_count + 8'd1;
+    end
+  end
+
+  assign quiet = (quiet_count == 8'(QUIET_CYCLES - 1)) & ~|seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != QUIET || arm) begin
+      quiet_age <= '0;
+    end else if (quiet_age != 3'(DRAIN_CYCLES - 1)) begin
+      quiet_age <= quiet_age + 3'd1;
     end
   end
 
@@ -240,9 +263,11 @@ module align_search
   // SKP interval
   // ---------------------------------------------------------------------------
 
+  // Counted in every state, so a SKP before the ARM counts as the first of
+  // a pair
   for (genvar lane = 0; lane < 16; lane++) begin : g_interval
     always_ff @(posedge clk) begin
-      if (!rst_n || arm) begin
+      if (!rst_n) begin
         interval[lane] <= INTERVAL_CLEAR;
       end else if (seen[lane]) begin
         interval[lane] <= 10'd1;
