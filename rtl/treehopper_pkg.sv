@@ -70,30 +70,58 @@ package treehopper_pkg;
   // Scrambler
   // ---------------------------------------------------------------------------
 
-  function automatic logic [22:0] lfsr_step(input logic [22:0] state);
-    lfsr_step = {state[21:0], state[22] ^ state[20] ^ state[15] ^ state[7] ^ state[4] ^ state[1]};
+  // The 32 steps of a word are flattened into one mask per bit, so each bit
+  // is a single XOR tree of the state rather than a chain of 32 steps.
+  typedef logic [22:0][22:0] lfsr_masks_t;
+  typedef logic [31:0][22:0] stream_masks_t;
+
+  function automatic lfsr_masks_t lfsr_step_masks(input lfsr_masks_t masks);
+    lfsr_step_masks = {masks[21:0], masks[22] ^ masks[20] ^ masks[15] ^ masks[7] ^ masks[4] ^ masks[1]};
   endfunction
+
+  function automatic lfsr_masks_t lfsr_identity_masks();
+    lfsr_masks_t masks;
+    for (int k = 0; k < 23; k++) begin
+      masks[k] = 23'd1 << k;
+    end
+    lfsr_identity_masks = masks;
+  endfunction
+
+  function automatic lfsr_masks_t lfsr_advance_masks();
+    lfsr_masks_t masks;
+    masks = lfsr_identity_masks();
+    for (int i = 0; i < 32; i++) begin
+      masks = lfsr_step_masks(masks);
+    end
+    lfsr_advance_masks = masks;
+  endfunction
+
+  function automatic stream_masks_t lfsr_stream_masks();
+    lfsr_masks_t   masks;
+    stream_masks_t stream;
+    masks = lfsr_identity_masks();
+    for (int i = 0; i < 32; i++) begin
+      stream[i] = masks[22];
+      masks     = lfsr_step_masks(masks);
+    end
+    lfsr_stream_masks = stream;
+  endfunction
+
+  localparam lfsr_masks_t   LFSR_ADVANCE = lfsr_advance_masks();
+  localparam stream_masks_t LFSR_STREAM  = lfsr_stream_masks();
 
   // State after the 32 steps of one word
   function automatic logic [22:0] lfsr_advance(input logic [22:0] state);
-    logic [22:0] next;
-    next = state;
-    for (int i = 0; i < 32; i++) begin
-      next = lfsr_step(next);
+    for (int k = 0; k < 23; k++) begin
+      lfsr_advance[k] = ^(state & LFSR_ADVANCE[k]);
     end
-    lfsr_advance = next;
   endfunction
 
   // Scrambler output for the 32 bits of one word, bit 0 first
   function automatic logic [31:0] lfsr_keystream(input logic [22:0] state);
-    logic [22:0] next;
-    logic [31:0] stream;
-    next = state;
     for (int i = 0; i < 32; i++) begin
-      stream[i] = next[22];
-      next = lfsr_step(next);
+      lfsr_keystream[i] = ^(state & LFSR_STREAM[i]);
     end
-    lfsr_keystream = stream;
   endfunction
 
   function automatic logic [31:0] skp_end_word(input logic [22:0] state, input logic parity);
@@ -106,15 +134,31 @@ package treehopper_pkg;
 
   localparam logic [31:0] CRC32_POLY = 32'h04C1_1DB7;
 
-  function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [31:0] word);
-    logic [31:0] next;
-    logic        feedback;
-    next = crc;
-    for (int i = 0; i < 32; i++) begin
-      feedback = next[31] ^ word[i];
-      next     = {next[30:0], 1'b0} ^ (feedback ? CRC32_POLY : 32'd0);
+  // Masks of the signature bits and word bits that feed each new bit
+  typedef logic [31:0][63:0] crc_masks_t;
+
+  function automatic crc_masks_t crc32_masks();
+    crc_masks_t masks;
+    logic [63:0] feedback;
+    for (int k = 0; k < 32; k++) begin
+      masks[k] = 64'd1 << k;
     end
-    crc32_word = next;
+    for (int i = 0; i < 32; i++) begin
+      feedback = masks[31] ^ (64'd1 << (32 + i));
+      for (int k = 31; k > 0; k--) begin
+        masks[k] = masks[k-1] ^ (CRC32_POLY[k] ? feedback : 64'd0);
+      end
+      masks[0] = CRC32_POLY[0] ? feedback : 64'd0;
+    end
+    crc32_masks = masks;
+  endfunction
+
+  localparam crc_masks_t CRC32_MASKS = crc32_masks();
+
+  function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [31:0] word);
+    for (int k = 0; k < 32; k++) begin
+      crc32_word[k] = ^({word, crc} & CRC32_MASKS[k]);
+    end
   endfunction
 
 endpackage

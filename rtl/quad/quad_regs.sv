@@ -386,25 +386,30 @@ module quad_regs
   // Dropped records
   // ---------------------------------------------------------------------------
 
-  logic [3:0][2:0] drop_count;
-  logic [3:0][2:0] dropped;
+  // Every record of a lane is dropped but the one picked, so the count is
+  // taken from the lane's records alone and the pick is subtracted later.
+  logic [3:0][2:0] record_count;
+  logic [3:0][2:0] lane_records;
+  logic [3:0]      picked;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      drop_count[lane] = 3'd0;
+      record_count[lane] = 3'd0;
       for (int b = 0; b < 7; b++) begin
-        if (records[lane][b] && !(pick_valid && (pick_lane == 2'(lane)) && (pick_bit == 3'(b)))) begin
-          drop_count[lane] = drop_count[lane] + 3'd1;
-        end
+        record_count[lane] = record_count[lane] + 3'(records[lane][b]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dropped <= '0;
+      lane_records <= '0;
+      picked       <= 4'd0;
     end else begin
-      dropped <= drop_count;
+      lane_records <= record_count;
+      for (int lane = 0; lane < 4; lane++) begin
+        picked[lane] <= pick_valid && (pick_lane == 2'(lane));
+      end
     end
   end
 
@@ -413,11 +418,11 @@ module quad_regs
     logic [15:0] lost_count;
     logic        lost_gclk;
 
-    assign lost_sum = {1'b0, log_lost[lane]} + {14'd0, dropped[lane]};
+    assign lost_sum = {1'b0, log_lost[lane]} + {14'd0, lane_records[lane]} - {16'd0, picked[lane]};
 
     clock_gate u_gate (
       .clk     (clk),
-      .en      ((dropped[lane] != 3'd0) || log_lost_clear[lane] || !rst_n),
+      .en      ((lane_records[lane] > 3'(picked[lane])) || log_lost_clear[lane] || !rst_n),
       .test_en (scan_en),
       .gclk    (lost_gclk)
     );
