@@ -60,6 +60,9 @@ module align_search
   state_t            state;
   state_t            state_next;
 
+  logic [15:0]       lane_enable;
+  logic [15:0]       timeout;
+
   logic [15:0]       seen;
   logic [15:0]       written;
   logic [7:0]        quiet_count;
@@ -90,8 +93,15 @@ module align_search
   logic [2:0]        new_error;
   logic              fail;
 
-  assign seen    = marker_seen  & rx_enable;
-  assign written = word_written & rx_enable;
+  // Local copies of the static settings, to keep the long wires from
+  // reg_core out of the credit paths
+  always_ff @(posedge clk) begin
+    lane_enable <= rx_enable;
+    timeout     <= align_timeout;
+  end
+
+  assign seen    = marker_seen  & lane_enable;
+  assign written = word_written & lane_enable;
 
   // ---------------------------------------------------------------------------
   // Error causes
@@ -103,9 +113,9 @@ module align_search
                                & (record_lane[lane / 4] == 2'(lane % 4));
   end
 
-  assign overflow_error = ((state == ARMED) | (state == ALIGNED)) & |(lane_overflow & rx_enable);
+  assign overflow_error = ((state == ARMED) | (state == ALIGNED)) & |(lane_overflow & lane_enable);
 
-  assign timeout_error = (state == ARMED) & marked_any & ~all_ready & (elapsed >= align_timeout);
+  assign timeout_error = (state == ARMED) & marked_any & ~all_ready & (elapsed >= timeout);
 
   assign interval_error = ((state == QUIET) | (state == ARMED)) & |(seen & interval_close);
 
@@ -120,7 +130,7 @@ module align_search
 
   // Every enabled lane has a stored word, counting the strobe of this cycle
   assign has_word  = credit_nonzero | written;
-  assign all_ready = &(has_word | ~rx_enable) & |rx_enable;
+  assign all_ready = &(has_word | ~lane_enable) & |lane_enable;
 
   assign go   = (state == ARMED) & all_ready & ~fail & ~cancel & ~arm;
   assign read = go | ((state == ALIGNED) & all_ready & ~fail & ~arm);
@@ -211,7 +221,7 @@ module align_search
 
   for (genvar lane = 0; lane < 16; lane++) begin : g_credit
     always_ff @(posedge clk) begin
-      if (!rst_n || !keep_credits || !rx_enable[lane]) begin
+      if (!rst_n || !keep_credits || !lane_enable[lane]) begin
         credit[lane]         <= '0;
         credit_nonzero[lane] <= 1'b0;
       end else if (written[lane] && !read) begin
@@ -297,7 +307,7 @@ module align_search
 
   for (genvar lane = 0; lane < 16; lane++) begin : g_check
     always_ff @(posedge clk) begin
-      if (rst_n && rx_enable[lane]) begin
+      if (rst_n && lane_enable[lane]) begin
         assert (!(read && !has_word[lane]));
         assert (credit[lane] != 9'h1FF);
       end
