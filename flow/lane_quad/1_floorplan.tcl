@@ -76,28 +76,11 @@ foreach sram $srams {
 # ---------------------------------------------------------------------------
 # Keep-outs
 # ---------------------------------------------------------------------------
-# The rows stop short of each SRAM (cut with the taps). West of that, a soft
-# blockage keeps the placer out of a strip that holds about five hold
-# buffers on every SRAM input, which the fast corner will need; legalization
-# may use it.
-set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set sram_inputs 0
-foreach mterm [$sram_master getMTerms] {
-  if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
-    incr sram_inputs
-  }
-}
-set hold_area  [expr {5 * $sram_inputs * [master_area $hold_buffer]}]
-set hold_width [snap [expr {$hold_area / $sram_height}] $site_width 0 up]
+# The rows stop short of each SRAM (cut with the taps), and a strip on its
+# pin side is kept for hold buffers.
 lassign $macro_row_halo row_halo_x row_halo_y
-
-puts "keep-out: $sram_inputs SRAM inputs, hold room [format %.1f $hold_area] um2, strip [format %.3f $hold_width] um"
-
 foreach sram $srams {
-  set box [$sram getBBox]
-  set x_high [expr {[um [$box xMin]] - $row_halo_x}]
-  set x_low  [expr {$x_high - $hold_width}]
-  create_blockage -region [list $x_low [um [$box yMin]] $x_high [um [$box yMax]]] -soft
+  reserve_hold_room $sram $row_halo_x
 }
 
 # ---------------------------------------------------------------------------
