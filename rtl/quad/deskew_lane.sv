@@ -221,13 +221,15 @@ module deskew_lane
 
   assign sram_mask = write_ptr[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
+  // The SRAM keeps its contents over a reset, so both ports are held off
+  // while rst_n is low.
   sram_2p_128x64 u_sram (
     .clk     (clk),
-    .wr_en   (sram_write),
+    .wr_en   (sram_write && rst_n),
     .wr_addr (write_ptr[7:1]),
     .wr_mask (sram_mask),
     .wr_data ({write_word[31:0], write_word[31:0]}),
-    .rd_en   (sram_read),
+    .rd_en   (sram_read && rst_n),
     .rd_addr (read_addr[7:1]),
     .rd_data (sram_rdata)
   );
