@@ -52,7 +52,7 @@ module quad_regs
   localparam int SEL_BITS = 4 * EVENT_COUNTERS;
 
   // Write data bits that some register stores
-  localparam int WDATA_BITS = (SEL_BITS > 24) ? SEL_BITS : 24;
+  localparam int WDATA_BITS = (SEL_BITS > 23) ? SEL_BITS : 23;
 
   // Counter n selects event 6 + n after reset
   function automatic logic [SEL_BITS-1:0] event_sel_reset();
