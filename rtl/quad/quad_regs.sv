@@ -67,8 +67,8 @@ module quad_regs
   // Request pipeline
   // ---------------------------------------------------------------------------
 
-  // Stage 1 holds the request at the port, stage 2 its decode, and stage 3
-  // the answer in the port flops. Only one request is outstanding.
+  // Address and data are held from the request to its answer, because the
+  // top has only one request outstanding.
   logic                  request_valid;
   logic                  request_write;
   logic [9:0]            request_addr;
