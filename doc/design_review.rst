@@ -63,8 +63,8 @@ Bench runs are named by their plusargs (``test=NAME``) in the testbench.
    * - 6
      - The earliest lane overwrites its marker once skew passes 250 cycles.
      - serious
-     - An 8-word overflow queue ahead of each write port; skew up to 260
-       cycles is removed.
+     - An overflow queue ahead of each write port, 10 words deep (the plan's
+       8 left the lane two words short); skew up to 260 cycles is removed.
      - ``test=limit``
    * - 7
      - After a reset of one domain the slave hangs or returns stale data.

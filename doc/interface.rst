@@ -243,7 +243,10 @@ for its start delay, sends one EIEOS and one SDS, and then data blocks. After
 ``SKP_BLOCKS`` data blocks, the last of them carries the EDS token in its
 last word and a SKP ordered set follows, after which data blocks resume and
 the count starts again. A disabled lane (``LANE_CTRL.TX_EN`` = 0) keeps
-``phy_tx_valid`` low.
+``phy_tx_valid`` low. ``TX_EN``, ``START_DELAY``, ``SKP_BLOCKS`` and
+``SKP_LEN`` are taken at the start. A ``SKP_LEN`` outside 2 to 6 is taken as
+the nearest legal value, and a ``SKP_BLOCKS`` of 0 as 1. After a reset,
+transmit starts only on a new rising edge of ``TX_RUN``.
 
 Transmit stops when ``CTRL.TX_RUN`` is cleared. A lane still in its start
 delay goes idle at once. Any other lane takes the stop at the first word of
@@ -322,6 +325,15 @@ Code   Event                      Taken when
 15     reserved                   never
 =====  =========================  ============================================
 
+A lane with ``LANE_CTRL.RX_EN`` = 0 takes no events, records, lane numbers,
+markers or signature updates, and reports no ``aln_seen`` or
+``aln_written``. Event 13 counts once for each cycle with ``valid`` low
+inside a block. Event 8 is taken once a SKP at most, at its first bad word
+or at its end; a SKP cut short by a block start within 6 words and without a
+SKP_END word raises nothing. When one lane gives several records in one
+cycle, an overflow record goes first, else the lowest code, and the others
+count in the lane's ``LOG_LOST``.
+
 An ordered set's kind is taken from word 0: ``00000000`` EIEOS,
 ``555555E1`` SDS, ``AAAAAAAA`` SKP, and symbol 0 of ``1E`` or ``2D`` a TS1
 or TS2. A SKP ends at its first word whose symbol 0 is ``E1``, or at the
@@ -356,7 +368,7 @@ Code   Detail
 =====  ============================================================
 6      received sync header in bits 1 to 0
 7      bits 15 to 0 of word 0
-8      SKP length in words so far
+8      SKP length in words so far, at most 15
 9      bits 15 to 0 of the count of data blocks
 10     bits 15 to 0 of the received state
 11     bits 15 to 0 of word 0 of the ordered set
@@ -374,8 +386,8 @@ register. Dropped records are counted, never queued.
 
 Each lane decodes the lane number (symbol 2, 5 bits) of every received TS1
 or TS2 and reports it to the top. It descrambles the training set with two
-scramblers, one started from ``SEED`` and one from ``ALT_SEED``, both loaded
-after each EIEOS. A lane number is reported only when symbols 6 to 15 of the
+scramblers: the main descrambler, started from ``SEED``, and a second one
+started from ``ALT_SEED``, both loaded after each EIEOS. A lane number is reported only when symbols 6 to 15 of the
 same training set descramble to the identifier (``4A`` or ``45``) with the
 same scrambler; the main one is tried first. The seed loader sets
 ``ALT_SEED`` of physical lane ``p`` to the seed of logical lane ``15 - p``
@@ -415,7 +427,8 @@ that has not been read. ``STATUS.ALIGNED`` is then set, and
 ``SKEW[i]`` gives the number of cycles by which lane ``i``'s marker came
 after the earliest lane's.
 
-A lane can hold the skew of up to 260 cycles at full rate. Alignment fails,
+A lane can hold the skew of up to 260 cycles at full rate. The read
+pointers are loaded once, by the first ``aln_go`` after the markers. Alignment fails,
 setting a bit of ``ALIGN_ERROR`` and ``STATUS.ALIGN_ERROR``, when a lane's
 overflow queue is full as a word arrives (bit 0), when not every enabled lane
 has its marker ``ALIGN_TIMEOUT`` cycles after the first one (bit 1), or when
@@ -529,15 +542,19 @@ Offset     Name             Reset   Fields
 =========  ===============  ======  =======================================
 ``0x00``   ``LANE_CTRL``    3       0 ``TX_EN``; 1 ``RX_EN``;
                                     15:8 ``START_DELAY``
-``0x04``   ``SEED``         loader  22:0 seed of this physical lane
-``0x08``   ``ALT_SEED``     loader  22:0 section 5.4
+``0x04``   ``SEED``         none    22:0 seed of this physical lane,
+                                    written by the loader after reset
+``0x08``   ``ALT_SEED``     none    22:0 section 5.4, written by the
+                                    loader after reset
 ``0x0C``   ``SKP_CTRL``     see     15:0 ``SKP_BLOCKS`` (reset 370);
                                     18:16 ``SKP_LEN`` words (reset 4,
                                     values 2 to 6 are legal)
 ``0x10``   ``RX_SKP_MAX``   375     15:0 data blocks
-``0x14``   ``LANE_STATUS``  0       4:0 lane number; 5 lane number valid;
-                                    6 marker taken; 7 queue overflow;
-                                    8 in data stream; read only
+``0x14``   ``LANE_STATUS``  0       4:0 lane number; 5 lane number valid
+                                    (until reset); 6 marker taken (until
+                                    the arm falls); 7 queue overflow
+                                    (until the next arm); 8 in data
+                                    stream; read only
 ``0x18``   ``SIGNATURE``    ``FFFFFFFF``  write sets ``FFFFFFFF``
 ``0x1C``   ``EVENT_SEL``    ``0x00BA9876``  4 bits a counter
 ``0x20``   ``COUNT[n]``     0       counter ``n`` at ``0x20 + 4n``, write clears

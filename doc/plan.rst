@@ -39,10 +39,10 @@ Unit               Function
 ``tx_lane``        start delay, EIEOS, SDS, data blocks with EDS before each
                    SKP, SKP ordered sets, stop sequence, scrambler, parity
 ``rx_lane``        block tracking, sync header and ordered-set checks, SKP
-                   length, interval and LFSR checks, descrambler, two
-                   training-set scramblers, CRC-32 signature, event counters,
+                   length, interval and LFSR checks, descrambler, a second
+                   training-set scrambler, CRC-32 signature, event counters,
                    event records
-``deskew_lane``    one ``fakeregfile_128x64``, overflow queue, sync and start
+``deskew_lane``    one ``fakeregfile_128x64``, 10-word overflow queue, sync and start
                    flops, marker latch, write and read pointers
 ``quad_regs``      register slave for the four lanes, record arbiter
 =================  ==========================================================
@@ -149,6 +149,9 @@ registered once, and ``tx_lane`` registers the word it sends at
 4.1 Transmit generator
 ----------------------
 
+The partition's port flops are clocked by the ungated clock, so every port
+register has the same clock arrival.
+
 ``tx_lane`` is a state machine with the states idle, delay, EIEOS, SDS,
 data, SKP, stop-EIEOS. A word counter of 2 bits runs within four-word
 blocks, a block counter counts data blocks against ``SKP_BLOCKS`` and a
@@ -163,8 +166,9 @@ every scrambled data-block word and clears at SDS and after each SKP.
 ``rx_lane`` registers the PHY word once more before its checks, so that the
 recognisers, the descrambler and the CRC have a full cycle each. The CRC-32
 update of one 32-bit word is an XOR network of at most 33 inputs a bit. The
-two training-set scramblers advance with the main one but only feed the
-lane-number decode. Events are one-cycle pulses, and every counter has its
+second scrambler starts from ``ALT_SEED``, advances with the main one and
+only feeds the lane-number decode. The main descrambler serves the
+training sets sent with ``SEED``. Events are one-cycle pulses, and every counter has its
 own 4-bit select decoder.
 
 4.3 Deskew buffer
@@ -179,14 +183,19 @@ address.
 The write pointer runs from reset, so the buffer is a ring that is
 overwritten until a marker is taken. From the marker on, the occupancy is
 the number of words written less the words read. A word may enter the SRAM
-when the occupancy is below 256, except into the first half of an entry
-whose second half has not been read yet (occupancy 255 with an even write
-address). Otherwise it goes into an 8-word queue of flops ahead of the
-write port. While the queue holds a word, new words join its tail and its
-head enters the SRAM as reads free space, so the order is kept. A word that
-arrives at a full queue is lost and sets the overflow flag. The earliest
-lane can therefore hold at least 263 words, which removes a skew of 260
-cycles at full rate with the 3 cycles of credit loop to spare.
+when the occupancy is below 256 and its entry is not the one being read.
+Otherwise it goes into a queue of flops ahead of the write port. While the
+queue holds a word, new words join its tail and its head enters the SRAM as
+reads free space, so the order is kept. A word that arrives at a full queue
+is lost and sets the overflow flag.
+
+The queue depth follows from the credit loop. At full rate the earliest
+lane's SRAM settles at 254 unread words, because a read frees an entry only
+four cycles after the strobe that allowed it. A skew of ``S`` cycles needs
+``S + 4`` words held, so 260 cycles need 264 words, and the queue holds 10
+words. The plan's first estimate of 8 words left the lane two words short of
+the 260-cycle range, which the first smoke runs showed (an overflow at a
+skew of 259).
 
 The SRAM must never read and write one entry in the same cycle. This
 happens when the read pointer reaches the first half of the entry that is
