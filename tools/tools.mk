@@ -26,9 +26,11 @@ $(BUILD)/synth/%/synth.v: tools/synth.tcl designs/%.json constraints/%_func.sdc 
 EQUIV_DIR = $(realpath $(BUILD))/equiv
 
 EQUIV_CLOCKS_lane_quad        := 'clk'
+EQUIV_RESET_lane_quad         := rst_n: 0
 EQUIV_CONSTANTS_lane_quad     := scan_en: 0
 EQUIV_CONTROL_RULE_lane_quad  := on
 EQUIV_CLOCKS_treehopper       := 'clk', 'aclk'
+EQUIV_RESET_treehopper        := rst_n: 0, aresetn: 0
 EQUIV_CONSTANTS_treehopper    := scan_en: 0, test_mode: 0
 EQUIV_CONTROL_RULE_treehopper := off
 
@@ -43,6 +45,7 @@ $(BUILD)/equiv/%/pass: $(BUILD)/synth/%/synth.v tools/equiv.yaml
 	sed -e "s|@TOP@|$*|" \
 	    -e "s|@LIBS@|$$(sed "s/.*/'&'/" $(BUILD)/synth/$*/libs.txt | paste -sd, -)|" \
 	    -e "s|@CLOCKS@|$(EQUIV_CLOCKS_$*)|" \
+	    -e "s|@RESET@|$(EQUIV_RESET_$*)|" \
 	    -e "s|@CONSTANTS@|$(EQUIV_CONSTANTS_$*)|" \
 	    -e "s|@CONTROL_RULE@|$(EQUIV_CONTROL_RULE_$*)|" \
 	    tools/equiv.yaml > $(EQUIV_DIR)/$*/job.yaml
