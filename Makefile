@@ -1,0 +1,70 @@
+# ===========================================================================
+# Makefile : Treehopper-PCS builds and checks
+# ===========================================================================
+
+SHELL    := /bin/bash
+BUILD    := build
+LEVELS   := lane_quad treehopper
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+SIGNOFF  ?= signoff
+
+.DEFAULT_GOAL := synth
+
+# ---------------------------------------------------------------------------
+# Design sources
+# ---------------------------------------------------------------------------
+# Each level's RTL is the file list of its design description.
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+RTL_lane_quad  := $(call rtl_files,lane_quad)
+RTL_treehopper := $(call rtl_files,treehopper)
+
+# ---------------------------------------------------------------------------
+# Macros and hardened blocks
+# ---------------------------------------------------------------------------
+# The top reads the partition as a black box, timed by its slow view once
+# layout has written one.
+LANE_QUAD_VIEWS := $(BUILD)/pnr/lane_quad/views
+
+MACRO_LIBS_lane_quad   := $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
+MACRO_LIBS_treehopper  := $(PLATFORM)/lib/NLDM/fakeram_256x128.lib \
+                          $(PLATFORM)/lib/NLDM/fakeram_256x64.lib \
+                          $(wildcard $(LANE_QUAD_VIEWS)/lane_quad_slow.lib)
+BLACK_BOXES_lane_quad  :=
+BLACK_BOXES_treehopper := lane_quad
+
+# ---------------------------------------------------------------------------
+# Synthesis and equivalence
+# ---------------------------------------------------------------------------
+.PHONY: synth equiv $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS))
+
+synth: $(addprefix synth-,$(LEVELS))
+equiv: $(addprefix equiv-,$(LEVELS))
+
+$(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/synth/%/synth.v
+$(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/equiv/%/pass
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# check: sources and testbench; early: constraints on the synthesized netlist
+.PHONY: check early $(addprefix check-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+
+check: $(addprefix check-,$(LEVELS))
+early: $(addprefix early-,$(LEVELS))
+
+$(addprefix check-,$(LEVELS)): check-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench
+
+$(addprefix early-,$(LEVELS)): early-%: $(BUILD)/synth/%/synth.v
+	$(SIGNOFF) run signoff/$*.toml --early $<
+
+# ---------------------------------------------------------------------------
+# Tools and layout
+# ---------------------------------------------------------------------------
+include tools/tools.mk
+-include flow/flow.mk
+
+.PHONY: clean-synth
+clean-synth:
+	rm -rf $(BUILD)/synth $(BUILD)/equiv

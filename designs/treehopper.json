@@ -1,0 +1,93 @@
+{
+  "top": "treehopper",
+  "files": [
+    "rtl/treehopper_pkg.sv",
+    "rtl/lib/clock_gate.sv",
+    "rtl/lib/sram_2p_128x64.sv",
+    "rtl/lib/reset_sync.sv",
+    "rtl/lib/sram_1p_256x128.sv",
+    "rtl/lib/sram_1p_256x64.sv",
+    "rtl/quad/tx_lane.sv",
+    "rtl/quad/rx_lane.sv",
+    "rtl/quad/deskew_lane.sv",
+    "rtl/quad/quad_regs.sv",
+    "rtl/quad/lane_quad.sv",
+    "rtl/top/axi_slave.sv",
+    "rtl/top/reg_core.sv",
+    "rtl/top/seed_table.sv",
+    "rtl/top/bus_relay.sv",
+    "rtl/top/quad_port.sv",
+    "rtl/top/tx_payload.sv",
+    "rtl/top/align_search.sv",
+    "rtl/top/rx_reversal.sv",
+    "rtl/top/lane_order.sv",
+    "rtl/top/event_log.sv",
+    "rtl/top/treehopper.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "aclk",
+      "period_ns": 1.778,
+      "target_ns": 1.778
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "treehopper_tb",
+    "files": [
+      "tb/treehopper_model_pkg.sv",
+      "tb/treehopper_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=skew",
+      "+test=gaps",
+      "+test=skp",
+      "+test=limit",
+      "+test=arm",
+      "+test=resets",
+      "+test=errors",
+      "+test=reversal",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/treehopper_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "lane_quad"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/treehopper_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,113 @@
+# ===========================================================================
+# lane_quad.toml : sign-off configuration of the lane quad partition
+# ===========================================================================
+include = "signoff/lane_quad.limits.toml"
+design  = "designs/lane_quad.json"
+
+[vars]
+layout = "build/layout/lane_quad"
+
+# ---------------------------------------------------------------------------
+# Files
+# ---------------------------------------------------------------------------
+[files]
+synth = "build/synth/lane_quad/synth.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/lane_quad_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lane_quad_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+# One set for all four instances, every port registered at the edge.
+[[timing.port]]
+name      = "clk"
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "phy_*"
+input_ns  = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "pay_*"
+input_ns  = [0.0, 0.45]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "reg_*"
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "aln_*"
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "log_*"
+output_ns = [0.0, 0.45]
+load_ff   = 4
+
+[[timing.port]]
+name      = "dsk_*"
+output_ns = [0.0, 0.45]
+load_ff   = 4
+
+[[timing.port]]
+name      = "rst_n"
+input_ns  = [0.0, 0.45]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+# The kit's model of the deskew SRAM has the wrong ports, and its fakeram
+# models OR a write into the old word, so the project's models stand in.
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/lib/models/fakeregfile_128x64.sv"]
+
+# The top's SRAMs appear in the testbench, which runs the partition in place.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/lib/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/lib/models/fakeram_256x64.sv"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "layout swaps the flops for scan flops and stitches the four chains; the RTL ties scan_out low"
