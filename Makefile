@@ -22,14 +22,12 @@ RTL_treehopper := $(call rtl_files,treehopper)
 # ---------------------------------------------------------------------------
 # Macros and hardened blocks
 # ---------------------------------------------------------------------------
-# The top reads the partition as a black box, timed by its slow view once
-# layout has written one.
-LANE_QUAD_VIEWS := $(BUILD)/pnr/lane_quad/views
-
+# Synthesis of the top reads the partition as a black box without timing,
+# so it does not wait for the partition's layout. Every partition port is
+# registered, which the box's default arrival and due times stand for.
 MACRO_LIBS_lane_quad   := $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
 MACRO_LIBS_treehopper  := $(PLATFORM)/lib/NLDM/fakeram_256x128.lib \
-                          $(PLATFORM)/lib/NLDM/fakeram_256x64.lib \
-                          $(wildcard $(LANE_QUAD_VIEWS)/lane_quad_slow.lib)
+                          $(PLATFORM)/lib/NLDM/fakeram_256x64.lib
 BLACK_BOXES_lane_quad  :=
 BLACK_BOXES_treehopper := lane_quad
 

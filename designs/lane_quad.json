@@ -38,6 +38,7 @@
       "rtl/top/align_search.sv",
       "rtl/top/rx_reversal.sv",
       "rtl/top/lane_order.sv",
+      "rtl/top/time_counter.sv",
       "rtl/top/event_log.sv",
       "rtl/top/treehopper.sv",
       "tb/treehopper_model_pkg.sv",

@@ -21,6 +21,7 @@
     "rtl/top/align_search.sv",
     "rtl/top/rx_reversal.sv",
     "rtl/top/lane_order.sv",
+    "rtl/top/time_counter.sv",
     "rtl/top/event_log.sv",
     "rtl/top/treehopper.sv"
   ],

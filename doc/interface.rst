@@ -361,7 +361,9 @@ reads 0 afterwards.
 -----------------
 
 Events 6 to 12 each give an event record to the top, which writes it to
-the error log (section 8.4). Its 16-bit detail is the following.
+the error log (section 8.4). A record leaves the partition between 3 and 16
+cycles after the word that decided it was on ``phy_rx_data``, and the
+records of one lane keep their order. Its 16-bit detail is the following.
 
 =====  ============================================================
 Code   Detail
@@ -482,7 +484,9 @@ have been done.
 
 Addresses are byte addresses on 32-bit words. Only full-word writes
 (``axi_wstrb`` = ``4'hF``) are taken; any other write, and an access to an
-address not listed, completes with SLVERR and changes nothing. Reads and
+address not listed or not word aligned, completes with SLVERR and changes
+nothing. A write to a read-only register or to the log window completes with
+OKAY and changes nothing. Reads and
 writes are done one at a time. When a write and a read are both waiting in
 the same cycle, the write goes first.
 
@@ -575,7 +579,8 @@ does a read. While transmit is stopped a write reads the row, merges the
 word and writes the row back.
 
 The error log is a ring of 256 records of 64 bits. A record holds the
-timestamp of the cycle in which the lane gave the event in bits 63 to 24,
+timestamp of the cycle in which its partition gave it at the ``log_`` port
+in bits 63 to 24,
 the physical lane in bits 23 to 20, the event code in bits 19 to 16 and the
 detail in bits 15 to 0. ``LOG_PTR`` is the index of the next record to be
 written, and its bit 8 is set once the ring has wrapped. The log takes at
