@@ -63,8 +63,10 @@ proc insts_of {master_name} {
   return $found
 }
 
+# Index that follows a generate or instance name in a path (g_lane in
+# g_lane[2].u_rx), with or without the escape of the bracket.
 proc path_index {name word} {
-  if {[regexp "${word}\[^0-9\]*(\[0-9\]+)" $name -> index]} {
+  if {[regexp [string cat $word {[\\\[]*([0-9]+)}] $name -> index]} {
     return $index
   }
   return -1

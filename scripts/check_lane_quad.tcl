@@ -39,7 +39,7 @@ result keepouts:eco_room [expr {[lsort -unique $eco_lanes] eq {0 1 2 3}}] \
 set faults {}
 set srams [insts_of fakeregfile_128x64]
 foreach sram $srams {
-  set lane [path_index [$sram getName] lane]
+  set lane [path_index [$sram getName] g_lane]
   set box [$sram getBBox]
   set east [expr {$core_x + ($lane + 1) * $column}]
   if {[pin_edge $sram] ne "west"} {

@@ -28,7 +28,7 @@ set index 0
 set previous ""
 foreach quad $quads {
   set box [$quad getBBox]
-  if {[path_index [$quad getName] quad] != $index} {
+  if {[path_index [$quad getName] u_quad] != $index} {
     lappend faults "[$quad getName] is partition $index from the west"
   }
   if {[$quad getOrient] ne "R0" || [$box yMin] != [$core yMin]} {
@@ -55,7 +55,7 @@ result macros:partitions [expr {[llength $quads] == 4 && [llength $faults] == 0}
 set faults {}
 set banks [dict create]
 foreach sram [insts_of fakeram_256x128] {
-  dict set banks [path_index [$sram getName] sram] $sram
+  dict set banks [path_index [$sram getName] g_sram] $sram
 }
 if {[dict size $banks] == 4} {
   set channel_low [[[dict get $banks 1] getBBox] xMax]

@@ -127,9 +127,10 @@ proc master_area {master} {
   return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
-# First number after a "lane" or "quad" word in an instance path.
+# Index that follows a generate or instance name in a path (g_lane in
+# g_lane[2].u_rx), with or without the escape of the bracket.
 proc path_index {name word} {
-  if {[regexp "${word}\[^0-9\]*(\[0-9\]+)" $name -> index]} {
+  if {[regexp [string cat $word {[\\\[]*([0-9]+)}] $name -> index]} {
     return $index
   }
   return -1

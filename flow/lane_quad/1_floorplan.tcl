@@ -62,7 +62,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 # the rows (0.27 um) and the M4 tracks of its pins (0.048 um) meet.
 set sram_y [snap [expr {$margin + ($core_height - $sram_height) / 2}] 2.16]
 foreach sram $srams {
-  set lane [path_index [$sram getName] lane]
+  set lane [path_index [$sram getName] g_lane]
   if {$lane < 0 || $lane > 3} {
     error "[$sram getName]: no lane index in its path"
   }

@@ -27,8 +27,8 @@ set shared   [dict create]
 set frontier {}
 foreach inst [[block] getInsts] {
   if {[$inst isFixed]} { continue }
-  set lane [path_index [$inst getName] lane]
-  if {$lane >= 0} {
+  set lane [path_index [$inst getName] g_lane]
+  if {$lane >= 0 && $lane < 4} {
     dict set lane_of [$inst getName] $lane
     lappend frontier $inst
   }
@@ -137,7 +137,7 @@ foreach lane {0 1 2 3} {
   set count 0
   foreach inst [[block] getInsts] {
     set name [$inst getName]
-    if {[string match $eco_unit_pattern $name] && [path_index $name lane] == $lane} {
+    if {[string match $eco_unit_pattern $name] && [path_index $name g_lane] == $lane} {
       lassign [inst_centre $inst] x y
       set x_sum [expr {$x_sum + $x}]
       set y_sum [expr {$y_sum + $y}]

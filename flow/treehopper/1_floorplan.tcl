@@ -106,7 +106,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Macros
 # ---------------------------------------------------------------------------
 foreach quad $quads {
-  set index [path_index [$quad getName] quad]
+  set index [path_index [$quad getName] u_quad]
   set x [expr {$quad_x0 + $index * $quad_pitch}]
   place_macro -macro_name [$quad getName] -location [list $x $margin_y] -orientation R0 -exact
   $quad setPlacementStatus FIRM
@@ -118,7 +118,7 @@ foreach quad $quads {
 set payload_y $y_step
 set places [list [list $x_s0 MY] [list $x_s1 MY] [list $x_s2 R0] [list $x_s3 R0]]
 foreach sram $payload {
-  set bank [path_index [$sram getName] sram]
+  set bank [path_index [$sram getName] g_sram]
   lassign [lindex $places $bank] x orient
   place_macro -macro_name [$sram getName] -location [list $x $payload_y] -orientation $orient -exact
   $sram setPlacementStatus FIRM
@@ -186,7 +186,7 @@ proc band_region {name x_low y_low x_high y_high members} {
 }
 
 foreach quad $quads {
-  set index [path_index [$quad getName] quad]
+  set index [path_index [$quad getName] u_quad]
   set box [$quad getBBox]
   set quad_low [um [$box xMin]]
   set quad_high [um [$box xMax]]
