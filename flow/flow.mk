@@ -68,6 +68,9 @@ $(LANE_QUAD_PNR_VIEWS)/lane_quad_%.lib: flow/lane_quad/7_timing_view.tcl $(PNR_D
         $(addprefix pnr-early-,lane_quad treehopper) \
         $(addprefix pnr-picture-,lane_quad treehopper)
 
+PNR_IMAGE_WIDTH_lane_quad  := 500
+PNR_IMAGE_WIDTH_treehopper := 1200
+
 pnr: pnr-lane_quad pnr-treehopper
 pnr-lane_quad: $(PNR_DIR)/lane_quad/5_place.odb
 pnr-treehopper: $(PNR_DIR)/treehopper/5_place.odb
@@ -82,7 +85,7 @@ $(addprefix pnr-early-,lane_quad treehopper): pnr-early-%: $(PNR_DIR)/%/5_place.
 
 $(addprefix pnr-picture-,lane_quad treehopper): pnr-picture-%: $(PNR_DIR)/%/5_place.odb
 	mkdir -p doc/images
-	DEF=$(PNR_DIR)/$*/5_place.def IMAGE=doc/images/$*_placed.png \
+	DEF=$(PNR_DIR)/$*/5_place.def IMAGE=doc/images/$*_placed.png IMAGE_WIDTH=$(PNR_IMAGE_WIDTH_$*) \
 	  EXTRA_LEFS="$(if $(filter treehopper,$*),$(LANE_QUAD_PNR_VIEWS)/lane_quad.lef)" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/common/picture.tcl > $(PNR_DIR)/$*/picture.log 2>&1
 
