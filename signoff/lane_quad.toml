@@ -5,7 +5,7 @@ include = "signoff/lane_quad.limits.toml"
 design  = "designs/lane_quad.json"
 
 [vars]
-layout = "build/layout/lane_quad"
+layout = "build/pnr/lane_quad"
 
 # ---------------------------------------------------------------------------
 # Files

@@ -8,8 +8,8 @@ design  = "designs/treehopper.json"
 related_clocks = [["clk", "aclk"]]
 
 [vars]
-layout    = "build/layout/treehopper"
-lane_quad = "build/layout/lane_quad"
+layout    = "build/pnr/treehopper"
+lane_quad = "build/pnr/lane_quad"
 
 # ---------------------------------------------------------------------------
 # Files
