@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# ===========================================================================
+# ci.sh : continuous integration steps and their tally
+# ===========================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+# Run one step, keep its log, show the tail of a failure
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name  ($((SECONDS - start)) s)"
+    tail -25 "$log_dir/$name.log" | sed 's/^/      /'
+  fi
+  grep -h "^SIGNOFF \|FIGURE\|passed, .* failed" "$log_dir/$name.log" | sed 's/^/      /' | tail -8
+}
+
+# Sources, bench and sign-off lock
+step bench_treehopper   make check-treehopper
+step bench_lane_quad    make check-lane_quad
+
+# Partition through global placement
+step synth_lane_quad    make synth-lane_quad
+step place_lane_quad    make pnr-lane_quad
+step targets_lane_quad  make pnr-check-lane_quad
+step equiv_lane_quad    make equiv-lane_quad
+
+# Constraints of every level before routing
+step early_lane_quad    make pnr-early-lane_quad
+step synth_treehopper   make synth-treehopper
+step early_treehopper   make early-treehopper
+
+echo
+[ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
