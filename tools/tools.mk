@@ -23,8 +23,6 @@ $(BUILD)/synth/%/synth.v: tools/synth.tcl designs/%.json constraints/%_func.sdc 
 # ---------------------------------------------------------------------------
 # eqcheck refuses a path through a link and inputs in its working folder, so
 # each job runs in the real build folder with its inputs in in/.
-EQUIV_DIR = $(realpath $(BUILD))/equiv
-
 EQUIV_CLOCKS_lane_quad        := 'clk'
 EQUIV_RESET_lane_quad         := rst_n: 0
 EQUIV_CONSTANTS_lane_quad     := scan_en: 0
@@ -35,20 +33,26 @@ EQUIV_CONSTANTS_treehopper    := scan_en: 0, test_mode: 0
 EQUIV_CONTROL_RULE_treehopper := off
 
 $(BUILD)/equiv/%/pass: $(BUILD)/synth/%/synth.v tools/equiv.yaml
-	rm -rf $(EQUIV_DIR)/$*
-	mkdir -p $(EQUIV_DIR)/$*/in
+	mkdir -p $(BUILD)/equiv
+	set -e; \
+	dir=$$(realpath $(BUILD)/equiv)/$*; \
+	rm -rf $$dir; \
+	mkdir -p $$dir/in; \
 	$(GATESYN) ref --top $* $$(sed 's/^/--lib /' $(BUILD)/synth/$*/libs.txt) \
-	  $(addprefix --blackbox ,$(BLACK_BOXES_$*)) --findings $(EQUIV_DIR)/$*/in/findings.txt \
-	  -o $(EQUIV_DIR)/$*/in/ref.v $(RTL_$*) > $(EQUIV_DIR)/$*/ref.log 2>&1
-	cp $< $(EQUIV_DIR)/$*/in/synth.v
-	cp -r $(BUILD)/synth/$*/stages $(EQUIV_DIR)/$*/in/stages
+	  $(addprefix --blackbox ,$(BLACK_BOXES_$*)) --findings $$dir/in/findings.txt \
+	  -o $$dir/in/ref.v $(RTL_$*) > $$dir/ref.log 2>&1; \
+	cp $< $$dir/in/synth.v; \
+	cp -r $(BUILD)/synth/$*/stages $$dir/in/stages; \
 	sed -e "s|@TOP@|$*|" \
 	    -e "s|@LIBS@|$$(sed "s/.*/'&'/" $(BUILD)/synth/$*/libs.txt | paste -sd, -)|" \
 	    -e "s|@CLOCKS@|$(EQUIV_CLOCKS_$*)|" \
 	    -e "s|@RESET@|$(EQUIV_RESET_$*)|" \
 	    -e "s|@CONSTANTS@|$(EQUIV_CONSTANTS_$*)|" \
 	    -e "s|@CONTROL_RULE@|$(EQUIV_CONTROL_RULE_$*)|" \
-	    tools/equiv.yaml > $(EQUIV_DIR)/$*/job.yaml
-	cd $(EQUIV_DIR)/$* && $(EQCHECK) --config job.yaml > equiv.log 2>&1; \
-	  status=$$?; grep -h "Verdict" equiv.log; exit $$status
+	    tools/equiv.yaml > $$dir/job.yaml; \
+	cd $$dir; \
+	status=0; \
+	$(EQCHECK) --config job.yaml > equiv.log 2>&1 || status=$$?; \
+	grep -h "Verdict" equiv.log; \
+	exit $$status
 	touch $@
