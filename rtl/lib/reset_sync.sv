@@ -22,7 +22,22 @@ module reset_sync (
     end
   end
 
-  // Test mode hands the pin straight through, so scan can control it
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  logic test_mode_n;
+
+  // Test-mode bypass as kit cells. Synthesis would otherwise merge the mux
+  // into the logic behind it, and the timer could no longer cut the pin's
+  // path by case analysis on test_mode in the functional mode.
+  INVx1_ASAP7_75t_L u_bypass_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (test_mode_n),
+    .B2 (stage2),
+    .Y  (rst_out_n)
+  );
 
 endmodule
