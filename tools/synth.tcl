@@ -74,10 +74,11 @@ foreach box $black_boxes {
 read_rtl {*}$read_options {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
-# Clock gates stay as written, the always-enabled ones too
-set clock_gates [get_cells -hierarchical *u_icg]
-if {[llength $clock_gates]} {
-  set_dont_touch $clock_gates
+# Clock gates stay as written, the always-enabled ones too, and so do the
+# reset synchronizers' test-mode bypass cells
+set kept_cells [get_cells -hierarchical {*u_icg *u_bypass *u_bypass_inv}]
+if {[llength $kept_cells]} {
+  set_dont_touch $kept_cells
 }
 
 # ---------------------------------------------------------------------------
