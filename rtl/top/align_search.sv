@@ -22,10 +22,10 @@ module align_search
   output logic             aln_arm,
   output logic [3:0]       aln_go,
   output logic [3:0]       aln_read,
-  output logic [15:0][8:0] skew,
-  output logic             aligned,
-  output logic             searching,
-  output logic [2:0]       align_error
+
+  input  logic [2:0]       read_select,
+  input  logic [3:0]       read_lane,
+  output logic [8:0]       read_word
 );
 
   // An aln_seen reaches the search 3 cycles after its SKP was at the pins,
@@ -78,6 +78,13 @@ module align_search
   logic              go;
   logic              read;
   logic              keep_credits;
+
+  logic [15:0][8:0]  skew;
+  logic              aligned;
+  logic              searching;
+  logic [2:0]        align_error;
+  logic [2:0]        word_select;
+  logic [3:0]        word_lane;
 
   logic [15:0]       marked;
   logic              marked_any;
@@ -299,6 +306,28 @@ module align_search
     end else begin
       align_error <= (align_error & ~error_clear) | (arm ? 3'd0 : new_error);
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register read
+  // ---------------------------------------------------------------------------
+
+  // The search's share of a global read word, registered here from a select
+  // registered here, so the read crosses the strip once each way in cycles
+  // of its own. Bits 1, 2 and 4 of STATUS are ALIGNED, ALIGN_ERROR and
+  // SEARCHING.
+  always_ff @(posedge clk) begin
+    word_select <= read_select;
+    word_lane   <= read_lane;
+  end
+
+  always_ff @(posedge clk) begin
+    case (word_select)
+      3'b001:  read_word <= {4'd0, searching, 1'b0, |align_error, aligned, 1'b0};
+      3'b010:  read_word <= {6'd0, align_error};
+      3'b100:  read_word <= skew[word_lane];
+      default: read_word <= '0;
+    endcase
   end
 
   // ---------------------------------------------------------------------------

@@ -30,14 +30,14 @@ module reg_core
   output logic [15:0]      rx_enable,
 
   input  logic             tx_busy,
-  input  logic             aligned,
-  input  logic             searching,
-  input  logic [2:0]       align_error,
   input  logic             reversed,
   input  logic [8:0]       log_pointer,
   input  logic [31:0]      log_dropped,
   input  logic [39:0]      time_stamp,
-  input  logic [15:0][8:0] skew,
+
+  output logic [2:0]       align_select,
+  output logic [3:0]       align_lane,
+  input  logic [8:0]       align_rdata,
 
   output logic             seed_write,
   output logic [3:0]       seed_index,
@@ -96,6 +96,7 @@ module reg_core
     IDLE,
     DECODE,
     EXECUTE,
+    READ,
     WAIT_BUS,
     WAIT_PAY,
     WAIT_LOG,
@@ -131,6 +132,8 @@ module reg_core
   logic [31:0] finish_rdata;
   logic        global_write;
   logic [31:0] global_rdata;
+  logic [31:0] local_rdata;
+  logic [31:0] bus_word;
   logic [7:0]  time_hi_hold;
   logic        response_taken;
 
@@ -182,7 +185,7 @@ module reg_core
     case (state)
       EXECUTE: begin
         if (is_global) begin
-          finish = 1'b1;
+          finish = command_write;
         end else if (is_payload) begin
           finish       = tx_busy;
           finish_error = tx_busy;
@@ -193,6 +196,7 @@ module reg_core
           finish_error = 1'b1;
         end
       end
+      READ:     finish = 1'b1;
       WAIT_BUS: finish = bus_ack[lane_quad];
       WAIT_PAY: finish = pay_ack;
       WAIT_LOG: finish = log_ack;
@@ -217,6 +221,8 @@ module reg_core
         EXECUTE: begin
           if (finish) begin
             state <= RESPOND;
+          end else if (is_global) begin
+            state <= READ;
           end else if (host_issue) begin
             state <= WAIT_BUS;
           end else if (is_payload) begin
@@ -225,7 +231,7 @@ module reg_core
             state <= WAIT_LOG;
           end
         end
-        WAIT_BUS, WAIT_PAY, WAIT_LOG: begin
+        READ, WAIT_BUS, WAIT_PAY, WAIT_LOG: begin
           if (finish) begin
             state <= RESPOND;
           end
@@ -282,16 +288,24 @@ module reg_core
   // Read data
   // ---------------------------------------------------------------------------
 
+  // A global read takes one more cycle (READ). The words held here and in
+  // the units of the west region are selected in EXECUTE into local_rdata.
+  // The alignment search, across the strip, selects and registers its own
+  // share (STATUS bits 1, 2 and 4, ALIGN_ERROR and SKEW) at the same time,
+  // zero for any other word, and READ merges the two by an OR.
+  assign align_select = {command_addr[5:4] == 2'b11,
+                         command_addr[5:0] == WORD_ALIGN_ERROR,
+                         command_addr[5:0] == WORD_STATUS};
+  assign align_lane   = command_addr[3:0];
+
   always_comb begin
     global_rdata = '0;
     case (global_word)
       WORD_ID:            global_rdata = ID_VALUE;
       WORD_CTRL:          global_rdata = {26'd0, rev_value, rev_override, 3'd0, tx_run};
-      WORD_STATUS:        global_rdata = {26'd0, loader_busy, searching, reversed,
-                                          |align_error, aligned, tx_busy};
+      WORD_STATUS:        global_rdata = {26'd0, loader_busy, 1'b0, reversed, 2'd0, tx_busy};
       WORD_PAY_LEN:       global_rdata = {24'd0, pay_len};
       WORD_ALIGN_TIMEOUT: global_rdata = {16'd0, align_timeout};
-      WORD_ALIGN_ERROR:   global_rdata = {29'd0, align_error};
       WORD_LOG_PTR:       global_rdata = {23'd0, log_pointer};
       WORD_LOG_DROPPED:   global_rdata = log_dropped;
       WORD_TIME_LO:       global_rdata = time_stamp[31:0];
@@ -299,19 +313,33 @@ module reg_core
       default: begin
         if (global_word[5:4] == 2'b10) begin
           global_rdata = {9'd0, seed_rdata};
-        end else if (global_word[5:4] == 2'b11) begin
-          global_rdata = {23'd0, skew[global_word[3:0]]};
         end
       end
     endcase
   end
 
+  always_ff @(posedge clk) begin
+    if (state == EXECUTE) begin
+      local_rdata <= global_rdata;
+    end
+  end
+
+  // Only the addressed partition answers a host request, so each relay's
+  // word is taken with its own acknowledge and the four are ORed. The
+  // choice then needs no select from here at the far relays.
+  always_comb begin
+    bus_word = '0;
+    for (int quad = 0; quad < 4; quad++) begin
+      bus_word = bus_word | (bus_ack[quad] ? bus_rdata[quad] : '0);
+    end
+  end
+
   always_comb begin
     case (state)
-      WAIT_BUS: finish_rdata = bus_rdata[lane_quad];
+      WAIT_BUS: finish_rdata = bus_word;
       WAIT_PAY: finish_rdata = pay_rdata;
       WAIT_LOG: finish_rdata = log_rdata;
-      default:  finish_rdata = global_rdata;
+      default:  finish_rdata = local_rdata | {23'd0, align_rdata};
     endcase
   end
 
@@ -437,5 +465,15 @@ module reg_core
   assign pay_wdata  = command_wdata;
   assign log_record = command_addr[8:1];
   assign log_high   = command_addr[0];
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst_n && state == WAIT_BUS) begin
+      assert ((bus_ack & ~(4'b0001 << lane_quad)) == 4'b0000);
+    end
+  end
 
 endmodule

@@ -75,11 +75,10 @@ module treehopper (
   logic [7:0]              pay_len;
   logic [15:0]             align_timeout;
   logic [2:0]              align_error_clear;
-  logic [2:0]              align_error;
-  logic                    aligned;
-  logic                    searching;
   logic [15:0]             rx_enable;
-  logic [15:0][8:0]        skew;
+  logic [2:0]              align_select;
+  logic [3:0]              align_lane;
+  logic [8:0]              align_rdata;
   logic                    log_dropped_clear;
   logic [8:0]              log_pointer;
   logic [31:0]             log_dropped;
@@ -278,14 +277,13 @@ module treehopper (
     .log_dropped_clear (log_dropped_clear),
     .rx_enable         (rx_enable),
     .tx_busy           (tx_busy),
-    .aligned           (aligned),
-    .searching         (searching),
-    .align_error       (align_error),
     .reversed          (reversed),
     .log_pointer       (log_pointer),
     .log_dropped       (log_dropped),
     .time_stamp        (time_stamp),
-    .skew              (skew),
+    .align_select      (align_select),
+    .align_lane        (align_lane),
+    .align_rdata       (align_rdata),
     .seed_write        (seed_write),
     .seed_index        (seed_index),
     .seed_wdata        (seed_wdata),
@@ -400,10 +398,9 @@ module treehopper (
     .aln_arm       (aln_arm),
     .aln_go        (aln_go),
     .aln_read      (aln_read),
-    .skew          (skew),
-    .aligned       (aligned),
-    .searching     (searching),
-    .align_error   (align_error)
+    .read_select   (align_select),
+    .read_lane     (align_lane),
+    .read_word     (align_rdata)
   );
 
   lane_order u_lane_order (
