@@ -1,0 +1,137 @@
+# ===========================================================================
+# Makefile : late change built and checked on a patched copy
+# ===========================================================================
+# Run from the repository's root: make -f eco/Makefile [all|bench|synth|cost|spec]
+
+SHELL    := /bin/bash
+ECO      := eco
+BASE     ?= HEAD
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+PATCHED  := build/eco
+FROZEN   := build/eco/frozen
+
+# SIDE=frozen builds the unpatched copy for the comparison
+SIDE     ?= patched
+BUILD    := $(if $(filter frozen,$(SIDE)),$(FROZEN),$(PATCHED))
+SRC      := $(BUILD)/src
+READY    := $(SRC)/.ready
+
+# Every step keeps to two cores
+ECO_CPUS ?= 0,1
+PIN      := taskset -c $(ECO_CPUS)
+
+.DEFAULT_GOAL := all
+.PHONY: all src bench synth cost spec clean
+
+all: bench spec cost
+
+# ---------------------------------------------------------------------------
+# Sources
+# ---------------------------------------------------------------------------
+# The frozen sources come from the commit BASE rather than the work tree,
+# so edits in progress elsewhere never reach the copy. The patches must
+# apply without fuzz.
+design_files = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + (d["bench"]["files"] if sys.argv[2] == "bench" else [])))' designs/$(1).json $(2))
+
+$(FROZEN)/src/.ready: $(ECO)/Makefile
+	rm -rf $(FROZEN)/src
+	mkdir -p $(FROZEN)/src
+	git archive $(BASE) rtl tb | tar -x -C $(FROZEN)/src
+	touch $@
+
+$(PATCHED)/src/.ready: $(ECO)/rtl.patch $(ECO)/tb.patch $(FROZEN)/src/.ready
+	rm -rf $(PATCHED)/src
+	mkdir -p $(PATCHED)/src
+	cp -r $(FROZEN)/src/rtl $(FROZEN)/src/tb $(PATCHED)/src/
+	patch -p1 -d $(PATCHED)/src --batch --fuzz=0 --no-backup-if-mismatch < $(ECO)/rtl.patch
+	patch -p1 -d $(PATCHED)/src --batch --fuzz=0 --no-backup-if-mismatch < $(ECO)/tb.patch
+	touch $@
+
+src: $(READY)
+
+# ---------------------------------------------------------------------------
+# Testbench
+# ---------------------------------------------------------------------------
+# Every run of the design description, and the run eco
+BENCH_DIR   := $(BUILD)/bench
+BENCH_FILES := $(addprefix $(SRC)/,$(call design_files,treehopper,bench))
+BENCH_RUNS  := $(shell python3 -c 'import json; runs = [a.split("=", 1)[1] for a in json.load(open("designs/lane_quad.json"))["bench"]["plusargs"]]; print(" ".join(runs + ["eco"] * ("eco" not in runs)))')
+PERIOD_NS   := 0.889
+
+$(BENCH_DIR)/obj/treehopper_tb: $(READY)
+	rm -rf $(BENCH_DIR)
+	mkdir -p $(BENCH_DIR)
+	$(PIN) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -j 2 --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1" \
+	  --top-module treehopper_tb -Mdir $(BENCH_DIR)/obj -o treehopper_tb \
+	  $(SRC)/rtl/lib/models/*.sv $(BENCH_FILES) > $(BUILD)/bench_build.log 2>&1 \
+	  || { grep -A3 "^%Error" $(BUILD)/bench_build.log | head -20; exit 1; }
+
+# A run passes on BENCH PASS with no failure, $error or assertion message
+bench: $(BENCH_DIR)/obj/treehopper_tb
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/$$run.log; \
+	  status=0; \
+	  start=$$(date +%s); \
+	  $(PIN) timeout 300 $< +test=$$run +period_ns=$(PERIOD_NS) > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL\|^%Error\|Assertion failed" $$log; then \
+	    verdict=pass; \
+	  else \
+	    verdict=FAIL; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	  printf "%-10s %-4s %3d s\n" $$run $$verdict $$(( $$(date +%s) - start )); \
+	done; \
+	echo "$$failed of $(words $(BENCH_RUNS)) runs failed"; \
+	test $$failed -eq 0
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+# The team's synthesis rule builds $(BUILD)/synth/lane_quad from the copy
+# under $(BUILD)/src. The frozen netlist is built by the same rule from the
+# unpatched copy, so the two counts differ only by the change.
+RTL_lane_quad         := $(addprefix $(SRC)/,$(call design_files,lane_quad,rtl))
+MACRO_LIBS_lane_quad  := $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
+BLACK_BOXES_lane_quad :=
+
+$(RTL_lane_quad): $(READY)
+	@true
+
+include tools/tools.mk
+
+GATESYN := $(PIN) $(GATESYN)
+
+synth: $(PATCHED)/synth/lane_quad/synth.v $(FROZEN)/synth/lane_quad/synth.v
+
+ifneq ($(SIDE),frozen)
+$(FROZEN)/synth/lane_quad/synth.v: $(FROZEN)/src/.ready
+	$(MAKE) -f $(ECO)/Makefile SIDE=frozen $@
+endif
+
+# ---------------------------------------------------------------------------
+# Cell cost
+# ---------------------------------------------------------------------------
+COST := $(PATCHED)/cost.txt
+
+cost: $(COST)
+
+$(COST): $(PATCHED)/synth/lane_quad/synth.v $(FROZEN)/synth/lane_quad/synth.v $(ECO)/cost.sh
+	bash $(ECO)/cost.sh $(FROZEN)/synth/lane_quad $(PATCHED)/synth/lane_quad > $@
+	cat $@
+
+# ---------------------------------------------------------------------------
+# Specification
+# ---------------------------------------------------------------------------
+# The interface text of the change, applied to a copy of the document
+spec: $(PATCHED)/doc/interface.rst
+
+$(PATCHED)/doc/interface.rst: $(ECO)/interface.rst.patch
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git show $(BASE):doc/interface.rst > $@
+	patch --batch --fuzz=0 --no-backup-if-mismatch $@ < $<
+
+clean:
+	rm -rf $(PATCHED)
