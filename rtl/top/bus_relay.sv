@@ -7,6 +7,9 @@ module bus_relay (
   input  logic         rst_n,
   input  logic         scan_en,
 
+  input  logic         quad_rst_in_n,
+  output logic         quad_rst_out_n,
+
   input  logic [127:0] pay_data_in,
   input  logic         pay_valid_in,
   input  logic         pay_run_in,
@@ -39,6 +42,15 @@ module bus_relay (
   logic pay_clock;
   logic request_clock;
   logic response_clock;
+
+  // ---------------------------------------------------------------------------
+  // Partition reset
+  // ---------------------------------------------------------------------------
+
+  // First of the two band stages of the partition's reset
+  always_ff @(posedge clk) begin
+    quad_rst_out_n <= quad_rst_in_n;
+  end
 
   // ---------------------------------------------------------------------------
   // Valid flags

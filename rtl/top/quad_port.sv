@@ -4,7 +4,7 @@
 
 module quad_port (
   input  logic         clk,
-  input  logic         rst_sync_n,
+  input  logic         quad_rst_in_n,
   input  logic         scan_en,
 
   input  logic [127:0] pay_data,
@@ -57,10 +57,10 @@ module quad_port (
   // Reset
   // ---------------------------------------------------------------------------
 
-  // The distribution stage of the core reset, shared by the partition and
-  // these flops so that both leave reset in the same cycle.
+  // Second band stage of the core reset, shared by the partition and these
+  // flops so that both leave reset in the same cycle
   always_ff @(posedge clk) begin
-    quad_rst_n <= rst_sync_n;
+    quad_rst_n <= quad_rst_in_n;
   end
 
   // ---------------------------------------------------------------------------

@@ -49,6 +49,7 @@ module treehopper (
 
   // Resets
   logic                    core_rst_sync_n;
+  logic                    core_rst_stage_n;
   logic                    core_rst_n;
   logic                    axi_rst_n;
   logic                    core_rst_axi_n;
@@ -154,6 +155,7 @@ module treehopper (
   logic [3:0][31:0]        port_reg_rdata;
 
   // Partition ports
+  logic [3:0]              relay_quad_rst_n;
   logic [3:0]              quad_rst_n;
   logic [3:0][127:0]       quad_pay_data;
   logic [3:0]              quad_pay_valid;
@@ -213,9 +215,13 @@ module treehopper (
     .rst_out_n (axi_rst_core_n)
   );
 
-  // Distribution stage of the core reset; the port flops keep their own
+  // The synchronized core reset reaches every clk flop through exactly two
+  // more flop stages. Each partition takes it through its relay and then its
+  // port flops, so no stage spans more than half the strip, and the top's
+  // own logic takes two stages here to leave reset in the same cycle.
   always_ff @(posedge clk) begin
-    core_rst_n <= core_rst_sync_n;
+    core_rst_stage_n <= core_rst_sync_n;
+    core_rst_n       <= core_rst_stage_n;
   end
 
   // ---------------------------------------------------------------------------
@@ -436,131 +442,139 @@ module treehopper (
   // ---------------------------------------------------------------------------
 
   bus_relay u_relay0 (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .pay_data_in   (stage_pay_data[0]),
-    .pay_valid_in  (stage_pay_valid),
-    .pay_run_in    (stage_pay_run),
-    .reg_req_in    (bus_req[0]),
-    .reg_write_in  (bus_write),
-    .reg_addr_in   (bus_addr),
-    .reg_wdata_in  (bus_wdata[0]),
-    .pay_data_out  (relay_pay_data[0]),
-    .pay_valid_out (relay_pay_valid[0]),
-    .pay_run_out   (relay_pay_run[0]),
-    .reg_req_out   (relay_reg_req[0]),
-    .reg_write_out (relay_reg_write[0]),
-    .reg_addr_out  (relay_reg_addr[0]),
-    .reg_wdata_out (relay_reg_wdata[0]),
-    .reg_ack_in    (port_reg_ack[0]),
-    .reg_rdata_in  (port_reg_rdata[0]),
-    .log_valid_in  (port_log_valid[0]),
-    .log_lane_in   (port_log_lane[0]),
-    .log_code_in   (port_log_code[0]),
-    .log_info_in   (port_log_info[0]),
-    .reg_ack_out   (bus_ack[0]),
-    .reg_rdata_out (bus_rdata[0]),
-    .log_valid_out (record_valid[0]),
-    .log_lane_out  (record_lane[0]),
-    .log_code_out  (record_code[0]),
-    .log_info_out  (record_info[0])
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .quad_rst_in_n  (core_rst_sync_n),
+    .quad_rst_out_n (relay_quad_rst_n[0]),
+    .pay_data_in    (stage_pay_data[0]),
+    .pay_valid_in   (stage_pay_valid),
+    .pay_run_in     (stage_pay_run),
+    .reg_req_in     (bus_req[0]),
+    .reg_write_in   (bus_write),
+    .reg_addr_in    (bus_addr),
+    .reg_wdata_in   (bus_wdata[0]),
+    .pay_data_out   (relay_pay_data[0]),
+    .pay_valid_out  (relay_pay_valid[0]),
+    .pay_run_out    (relay_pay_run[0]),
+    .reg_req_out    (relay_reg_req[0]),
+    .reg_write_out  (relay_reg_write[0]),
+    .reg_addr_out   (relay_reg_addr[0]),
+    .reg_wdata_out  (relay_reg_wdata[0]),
+    .reg_ack_in     (port_reg_ack[0]),
+    .reg_rdata_in   (port_reg_rdata[0]),
+    .log_valid_in   (port_log_valid[0]),
+    .log_lane_in    (port_log_lane[0]),
+    .log_code_in    (port_log_code[0]),
+    .log_info_in    (port_log_info[0]),
+    .reg_ack_out    (bus_ack[0]),
+    .reg_rdata_out  (bus_rdata[0]),
+    .log_valid_out  (record_valid[0]),
+    .log_lane_out   (record_lane[0]),
+    .log_code_out   (record_code[0]),
+    .log_info_out   (record_info[0])
   );
 
   bus_relay u_relay1 (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .pay_data_in   (stage_pay_data[1]),
-    .pay_valid_in  (stage_pay_valid),
-    .pay_run_in    (stage_pay_run),
-    .reg_req_in    (bus_req[1]),
-    .reg_write_in  (bus_write),
-    .reg_addr_in   (bus_addr),
-    .reg_wdata_in  (bus_wdata[1]),
-    .pay_data_out  (relay_pay_data[1]),
-    .pay_valid_out (relay_pay_valid[1]),
-    .pay_run_out   (relay_pay_run[1]),
-    .reg_req_out   (relay_reg_req[1]),
-    .reg_write_out (relay_reg_write[1]),
-    .reg_addr_out  (relay_reg_addr[1]),
-    .reg_wdata_out (relay_reg_wdata[1]),
-    .reg_ack_in    (port_reg_ack[1]),
-    .reg_rdata_in  (port_reg_rdata[1]),
-    .log_valid_in  (port_log_valid[1]),
-    .log_lane_in   (port_log_lane[1]),
-    .log_code_in   (port_log_code[1]),
-    .log_info_in   (port_log_info[1]),
-    .reg_ack_out   (bus_ack[1]),
-    .reg_rdata_out (bus_rdata[1]),
-    .log_valid_out (record_valid[1]),
-    .log_lane_out  (record_lane[1]),
-    .log_code_out  (record_code[1]),
-    .log_info_out  (record_info[1])
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .quad_rst_in_n  (core_rst_sync_n),
+    .quad_rst_out_n (relay_quad_rst_n[1]),
+    .pay_data_in    (stage_pay_data[1]),
+    .pay_valid_in   (stage_pay_valid),
+    .pay_run_in     (stage_pay_run),
+    .reg_req_in     (bus_req[1]),
+    .reg_write_in   (bus_write),
+    .reg_addr_in    (bus_addr),
+    .reg_wdata_in   (bus_wdata[1]),
+    .pay_data_out   (relay_pay_data[1]),
+    .pay_valid_out  (relay_pay_valid[1]),
+    .pay_run_out    (relay_pay_run[1]),
+    .reg_req_out    (relay_reg_req[1]),
+    .reg_write_out  (relay_reg_write[1]),
+    .reg_addr_out   (relay_reg_addr[1]),
+    .reg_wdata_out  (relay_reg_wdata[1]),
+    .reg_ack_in     (port_reg_ack[1]),
+    .reg_rdata_in   (port_reg_rdata[1]),
+    .log_valid_in   (port_log_valid[1]),
+    .log_lane_in    (port_log_lane[1]),
+    .log_code_in    (port_log_code[1]),
+    .log_info_in    (port_log_info[1]),
+    .reg_ack_out    (bus_ack[1]),
+    .reg_rdata_out  (bus_rdata[1]),
+    .log_valid_out  (record_valid[1]),
+    .log_lane_out   (record_lane[1]),
+    .log_code_out   (record_code[1]),
+    .log_info_out   (record_info[1])
   );
 
   bus_relay u_relay2 (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .pay_data_in   (stage_pay_data[2]),
-    .pay_valid_in  (stage_pay_valid),
-    .pay_run_in    (stage_pay_run),
-    .reg_req_in    (bus_req[2]),
-    .reg_write_in  (bus_write),
-    .reg_addr_in   (bus_addr),
-    .reg_wdata_in  (bus_wdata[2]),
-    .pay_data_out  (relay_pay_data[2]),
-    .pay_valid_out (relay_pay_valid[2]),
-    .pay_run_out   (relay_pay_run[2]),
-    .reg_req_out   (relay_reg_req[2]),
-    .reg_write_out (relay_reg_write[2]),
-    .reg_addr_out  (relay_reg_addr[2]),
-    .reg_wdata_out (relay_reg_wdata[2]),
-    .reg_ack_in    (port_reg_ack[2]),
-    .reg_rdata_in  (port_reg_rdata[2]),
-    .log_valid_in  (port_log_valid[2]),
-    .log_lane_in   (port_log_lane[2]),
-    .log_code_in   (port_log_code[2]),
-    .log_info_in   (port_log_info[2]),
-    .reg_ack_out   (bus_ack[2]),
-    .reg_rdata_out (bus_rdata[2]),
-    .log_valid_out (record_valid[2]),
-    .log_lane_out  (record_lane[2]),
-    .log_code_out  (record_code[2]),
-    .log_info_out  (record_info[2])
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .quad_rst_in_n  (core_rst_sync_n),
+    .quad_rst_out_n (relay_quad_rst_n[2]),
+    .pay_data_in    (stage_pay_data[2]),
+    .pay_valid_in   (stage_pay_valid),
+    .pay_run_in     (stage_pay_run),
+    .reg_req_in     (bus_req[2]),
+    .reg_write_in   (bus_write),
+    .reg_addr_in    (bus_addr),
+    .reg_wdata_in   (bus_wdata[2]),
+    .pay_data_out   (relay_pay_data[2]),
+    .pay_valid_out  (relay_pay_valid[2]),
+    .pay_run_out    (relay_pay_run[2]),
+    .reg_req_out    (relay_reg_req[2]),
+    .reg_write_out  (relay_reg_write[2]),
+    .reg_addr_out   (relay_reg_addr[2]),
+    .reg_wdata_out  (relay_reg_wdata[2]),
+    .reg_ack_in     (port_reg_ack[2]),
+    .reg_rdata_in   (port_reg_rdata[2]),
+    .log_valid_in   (port_log_valid[2]),
+    .log_lane_in    (port_log_lane[2]),
+    .log_code_in    (port_log_code[2]),
+    .log_info_in    (port_log_info[2]),
+    .reg_ack_out    (bus_ack[2]),
+    .reg_rdata_out  (bus_rdata[2]),
+    .log_valid_out  (record_valid[2]),
+    .log_lane_out   (record_lane[2]),
+    .log_code_out   (record_code[2]),
+    .log_info_out   (record_info[2])
   );
 
   bus_relay u_relay3 (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .pay_data_in   (stage_pay_data[3]),
-    .pay_valid_in  (stage_pay_valid),
-    .pay_run_in    (stage_pay_run),
-    .reg_req_in    (bus_req[3]),
-    .reg_write_in  (bus_write),
-    .reg_addr_in   (bus_addr),
-    .reg_wdata_in  (bus_wdata[3]),
-    .pay_data_out  (relay_pay_data[3]),
-    .pay_valid_out (relay_pay_valid[3]),
-    .pay_run_out   (relay_pay_run[3]),
-    .reg_req_out   (relay_reg_req[3]),
-    .reg_write_out (relay_reg_write[3]),
-    .reg_addr_out  (relay_reg_addr[3]),
-    .reg_wdata_out (relay_reg_wdata[3]),
-    .reg_ack_in    (port_reg_ack[3]),
-    .reg_rdata_in  (port_reg_rdata[3]),
-    .log_valid_in  (port_log_valid[3]),
-    .log_lane_in   (port_log_lane[3]),
-    .log_code_in   (port_log_code[3]),
-    .log_info_in   (port_log_info[3]),
-    .reg_ack_out   (bus_ack[3]),
-    .reg_rdata_out (bus_rdata[3]),
-    .log_valid_out (record_valid[3]),
-    .log_lane_out  (record_lane[3]),
-    .log_code_out  (record_code[3]),
-    .log_info_out  (record_info[3])
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .quad_rst_in_n  (core_rst_sync_n),
+    .quad_rst_out_n (relay_quad_rst_n[3]),
+    .pay_data_in    (stage_pay_data[3]),
+    .pay_valid_in   (stage_pay_valid),
+    .pay_run_in     (stage_pay_run),
+    .reg_req_in     (bus_req[3]),
+    .reg_write_in   (bus_write),
+    .reg_addr_in    (bus_addr),
+    .reg_wdata_in   (bus_wdata[3]),
+    .pay_data_out   (relay_pay_data[3]),
+    .pay_valid_out  (relay_pay_valid[3]),
+    .pay_run_out    (relay_pay_run[3]),
+    .reg_req_out    (relay_reg_req[3]),
+    .reg_write_out  (relay_reg_write[3]),
+    .reg_addr_out   (relay_reg_addr[3]),
+    .reg_wdata_out  (relay_reg_wdata[3]),
+    .reg_ack_in     (port_reg_ack[3]),
+    .reg_rdata_in   (port_reg_rdata[3]),
+    .log_valid_in   (port_log_valid[3]),
+    .log_lane_in    (port_log_lane[3]),
+    .log_code_in    (port_log_code[3]),
+    .log_info_in    (port_log_info[3]),
+    .reg_ack_out    (bus_ack[3]),
+    .reg_rdata_out  (bus_rdata[3]),
+    .log_valid_out  (record_valid[3]),
+    .log_lane_out   (record_lane[3]),
+    .log_code_out   (record_code[3]),
+    .log_info_out   (record_info[3])
   );
 
   // ---------------------------------------------------------------------------
@@ -569,7 +583,7 @@ module treehopper (
 
   quad_port u_port0 (
     .clk                     (clk),
-    .rst_sync_n              (core_rst_sync_n),
+    .quad_rst_in_n           (relay_quad_rst_n[0]),
     .scan_en                 (scan_en),
     .pay_data                (relay_pay_data[0]),
     .pay_valid               (relay_pay_valid[0]),
@@ -612,7 +626,7 @@ module treehopper (
 
   quad_port u_port1 (
     .clk                     (clk),
-    .rst_sync_n              (core_rst_sync_n),
+    .quad_rst_in_n           (relay_quad_rst_n[1]),
     .scan_en                 (scan_en),
     .pay_data                (relay_pay_data[1]),
     .pay_valid               (relay_pay_valid[1]),
@@ -655,7 +669,7 @@ module treehopper (
 
   quad_port u_port2 (
     .clk                     (clk),
-    .rst_sync_n              (core_rst_sync_n),
+    .quad_rst_in_n           (relay_quad_rst_n[2]),
     .scan_en                 (scan_en),
     .pay_data                (relay_pay_data[2]),
     .pay_valid               (relay_pay_valid[2]),
@@ -698,7 +712,7 @@ module treehopper (
 
   quad_port u_port3 (
     .clk                     (clk),
-    .rst_sync_n              (core_rst_sync_n),
+    .quad_rst_in_n           (relay_quad_rst_n[3]),
     .scan_en                 (scan_en),
     .pay_data                (relay_pay_data[3]),
     .pay_valid               (relay_pay_valid[3]),
