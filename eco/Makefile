@@ -1,7 +1,7 @@
 # ===========================================================================
 # Makefile : late change built and checked on a patched copy
 # ===========================================================================
-# Run from the repository's root: make -f eco/Makefile [all|bench|synth|cost|spec]
+# Run from the repository's root: make -f eco/Makefile [all|bench|synth|cost|compare|spec]
 
 SHELL    := /bin/bash
 ECO      := eco
@@ -21,9 +21,9 @@ ECO_CPUS ?= 0,1
 PIN      := taskset -c $(ECO_CPUS)
 
 .DEFAULT_GOAL := all
-.PHONY: all src bench synth cost spec clean
+.PHONY: all src bench synth cost compare spec clean FORCE
 
-all: bench spec cost
+all: bench spec cost compare
 
 # ---------------------------------------------------------------------------
 # Sources
@@ -33,7 +33,14 @@ all: bench spec cost
 # apply without fuzz.
 design_files = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + (d["bench"]["files"] if sys.argv[2] == "bench" else [])))' designs/$(1).json $(2))
 
-$(FROZEN)/src/.ready: $(ECO)/Makefile
+# The copy is taken again whenever the trees of rtl/ and tb/ at BASE change
+BASE_TREES := $(shell git rev-parse $(BASE):rtl $(BASE):tb)
+
+$(FROZEN)/trees.txt: FORCE
+	mkdir -p $(@D)
+	@echo $(BASE_TREES) | cmp -s - $@ || echo $(BASE_TREES) > $@
+
+$(FROZEN)/src/.ready: $(FROZEN)/trees.txt
 	rm -rf $(FROZEN)/src
 	mkdir -p $(FROZEN)/src
 	git archive $(BASE) rtl tb | tar -x -C $(FROZEN)/src
@@ -119,6 +126,21 @@ cost: $(COST)
 
 $(COST): $(PATCHED)/synth/lane_quad/synth.v $(FROZEN)/synth/lane_quad/synth.v $(ECO)/cost.sh
 	bash $(ECO)/cost.sh $(FROZEN)/synth/lane_quad $(PATCHED)/synth/lane_quad > $@
+	cat $@
+
+# ---------------------------------------------------------------------------
+# Netlist difference
+# ---------------------------------------------------------------------------
+# Nets and registers of the RTL that the change touches, for the layout
+COMPARE := $(PATCHED)/compare/compare.txt
+
+compare: $(COMPARE)
+
+$(COMPARE): $(PATCHED)/src/.ready $(FROZEN)/src/.ready $(ECO)/compare.tcl
+	mkdir -p $(@D)
+	FROZEN_SRC=$(FROZEN)/src PATCHED_SRC=$(PATCHED)/src OUT=$(@D) \
+	  FILES="$(call design_files,lane_quad,rtl)" \
+	  $(PIN) yosys -q -l $(@D)/compare.log -c $(ECO)/compare.tcl
 	cat $@
 
 # ---------------------------------------------------------------------------
