@@ -150,8 +150,10 @@ proc check_utilization {target tolerance placed_limit} {
 # ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
-# Every macro inside the core, fixed, on the site grid, overlapping nothing.
-proc check_macro_legality {} {
+# Every macro inside the core, fixed, on the row grid, overlapping nothing,
+# and in x either on the site grid or, with pin_track given as {layer pin},
+# with the centre of that pin on a track of the layer.
+proc check_macro_legality {{pin_track {}}} {
   set core [[block] getCoreArea]
   set macros {}
   set faults {}
@@ -166,8 +168,15 @@ proc check_macro_legality {} {
     if {![$inst isFixed]} {
       lappend faults "[$inst getName] not fixed"
     }
-    if {![on_grid [um [expr {[$box xMin] - [$core xMin]}]] 0.054] || ![on_grid [um [expr {[$box yMin] - [$core yMin]}]] 0.27]} {
-      lappend faults "[$inst getName] off the site grid"
+    if {![on_grid [um [expr {[$box yMin] - [$core yMin]}]] 0.27]} {
+      lappend faults "[$inst getName] off the row grid"
+    }
+    if {[llength $pin_track] == 0} {
+      if {![on_grid [um [expr {[$box xMin] - [$core xMin]}]] 0.054]} {
+        lappend faults "[$inst getName] off the site grid"
+      }
+    } elseif {![pin_on_track $inst {*}$pin_track]} {
+      lappend faults "[$inst getName] has [lindex $pin_track 1] off the [lindex $pin_track 0] tracks"
     }
     foreach other $macros {
       if {$other ne $inst && [overlap $box [$other getBBox]]} {
@@ -175,8 +184,18 @@ proc check_macro_legality {} {
       }
     }
   }
+  set grid [expr {[llength $pin_track] ? "pins on [lindex $pin_track 0] tracks" : "on the site grid"}]
   result macros:legal [expr {[llength $faults] == 0}] \
-    [expr {[llength $faults] ? [join [lrange $faults 0 4] "; "] : "[llength $macros] macros inside the core, fixed, on the site grid, apart"}]
+    [expr {[llength $faults] ? [join [lrange $faults 0 4] "; "] : "[llength $macros] macros inside the core, fixed, $grid, apart"}]
+}
+
+# Whether the centre of a macro pin lies on a vertical track of the layer.
+proc pin_on_track {inst layer_name pin_name} {
+  set grid [[block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  lassign [$grid getGridPatternX 0] origin count step
+  set box [[[$inst getMaster] findMTerm $pin_name] getBBox]
+  set centre [expr {[[$inst getBBox] xMin] + ([$box xMin] + [$box xMax]) / 2}]
+  return [expr {($centre - $origin) % $step == 0}]
 }
 
 # The kit's SRAMs have their pins on the west edge upright (R0) and on the

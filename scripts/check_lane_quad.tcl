@@ -18,7 +18,7 @@ proc lane_of_x {x} {
 # Utilization and keep-outs
 # ---------------------------------------------------------------------------
 check_utilization 0.54 0.01 0.70
-check_macro_legality
+check_macro_legality {M3 rdata_out[0]}
 check_keepouts 1.08 0.54
 
 # Room for the late change: a soft blockage in every lane column.
@@ -35,7 +35,8 @@ result keepouts:eco_room [expr {[lsort -unique $eco_lanes] eq {0 1 2 3}}] \
 # ---------------------------------------------------------------------------
 # Deskew SRAMs
 # ---------------------------------------------------------------------------
-# Lane j's SRAM upright (pins west) at the east side of column j.
+# Lane j's SRAM upright (pins west) at the east side of column j, within
+# one period (0.144 um) of the M3 and M5 tracks that its pins are set to.
 set faults {}
 set srams [insts_of fakeregfile_128x64]
 foreach sram $srams {
@@ -45,7 +46,7 @@ foreach sram $srams {
   if {[pin_edge $sram] ne "west"} {
     lappend faults "[$sram getName] is [$sram getOrient]"
   }
-  if {$east - [um [$box xMax]] > 0.054 || [um [$box xMax]] > $east + 1e-3} {
+  if {$east - [um [$box xMax]] > 0.144 || [um [$box xMax]] > $east + 1e-3} {
     lappend faults "[$sram getName] not at the east side of column $lane"
   }
 }

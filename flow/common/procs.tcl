@@ -41,6 +41,21 @@ proc open_stage {stage {tag SS}} {
   read_db $run_dir/$stage.odb
 }
 
+# A repair session reads every corner that it names, each with its own
+# Liberty, under the names of the corners table (ss, tt, ff).
+proc open_stage_corners {stage names} {
+  global run_dir corners
+  define_corners {*}$names
+  foreach name $names {
+    set tag [dict get $corners $name]
+    foreach file [concat [liberty_files $tag] [macro_liberty_files] [extra_liberty_files $tag]] {
+      read_liberty -corner $name $file
+    }
+  }
+  read_db $run_dir/$stage.odb
+  set ::session_corners $names
+}
+
 proc save_stage {stage} {
   global run_dir
   write_db $run_dir/$stage.odb
@@ -76,6 +91,89 @@ proc report_placed_timing {prefix} {
   report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 \
     -format end -digits 1 > $prefix.endpoints.rpt
   report_design_area
+}
+
+# Setup at the slow corner and hold at every corner of the session, on the
+# log and in path reports.
+proc report_corner_timing {prefix} {
+  global session_corners
+  foreach corner $session_corners {
+    set setup_wns [worst_slack -max -corner $corner]
+    set setup_tns [total_negative_slack -max -corner $corner]
+    set hold_wns  [worst_slack -min -corner $corner]
+    set hold_tns  [total_negative_slack -min -corner $corner]
+    puts [format "timing: %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+      $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+    report_checks -path_delay max -corner $corner -group_path_count 10 -endpoint_path_count 1 \
+      -fields {fanout capacitance slew} -digits 1 > $prefix.$corner.setup.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 10 -endpoint_path_count 1 \
+      -fields {fanout capacitance slew} -digits 1 > $prefix.$corner.hold.rpt
+  }
+  report_design_area
+}
+
+# Skew and latency of each corner on the log, and the slew and load limits.
+proc report_clock_tree {prefix} {
+  global session_corners
+  foreach corner $session_corners {
+    report_clock_skew -corner $corner -digits 1
+    report_clock_latency -corner $corner -digits 1
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $prefix.limits.rpt
+  puts "limits: [llength [split [string trim [file_text $prefix.limits.rpt]] \n]] report lines in $prefix.limits.rpt"
+}
+
+proc file_text {path} {
+  set input [open $path]
+  set text [read $input]
+  close $input
+  return $text
+}
+
+# Global route that stops the flow on any gcell edge over its adjusted
+# capacity; the router itself accepts those that still have free tracks.
+# A route that overflows on a few edges is drawn again with other seeds
+# first. With allow set, an overflow is only reported.
+proc global_route_checked {report {allow 0} {draws 4}} {
+  set command [list global_route -congestion_report_file $report -verbose]
+  if {$allow} {
+    lappend command -allow_congestion
+    set draws 1
+  }
+  for {set draw 1} {$draw <= $draws} {incr draw} {
+    if {$draw > 1} {
+      set_global_routing_random -seed $draw
+    }
+    tee -quiet -variable ::route_log $command
+    puts -nonewline $::route_log
+    set overflow 0
+    regexp {GRT-9010\] (\d+) gcell edges exceed} $::route_log -> overflow
+    set tightest ""
+    regexp -line {GRT-9011\] (.*)$} $::route_log -> tightest
+    puts "congestion: draw $draw, overflow on $overflow gcell edges; $tightest"
+    if {$overflow == 0 || $allow} {
+      return
+    }
+  }
+  error "global route overflows on $overflow gcell edges after $draws draws, see $report"
+}
+
+proc timing_met {} {
+  global session_corners
+  foreach corner $session_corners {
+    if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Count of the router checker's violations, listed in the report.
+proc route_violations {report} {
+  detailed_route -check_only -output_drc $report
+  set count [regexp -all -line {^violation type:} [file_text $report]]
+  puts "route: $count violations, see $report"
+  return $count
 }
 
 proc set_layer_parasitics {} {
@@ -134,6 +232,13 @@ proc path_index {name word} {
     return $index
   }
   return -1
+}
+
+# Origin and pitch (um) of a layer's vertical tracks.
+proc track_pattern {layer_name} {
+  set grid [[block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  lassign [$grid getGridPatternX 0] origin count step
+  return [list [um $origin] [um $step]]
 }
 
 # Snaps down, up or to the nearest multiple of step, counted from origin.
@@ -414,6 +519,82 @@ proc scan_flops {} {
     }
   }
   return $flops
+}
+
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# Nets of the built tree that reach back to the clock port through buffers
+# alone, so no clock gate stands between.
+proc clock_tree_nets {} {
+  set found {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} { continue }
+    if {[ungated_clock $net]} {
+      lappend found $net
+    }
+  }
+  if {[llength $found] == 0} {
+    error "the clock tree has no net without a gate"
+  }
+  return $found
+}
+
+proc ungated_clock {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
+# The clock arrival at a pin, midway between early and late, at a corner.
+proc clock_pin_arrival {iterm corner} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Of the tree nets whose driver lies within reach of a point, the one whose
+# arrival is nearest the target.
+proc clock_net_near {nets x y reach target corner} {
+  set best ""
+  set best_gap 1e30
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { continue }
+      lassign [inst_centre [$iterm getInst]] driver_x driver_y
+      if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} { continue }
+      set gap [expr {abs([clock_pin_arrival $iterm $corner] - $target)}]
+      if {$gap < $best_gap} {
+        set best $net
+        set best_gap $gap
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no clock tree net within $reach um of ($x, $y)"
+  }
+  return $best
 }
 
 proc inst_centre {inst} {

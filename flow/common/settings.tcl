@@ -112,8 +112,62 @@ set macro_row_halo    {1.08 0.54}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+# Share of each layer's global routing capacity held back for detailed
+# routing. M5 and M6 carry no cell pins, and over the SRAMs (which close M1
+# to M4) they are the only layers, so they keep back less. Wires that cross
+# lane 1's SRAM near the middle of the partition have M6 alone, and any
+# reserve there left one or two gcell edges over capacity.
+set route_adjustments {M2-M4 0.25 M5 0.10 M6 0.0}
+
+# Detailed routing starts only from global routes whose setup WNS (ps) is
+# above this, about 2% of the period.
+set route_entry_slack -18
+set route_iterations  64
+
+# Filler cells, plain ones only: they hold nothing but the rails. Each
+# flavour is given, since a gap takes the flavour of the cells beside it.
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ---------------------------------------------------------------------------
 # Timing
 # ---------------------------------------------------------------------------
 set setup_corner    ss
 set ocv_derate      0.05
 set macro_derate    0.10
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# LVT buffers, as the flops. Skew and slew in ps at the slow corner; the
+# typical corner's clock slew limit is 60 ps.
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_max_skew      30
+set clock_max_slew      60
+set clock_cluster_size  24
+set sram_clock_buffer   BUFx12f_ASAP7_75t_L
+
+# The SRAMs are clocked this far ahead of the registers' mean at the slow
+# corner, found on tree nets within the reach (um) of their clock pins.
+set sram_clock_lead         60
+set sram_clock_buffer_delay 25
+set sram_clock_reach        20
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+# Margins in ps. Hold inside a block reads 4 to 6 ps worse in flat timing
+# than alone, so the hold margin carries that.
+set setup_margin        5
+set hold_margin         10
+set hold_buffer_percent 20
+
+# On extracted wires the routed design is repaired to these margins.
+set routed_setup_margin 2
+set routed_hold_margin  5
+
+# Hold repair may use the kit's delay cells, which the bar on weak cells
+# above keeps out. They take about a fifth less area than buffers.
+set hold_delay_cells    {HB*}

@@ -1,5 +1,5 @@
 # ===========================================================================
-# 7_timing_view.tcl : lane quad timing view of one corner
+# 11_timing_view.tcl : lane quad timing view of one corner
 # ===========================================================================
 
 source flow/common/settings.tcl
@@ -9,12 +9,12 @@ source flow/common/procs.tcl
 # slow corner's clock-to-output and hides hold misses at the top.
 set view $::env(VIEW)
 set tags {slow SS typical TT fast FF}
-open_stage 5_place [dict get $tags $view]
+open_stage 9_finish [dict get $tags $view]
 file mkdir $run_dir/views
 
 # The view is written from the constraints less set_driving_cell, since
 # the port's driving cell would count into every arc.
-set view_sdc $run_dir/views/lane_quad_view.sdc
+set view_sdc $run_dir/views/lane_quad_view.$view.sdc
 set input [open $::env(SDC)]
 set output [open $view_sdc w]
 while {[gets $input line] >= 0} {
@@ -25,7 +25,11 @@ while {[gets $input line] >= 0} {
 close $input
 close $output
 
+# The routed tree and extracted wires give the arcs.
+set ::clock_tree_built 1
 read_constraints $view_sdc
+set_propagated_clock [all_clocks]
 set_layer_parasitics
-estimate_parasitics -placement
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing
 write_timing_model -library_name lane_quad_$view -cell_name lane_quad $run_dir/views/lane_quad_$view.lib

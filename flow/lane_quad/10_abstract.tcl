@@ -1,11 +1,11 @@
 # ===========================================================================
-# 6_abstract.tcl : lane quad abstract for the top
+# 10_abstract.tcl : lane quad abstract for the top
 # ===========================================================================
 
 source flow/common/settings.tcl
 source flow/common/procs.tcl
 
-open_stage 5_place
+open_stage 9_finish
 file mkdir $run_dir/views
 
 # The top routes only M7 over the partition, so every layer that the

@@ -1,0 +1,45 @@
+# ===========================================================================
+# 7_groute.tcl : lane quad global route and repair on its wires
+# ===========================================================================
+
+source flow/common/settings.tcl
+source flow/common/procs.tcl
+
+open_stage_corners 6_cts {ss ff}
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+set_layer_parasitics
+set_dont_use $dont_use_cells
+unset_dont_use $hold_delay_cells
+set_routing_layers -signal [join $signal_layers(lane_quad) -] -clock [join $clock_layers(lane_quad) -]
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# The first route only prices the wires for repair, so a gcell edge over
+# its capacity is let pass here.
+global_route_checked $run_dir/7_groute.first.congestion.rpt 1
+estimate_parasitics -global_routing
+report_corner_timing $run_dir/7_groute.before
+
+# ---------------------------------------------------------------------------
+# Repair on the routes
+# ---------------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+
+# The repaired cells get their routes, which must end with no overflow.
+global_route_checked $run_dir/7_groute.congestion.rpt
+estimate_parasitics -global_routing
+
+connect_supplies
+report_clock_tree $run_dir/7_groute
+report_corner_timing $run_dir/7_groute
+save_stage 7_groute

@@ -1,0 +1,71 @@
+# ===========================================================================
+# 9_finish.tcl : lane quad routed repair, fill and final checks
+# ===========================================================================
+
+source flow/common/settings.tcl
+source flow/common/procs.tcl
+
+open_stage_corners 8_droute {ss ff}
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+set_layer_parasitics
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set_dont_use $dont_use_cells
+unset_dont_use $hold_delay_cells
+set_routing_layers -signal [join $signal_layers(lane_quad) -] -clock [join $clock_layers(lane_quad) -]
+
+# ---------------------------------------------------------------------------
+# Timing on extracted wires
+# ---------------------------------------------------------------------------
+extract_parasitics -for_timing
+report_corner_timing $run_dir/9_finish.before
+
+# ---------------------------------------------------------------------------
+# Routed repair
+# ---------------------------------------------------------------------------
+# What misses on extracted wires is repaired on the routed database: cells
+# are sized and buffered, placed legally, and their nets routed again.
+if {![timing_met]} {
+  repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    -route_args [list -droute_end_iter $route_iterations]
+  report_corner_timing $run_dir/9_finish.repaired
+}
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+# Every row is filled, so that each n-well reaches a tap. Filler cells carry
+# rails alone, so they break no spacing to the routed wires.
+filler_placement $filler_cells
+connect_supplies
+
+# ---------------------------------------------------------------------------
+# Final checks
+# ---------------------------------------------------------------------------
+check_placement -verbose
+set violations [route_violations $run_dir/9_finish.drc.rpt]
+if {$violations > 0} {
+  detailed_route -output_drc $run_dir/9_finish.drc.rpt -droute_end_iter $route_iterations -verbose 1
+  set violations [route_violations $run_dir/9_finish.drc.rpt]
+}
+if {$violations > 0} {
+  error "$violations routing violations left"
+}
+set faults [check_wiring]
+if {$faults > 0} {
+  error "$faults wiring faults"
+}
+puts "route: no violation, no wiring fault"
+
+# The final database is written before the last extraction, which drops
+# the router's patches.
+save_stage 9_finish
+write_db $run_dir/final.odb
+write_def $run_dir/final.def
+write_verilog $run_dir/final.v
+
+extract_parasitics -for_timing
+report_clock_tree $run_dir/9_finish
+report_corner_timing $run_dir/9_finish
