@@ -71,8 +71,16 @@ module align_search
   logic [2:0]        armed_age;
   logic              cancel;
 
+  logic [15:0]       written_last;
+  logic              read_last;
+  logic [15:0]       cleared_last;
+  logic [15:0][8:0]  credit_last;
   logic [15:0][8:0]  credit;
-  logic [15:0]       credit_nonzero;
+  logic [15:0]       step_up;
+  logic [15:0]       step_down;
+  logic [15:0]       credit_ge1;
+  logic [15:0]       credit_ge2;
+  logic [15:0]       credit_ge3;
   logic [15:0]       has_word;
   logic              all_ready;
   logic              go;
@@ -94,6 +102,7 @@ module align_search
   logic [15:0][9:0]  interval;
   logic [15:0]       interval_close;
   logic [15:0]       lane_overflow;
+  logic              overflow_seen;
   logic              overflow_error;
   logic              timeout_error;
   logic              interval_error;
@@ -120,7 +129,19 @@ module align_search
                                & (record_lane[lane / 4] == 2'(lane % 4));
   end
 
-  assign overflow_error = ((state == ARMED) | (state == ALIGNED)) & |(lane_overflow & lane_enable);
+  // Records have a free latency, so an overflow record is registered here
+  // before it stops the reads, which keeps the far port's record out of the
+  // read decision's cycle. Both steps take the record only while armed or
+  // aligned, as the unregistered check did.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overflow_seen <= 1'b0;
+    end else begin
+      overflow_seen <= ((state == ARMED) | (state == ALIGNED)) & ~arm & |(lane_overflow & lane_enable);
+    end
+  end
+
+  assign overflow_error = ((state == ARMED) | (state == ALIGNED)) & overflow_seen;
 
   assign timeout_error = (state == ARMED) & marked_any & ~all_ready & (elapsed >= timeout);
 
@@ -136,7 +157,7 @@ module align_search
   assign cancel = (state == ARMED) & (armed_age < 3'(CANCEL_CYCLES)) & |seen;
 
   // Every enabled lane has a stored word, counting the strobe of this cycle
-  assign has_word  = credit_nonzero | written;
+  assign has_word  = credit_ge1 | written;
   assign all_ready = &(has_word | ~lane_enable) & |lane_enable;
 
   assign go   = (state == ARMED) & all_ready & ~fail & ~cancel & ~arm;
@@ -224,19 +245,68 @@ module align_search
   // Read credits
   // ---------------------------------------------------------------------------
 
-  assign keep_credits = (state_next == ARMED) | (state_next == ALIGNED);
+  // The read decision, late from the farthest partition's strobe, reaches
+  // only aln_read and two flags a lane (credit of at least one, at least
+  // two), whose next state is a choice on it. The full count runs a cycle
+  // behind on registered strobes and reads, and gives the flags the third
+  // threshold from flops alone.
+  //
+  // Credits clear on the registered state, not on state_next, to keep the
+  // partitions' SKP flags out of the flags' cycle too. This is the same,
+  // because the search stays quiet for 8 cycles without strobes before it
+  // arms, and no credit is used after it leaves the armed or aligned state.
+  assign keep_credits = (state == ARMED) | (state == ALIGNED);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written_last <= '0;
+      read_last    <= 1'b0;
+      cleared_last <= '1;
+    end else begin
+      written_last <= written;
+      read_last    <= read;
+      cleared_last <= ~({16{keep_credits}} & lane_enable);
+    end
+  end
 
   for (genvar lane = 0; lane < 16; lane++) begin : g_credit
+    assign step_up[lane]   = written_last[lane] & ~read_last;
+    assign step_down[lane] = read_last & ~written_last[lane];
+
+    always_comb begin
+      if (cleared_last[lane]) begin
+        credit[lane]     = '0;
+        credit_ge3[lane] = 1'b0;
+      end else if (step_up[lane]) begin
+        credit[lane]     = credit_last[lane] + 9'd1;
+        credit_ge3[lane] = (credit_last[lane] >= 9'd2);
+      end else if (step_down[lane]) begin
+        credit[lane]     = credit_last[lane] - 9'd1;
+        credit_ge3[lane] = (credit_last[lane] >= 9'd4);
+      end else begin
+        credit[lane]     = credit_last[lane];
+        credit_ge3[lane] = (credit_last[lane] >= 9'd3);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credit_last[lane] <= '0;
+      end else begin
+        credit_last[lane] <= credit[lane];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n || !keep_credits || !lane_enable[lane]) begin
-        credit[lane]         <= '0;
-        credit_nonzero[lane] <= 1'b0;
-      end else if (written[lane] && !read) begin
-        credit[lane]         <= credit[lane] + 9'd1;
-        credit_nonzero[lane] <= 1'b1;
-      end else if (read && !written[lane]) begin
-        credit[lane]         <= credit[lane] - 9'd1;
-        credit_nonzero[lane] <= (credit[lane] != 9'd1);
+        credit_ge1[lane] <= 1'b0;
+        credit_ge2[lane] <= 1'b0;
+      end else if (read) begin
+        credit_ge1[lane] <= credit_ge2[lane] | (credit_ge1[lane] & written[lane]);
+        credit_ge2[lane] <= credit_ge3[lane] | (credit_ge2[lane] & written[lane]);
+      end else begin
+        credit_ge1[lane] <= credit_ge1[lane] | written[lane];
+        credit_ge2[lane] <= credit_ge2[lane] | (credit_ge1[lane] & written[lane]);
       end
     end
   end
@@ -245,11 +315,13 @@ module align_search
   // Markers and skew
   // ---------------------------------------------------------------------------
 
-  // A lane's first strobe after the arm is its marker word
+  // A lane's first strobe after the arm is its marker word. The marks and
+  // the elapsed count clear while the search is quiet, which always lasts
+  // more than a cycle before it arms, rather than on the late state_next.
   assign marked_any = |marked;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || state_next == QUIET || state_next == IDLE) begin
+    if (!rst_n || state == QUIET || state == IDLE) begin
       marked <= '0;
     end else if (state == ARMED) begin
       marked <= marked | written;
@@ -257,7 +329,7 @@ module align_search
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || state_next == QUIET || state_next == IDLE) begin
+    if (!rst_n || state == QUIET || state == IDLE) begin
       elapsed <= '0;
     end else if ((marked_any || |written) && elapsed != 16'hFFFF) begin
       elapsed <= elapsed + 16'd1;
@@ -339,6 +411,8 @@ module align_search
       if (rst_n && lane_enable[lane]) begin
         assert (!(read && !has_word[lane]));
         assert (credit[lane] != 9'h1FF);
+        assert (credit_ge1[lane] == (credit[lane] >= 9'd1));
+        assert (credit_ge2[lane] == (credit[lane] >= 9'd2));
       end
     end
   end
