@@ -99,6 +99,12 @@ set_output_delay {*}$aclk_edge -min 0   [get_ports scan_out[20]]
 # while shifting, so functional mode keeps just its hold check.
 set_false_path -setup -to [get_ports scan_out]
 
+# scan_in reaches only the SI pins of the first flops of each chain, which
+# capture it only while scan_en is high. With scan_en held at 0 in this mode
+# the scan inputs change no state (the equivalence check proves the netlist
+# with scan_en at 0 against the RTL, which has no scan), so only hold is kept.
+set_false_path -setup -from [get_ports scan_in]
+
 # rst_n and aresetn are asynchronous and reach only the reset synchronizers,
 # which resample their release, so hold does not apply. The release is
 # bounded to one clk period to keep its spread across the four synchronizers
