@@ -28,7 +28,7 @@ done
 # ---------------------------------------------------------------------------
 # Lines of cells.rpt below the totals: count, area, cell name
 cell_counts() {
-  awk 'NF == 3 && $1 ~ /^[0-9]+$/ { print $3, $1 }' "$1/cells.rpt" | sort
+  awk 'NF == 3 && $1 ~ /^[0-9]+$/ && $3 != "cells" { print $3, $1 }' "$1/cells.rpt" | sort
 }
 
 echo
