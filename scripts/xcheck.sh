@@ -26,7 +26,11 @@ list=$work/files.f
 case $view in
   rtl)
     ls rtl/lib/models/*.sv > "$list"
-    python3 -c 'import json; print("\n".join(json.load(open("designs/treehopper.json"))["files"]))' >> "$list"
+    if [ -n "${RTL_FILES:-}" ]; then
+      printf '%s\n' $RTL_FILES >> "$list"
+    else
+      python3 -c 'import json; print("\n".join(json.load(open("designs/treehopper.json"))["files"]))' >> "$list"
+    fi
     ;;
   netlist)
     netlists=(${NETLISTS:-build/synth/treehopper/synth.v build/synth/lane_quad/synth.v})
