@@ -36,6 +36,12 @@ module align_search
 
   // The lanes must have had no SKP for 256 cycles when the arm reaches
   // them. The search sees 252 of them and the cancel window the other 4.
+  // Every lane then takes the same SKP for skews up to 256 cycles (227.6
+  // ns), because two lanes take different SKPs only when one lane's copy
+  // came before the quiet cycles and the other's after them, at least 257
+  // cycles apart. A SKP interval of 513 cycles at a skew of 256 leaves
+  // exactly 256 free cycles between the latest lane's SKP and the earliest
+  // lane's next, so one more quiet cycle would never arm there.
   localparam int QUIET_CYCLES = 256 - CANCEL_CYCLES;
 
   // Strobes of words stored under the previous marker still arrive for a few
