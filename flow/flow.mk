@@ -119,8 +119,9 @@ $(addprefix pnr-picture-,lane_quad treehopper): pnr-picture-%: $(PNR_DIR)/%/5_pl
 
 pnr-picture-final-lane_quad: $(PNR_DIR)/lane_quad/final.def
 	mkdir -p doc/images
-	DEF=$< IMAGE=doc/images/lane_quad_routed.png IMAGE_WIDTH=$(PNR_IMAGE_WIDTH_lane_quad) \
+	DEF=$< IMAGE=$(PNR_DIR)/lane_quad/routed.png IMAGE_WIDTH=600 NETS=1 LAYERS="M5 M6" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/common/picture.tcl > $(PNR_DIR)/lane_quad/picture_final.log 2>&1
+	convert $(PNR_DIR)/lane_quad/routed.png -colors 16 PNG8:doc/images/lane_quad_routed.png
 
 .PHONY: clean-pnr
 clean-pnr:

@@ -812,7 +812,7 @@ proc build_buffer_tree {net_name master fanout prefix} {
     foreach group [bisect $sinks $fanout] {
       set name ${prefix}_${level}_$index
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-      set out [odb::dbNet_create $block $name]
+      set out [odb::dbNet_create $block ${name}_out]
       [$buffer findITerm Y] connect $out
       set x_sum 0.0
       set y_sum 0.0
