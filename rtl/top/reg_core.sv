@@ -56,6 +56,7 @@ module reg_core
   output logic [9:0]       bus_addr,
   output logic [3:0][31:0] bus_wdata,
   input  logic [3:0]       bus_ack,
+  output logic [3:0]       bus_done,
   input  logic [3:0][31:0] bus_rdata,
 
   output logic             pay_req,
@@ -133,6 +134,7 @@ module reg_core
   logic        global_write;
   logic [31:0] global_rdata;
   logic [31:0] local_rdata;
+  logic [31:0] bus_merged;
   logic [31:0] bus_word;
   logic [7:0]  time_hi_hold;
   logic        response_taken;
@@ -197,7 +199,7 @@ module reg_core
         end
       end
       READ:     finish = 1'b1;
-      WAIT_BUS: finish = bus_ack[lane_quad];
+      WAIT_BUS: finish = bus_done[lane_quad];
       WAIT_PAY: finish = pay_ack;
       WAIT_LOG: finish = log_ack;
       default: begin
@@ -324,13 +326,29 @@ module reg_core
     end
   end
 
-  // Only the addressed partition answers a host request, so each relay's
-  // word is taken with its own acknowledge and the four are ORed. The
-  // choice then needs no select from here at the far relays.
+  // Bus responses end in flops here before they are used, a cycle that the
+  // bus's free latency allows, because the farthest relay is half the strip
+  // away. Only the addressed partition answers a host request, so each
+  // relay's word is taken with its own acknowledge and the four are ORed,
+  // which needs no select from here at the relays.
   always_comb begin
-    bus_word = '0;
+    bus_merged = '0;
     for (int quad = 0; quad < 4; quad++) begin
-      bus_word = bus_word | (bus_ack[quad] ? bus_rdata[quad] : '0);
+      bus_merged = bus_merged | (bus_ack[quad] ? bus_rdata[quad] : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_done <= '0;
+    end else begin
+      bus_done <= bus_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|bus_ack) begin
+      bus_word <= bus_merged;
     end
   end
 
@@ -472,7 +490,7 @@ module reg_core
 
   always_ff @(posedge clk) begin
     if (rst_n && state == WAIT_BUS) begin
-      assert ((bus_ack & ~(4'b0001 << lane_quad)) == 4'b0000);
+      assert ((bus_done & ~(4'b0001 << lane_quad)) == 4'b0000);
     end
   end
 

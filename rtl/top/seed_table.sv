@@ -21,7 +21,7 @@ module seed_table
   output logic             loader_req,
   output logic [9:0]       loader_addr,
   output logic [3:0][31:0] loader_wdata,
-  input  logic [3:0]       bus_ack
+  input  logic [3:0]       bus_done
 );
 
   // Lane register words written by the loader
@@ -86,7 +86,7 @@ module seed_table
   end
 
   // Each step writes one register of one lane in all four partitions
-  assign step_done = &(acked | bus_ack);
+  assign step_done = &(acked | bus_done);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -114,7 +114,7 @@ module seed_table
           issue <= 1'b1;
         end
       end else begin
-        acked <= acked | bus_ack;
+        acked <= acked | bus_done;
       end
     end
   end

@@ -117,6 +117,7 @@ module treehopper (
   logic [9:0]              bus_addr;
   logic [3:0][31:0]        bus_wdata;
   logic [3:0]              bus_ack;
+  logic [3:0]              bus_done;
   logic [3:0][31:0]        bus_rdata;
 
   // Payload output stage
@@ -305,6 +306,7 @@ module treehopper (
     .bus_addr          (bus_addr),
     .bus_wdata         (bus_wdata),
     .bus_ack           (bus_ack),
+    .bus_done          (bus_done),
     .bus_rdata         (bus_rdata),
     .pay_req           (pay_req),
     .pay_write         (pay_write),
@@ -335,7 +337,7 @@ module treehopper (
     .loader_req    (loader_req),
     .loader_addr   (loader_addr),
     .loader_wdata  (loader_wdata),
-    .bus_ack       (bus_ack)
+    .bus_done      (bus_done)
   );
 
   // ---------------------------------------------------------------------------
