@@ -1,0 +1,89 @@
+# ===========================================================================
+# checks.mk : the project's own checks beside the sign-off command
+# ===========================================================================
+
+include tools/sim.mk
+
+CHECK_DIR := $(BUILD)/checks
+CHECK_PNR := $(BUILD)/pnr
+
+# ---------------------------------------------------------------------------
+# Targets of the specification
+# ---------------------------------------------------------------------------
+SLVT_LIMIT_PCT         := 35
+UTILIZATION_TARGET_PCT := 54
+UTILIZATION_TOLERANCE  := 1
+CHANNEL_LIMIT_UM       := 12
+IR_DROP_LIMIT_PCT      := 3
+
+# ---------------------------------------------------------------------------
+# Inputs
+# ---------------------------------------------------------------------------
+# A level's final layout, else its placed one; before layout, its netlist.
+check_def     = $(firstword $(wildcard $(CHECK_PNR)/$(1)/final.def) $(CHECK_PNR)/$(1)/5_place.def)
+check_netlist = $(firstword $(wildcard $(CHECK_PNR)/$(1)/final.def $(CHECK_PNR)/$(1)/5_place.def) $(BUILD)/synth/$(1)/synth.v)
+
+IR_REPORTS ?= $(BUILD)/signoff/lane_quad/report.json $(BUILD)/signoff/treehopper/report.json
+
+# Runs an OpenROAD check into its log and shows its verdict, or the log's
+# tail when it gave none. $(1) check, $(2) environment, $(3) script
+define check_openroad
+	mkdir -p $(CHECK_DIR)
+	$(2) openroad -exit $(3) > $(CHECK_DIR)/$(1).log 2>&1; status=$$?; \
+	if grep -E "^(PASS|FAIL) " $(CHECK_DIR)/$(1).log; then exit $$status; fi; \
+	tail -5 $(CHECK_DIR)/$(1).log; exit 1
+endef
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+# checks runs them all; make -k goes on past a miss.
+.PHONY: checks scan-shift xcheck slvt xcheck-rtl xcheck-netlist \
+        $(addprefix scan-shift-,$(LEVELS)) $(addprefix slvt-,$(LEVELS)) \
+        utilization-lane_quad channels-treehopper ir-sum flat-timing
+
+checks: scan-shift xcheck slvt utilization-lane_quad channels-treehopper ir-sum flat-timing
+
+# Scan shift through every chain of the laid-out level
+scan-shift: $(addprefix scan-shift-,$(LEVELS))
+$(addprefix scan-shift-,$(LEVELS)): scan-shift-%:
+	scripts/scan_shift.sh $*
+
+# Control outputs known after reset, on the RTL and the synthesized netlists
+xcheck: xcheck-rtl xcheck-netlist
+xcheck-rtl:
+	scripts/xcheck.sh rtl $(CHECK_DIR)/xcheck/rtl \
+	  $(call sim_four_state,$(CHECK_DIR)/xcheck/rtl/files.f,xcheck_tb)
+
+xcheck-netlist: $(BUILD)/synth/treehopper/synth.v $(BUILD)/synth/lane_quad/synth.v
+	NETLISTS="$^" scripts/xcheck.sh netlist $(CHECK_DIR)/xcheck/netlist \
+	  $(call sim_four_state_netlist,$(CHECK_DIR)/xcheck/netlist/files.f,xcheck_tb)
+
+# SLVT share of each level, the top counted flat with its partitions
+slvt: $(addprefix slvt-,$(LEVELS))
+slvt-lane_quad:
+	tclsh scripts/slvt_share.tcl lane_quad $(SLVT_LIMIT_PCT) $(call check_netlist,lane_quad)
+
+slvt-treehopper:
+	tclsh scripts/slvt_share.tcl treehopper $(SLVT_LIMIT_PCT) \
+	  $(call check_netlist,treehopper) $(call check_netlist,lane_quad)
+
+# Partition utilization at the floorplan
+utilization-lane_quad:
+	$(call check_openroad,utilization-lane_quad,DESIGN=lane_quad \
+	  DEF=$(CHECK_PNR)/lane_quad/1_floorplan.def TARGET_PCT=$(UTILIZATION_TARGET_PCT) \
+	  TOLERANCE_PCT=$(UTILIZATION_TOLERANCE),scripts/floorplan_utilization.tcl)
+
+# Channels between the top's partitions
+channels-treehopper:
+	$(call check_openroad,channels-treehopper,DESIGN=treehopper \
+	  DEF=$(call check_def,treehopper) BLOCK_LEF=$(CHECK_PNR)/lane_quad/views/lane_quad.lef \
+	  PARTITION=lane_quad LIMIT_UM=$(CHANNEL_LIMIT_UM),scripts/partition_channels.tcl)
+
+# IR drop of the partition and the top added per rail
+ir-sum:
+	tclsh scripts/ir_drop_sum.tcl $(IR_DROP_LIMIT_PCT) $(IR_REPORTS)
+
+# Setup and hold across both levels with extracted parasitics
+flat-timing:
+	scripts/flat_timing.sh
