@@ -628,6 +628,52 @@ proc order_chain {flops strip} {
   return [concat [serpentine $west $strip down] [serpentine $east $strip up]]
 }
 
+# Gathers the flops behind each clock gate into one run of the chain, at
+# the mean place of its members, and leaves the other flops in the order
+# given. A scan link between flops on different branches of the tree sees
+# the 5% derates on their separate clock paths, which at FF ate the flop's
+# whole clock-to-output time.
+proc gather_by_clock_gate {ordered} {
+  set keys {}
+  set sums [dict create]
+  set index 0
+  foreach inst $ordered {
+    set gate [clock_gate_of $inst]
+    if {$gate eq ""} {
+      lappend keys [list $inst $index]
+    } else {
+      lappend keys [list $inst $gate]
+      dict lappend sums $gate $index
+    }
+    incr index
+  }
+  set placed {}
+  set index 0
+  foreach item $keys {
+    lassign $item inst key
+    if {[string is integer -strict $key]} {
+      set rank $key
+    } else {
+      set members [dict get $sums $key]
+      set rank [expr {double([tcl::mathop::+ {*}$members]) / [llength $members]}]
+    }
+    lappend placed [list $inst $rank $index]
+    incr index
+  }
+  return [lmap item [lsort -real -index 1 [lsort -integer -index 2 $placed]] {lindex $item 0}]
+}
+
+# The clock gate that drives a flop's clock pin, or nothing.
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
 proc serpentine {items strip direction} {
   set strips {}
   foreach item $items {

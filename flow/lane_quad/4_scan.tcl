@@ -88,7 +88,8 @@ global_placement -density $place_density -random_seed 1
 # ---------------------------------------------------------------------------
 # Four chains of equal length, chain j over lane column j from west to east,
 # each a U from its scan_in pin on the north edge down and back up to its
-# scan_out pin. The partition has one clock, so no chain crosses a domain.
+# scan_out pin, with the flops of each clock gate gathered into one run.
+# The partition has one clock, so no chain crosses a domain.
 set flops [scan_flops]
 foreach inst $flops {
   set clock [flop_clock $inst]
@@ -100,7 +101,7 @@ foreach inst $flops {
 set chains {}
 set index 0
 foreach group [split_by_x $flops 4] {
-  set ordered [order_chain $group 2.7]
+  set ordered [gather_by_clock_gate [order_chain $group 2.7]]
   set out_buffer [stitch_chain $ordered "scan_in\[$index\]" "scan_out\[$index\]"]
   set_dont_touch [$out_buffer getName]
   [lindex $groups [column_of $out_buffer 4]] addInst $out_buffer
