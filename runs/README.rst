@@ -30,6 +30,7 @@ q5     8_droute      +36.7     0         +9.0      0         451    6,922     ``
 q6     8_droute      +20.2     0         +8.6      0         3      --        ``lane_quad_sram_pins``
 q7     7_groute      +20.2     0         -2.1      1         --     6,928     ``lane_quad_route_reserve``
 q8     GDS           +36.8     0         +8.1      0         0      6,981     ``lane_quad_sram_pins``
+q9     GDS           +21.4     0         +9.9      0         0      6,790     ``lane_quad_scan_order``
 =====  ============  ========  ========  ========  ========  =====  ========  ==========================
 
 q4 and q6 are timed at global route, q5 and q8 on extracted wires. q6 kept
