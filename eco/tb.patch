@@ -4,7 +4,7 @@
 # Applied with patch -p1 to a copy of the frozen sources (eco/Makefile).
 
 diff --git a/tb/treehopper_model_pkg.sv b/tb/treehopper_model_pkg.sv
-index 28d7204..f68568f 100644
+index a7d6402..858b2f0 100644
 --- a/tb/treehopper_model_pkg.sv
 +++ b/tb/treehopper_model_pkg.sv
 @@ -19,6 +19,7 @@ package treehopper_model_pkg;
@@ -23,7 +23,7 @@ index 28d7204..f68568f 100644
  
    // =========================================================================
    // Types
-@@ -469,6 +471,8 @@ package treehopper_model_pkg;
+@@ -472,6 +474,8 @@ package treehopper_model_pkg;
      bit          block_open;
      bit          in_stream;
      bit          last_eds;
@@ -32,7 +32,7 @@ index 28d7204..f68568f 100644
      bit [22:0]   lfsr;
      bit [22:0]   alt_lfsr;
      int          data_blocks;
-@@ -509,6 +513,8 @@ package treehopper_model_pkg;
+@@ -512,6 +516,8 @@ package treehopper_model_pkg;
        block_open        = 0;
        in_stream         = 0;
        last_eds          = 0;
@@ -41,7 +41,7 @@ index 28d7204..f68568f 100644
        lfsr              = '0;
        alt_lfsr          = '0;
        data_blocks       = 0;
-@@ -565,6 +571,7 @@ package treehopper_model_pkg;
+@@ -568,6 +574,7 @@ package treehopper_model_pkg;
      endfunction
  
      function void open_block(longint cycle, lane_word_t w);
@@ -49,7 +49,7 @@ index 28d7204..f68568f 100644
        word       = 0;
        block_open = 1;
        case (w.sync)
-@@ -586,6 +593,7 @@ package treehopper_model_pkg;
+@@ -589,6 +596,7 @@ package treehopper_model_pkg;
              kind        = BLK_SDS;
              in_stream   = 1;
              data_blocks = 0;
@@ -57,7 +57,7 @@ index 28d7204..f68568f 100644
              skp_ordinal = 0;
            end else if (w.data == WORD_SKP) begin
              kind        = BLK_SKP;
-@@ -634,11 +642,14 @@ package treehopper_model_pkg;
+@@ -637,11 +645,14 @@ package treehopper_model_pkg;
            keep(cycle, w, skp_ordinal);
            skp_start.push_back(cycle);
            skp_ordinal++;
@@ -74,7 +74,7 @@ index 28d7204..f68568f 100644
            keep(cycle, w, -1);
            block_open = 0;
          end else if (w.data != WORD_SKP) begin
-@@ -656,7 +667,8 @@ package treehopper_model_pkg;
+@@ -659,7 +670,8 @@ package treehopper_model_pkg;
  
        case (kind)
          BLK_DATA: begin
@@ -85,10 +85,10 @@ index 28d7204..f68568f 100644
              data_cycle.push_back(cycle);
              data_word.push_back(plain);
 diff --git a/tb/treehopper_tb.sv b/tb/treehopper_tb.sv
-index b18b355..2ef3db1 100644
+index 6313fe8..289980e 100644
 --- a/tb/treehopper_tb.sv
 +++ b/tb/treehopper_tb.sv
-@@ -922,6 +922,7 @@ module treehopper_tb;
+@@ -929,6 +929,7 @@ module treehopper_tb;
      log_book.offer(cycle_events);
      update_lane_order();
      check_aligned_stream();
@@ -96,7 +96,7 @@ index b18b355..2ef3db1 100644
    endfunction
  
    always @(negedge clk) begin
-@@ -2006,6 +2007,189 @@ module treehopper_tb;
+@@ -2085,6 +2086,189 @@ module treehopper_tb;
      if (read_data != data) fail($sformatf("read beside a write of 0x%08h returned 0x%08h", data, read_data));
    endtask
  
@@ -175,7 +175,7 @@ index b18b355..2ef3db1 100644
 +      if (p >= 13) partner[p].skp_len_plan.push_back(skp_words_planned(p, k));
 +    end
 +    if (p == 12) begin
-+      partner[p].os_before_skp = 3;
++      partner[p].os_before_skp[3] = 1;
 +      partner[p].os_words      = '{32'h7654_3210, 32'h1111_1111, 32'h2222_2222, 32'h3333_3333};
 +    end
 +    if (p == 8) partner[p].add_edit(GEN_DATA, 200, 1, 32'h0000_0100);
@@ -286,7 +286,7 @@ index b18b355..2ef3db1 100644
    // =========================================================================
    // Main
    // =========================================================================
-@@ -2055,6 +2239,7 @@ module treehopper_tb;
+@@ -2136,6 +2320,7 @@ module treehopper_tb;
        "errors":    run_errors();
        "reversal":  run_reversal();
        "registers": run_registers();
