@@ -85,7 +85,7 @@ index a7d6402..858b2f0 100644
              data_cycle.push_back(cycle);
              data_word.push_back(plain);
 diff --git a/tb/treehopper_tb.sv b/tb/treehopper_tb.sv
-index 6313fe8..289980e 100644
+index e9a4c60..b6c957a 100644
 --- a/tb/treehopper_tb.sv
 +++ b/tb/treehopper_tb.sv
 @@ -929,6 +929,7 @@ module treehopper_tb;
@@ -96,7 +96,7 @@ index 6313fe8..289980e 100644
    endfunction
  
    always @(negedge clk) begin
-@@ -2085,6 +2086,189 @@ module treehopper_tb;
+@@ -2128,6 +2129,189 @@ module treehopper_tb;
      if (read_data != data) fail($sformatf("read beside a write of 0x%08h returned 0x%08h", data, read_data));
    endtask
  
@@ -286,7 +286,7 @@ index 6313fe8..289980e 100644
    // =========================================================================
    // Main
    // =========================================================================
-@@ -2136,6 +2320,7 @@ module treehopper_tb;
+@@ -2179,6 +2363,7 @@ module treehopper_tb;
        "errors":    run_errors();
        "reversal":  run_reversal();
        "registers": run_registers();
