@@ -40,11 +40,14 @@ no area figure, and q7 stopped before its repair at global route.
 ====================
 
 Each whole run of ``signoff run signoff/lane_quad.toml`` is listed below
-with its verdict and its slack at the worst corner of either mode.
+with its verdict and its slack at the worst corner of either mode. The
+figures of s2 stand in ``signoff.csv``, against which the check ``record``
+holds later runs.
 
 =====  ======  ========  ========  ========  =========  ==========================
 Run    Layout  Verdict   Setup     Hold      Failing    Record
                          (ps)      (ps)      checks
 =====  ======  ========  ========  ========  =========  ==========================
 s1     q8      FAIL      +43.9     +8.3      12         ``lane_quad_signoff_1``
+s2     q9      FAIL      +26.0     +9.1      3          ``lane_quad_signoff_2``
 =====  ======  ========  ========  ========  =========  ==========================
