@@ -1,12 +1,13 @@
 # ===========================================================================
-# sim.mk : simulator command for the four-state reset check
+# sim.mk : simulator commands for the project's own checks
 # ===========================================================================
 
 POPPY ?= poppy
 
 # Four-state run of a file list: $(1) list, $(2) top module. Assertions are
-# dropped, because the SRAM models' collision check fires on the unknown
-# enables of the first cycles of reset, which this run does not judge.
-# Netlists run with the kit's cell models and without their timing.
-sim_four_state         = $(POPPY) sim -f $(1) --top $(2) --seed 1 --no-assert
-sim_four_state_netlist = $(POPPY) sim -f $(1) --top $(2) --seed 1 --no-assert -nospecify
+# dropped, because the SRAM models' collision check fires on enables that
+# are unknown in the first cycles of reset or random while shifting, which
+# these runs do not judge. Netlists run with the kit's cell models and
+# without their timing.
+sim_rtl     = $(POPPY) sim -f $(1) --top $(2) --seed 1 --no-assert
+sim_netlist = $(POPPY) sim -f $(1) --top $(2) --seed 1 --no-assert -nospecify
