@@ -47,17 +47,17 @@ checks: scan-shift xcheck slvt utilization-lane_quad channels-treehopper ir-sum 
 # Scan shift through every chain of the laid-out level
 scan-shift: $(addprefix scan-shift-,$(LEVELS))
 $(addprefix scan-shift-,$(LEVELS)): scan-shift-%:
-	scripts/scan_shift.sh $*
+	scripts/scan_shift.sh $* $(call sim_netlist,$(CHECK_DIR)/scan/$*/files.f,scan_shift_tb)
 
 # Control outputs known after reset, on the RTL and the synthesized netlists
 xcheck: xcheck-rtl xcheck-netlist
 xcheck-rtl:
 	scripts/xcheck.sh rtl $(CHECK_DIR)/xcheck/rtl \
-	  $(call sim_four_state,$(CHECK_DIR)/xcheck/rtl/files.f,xcheck_tb)
+	  $(call sim_rtl,$(CHECK_DIR)/xcheck/rtl/files.f,xcheck_tb)
 
 xcheck-netlist: $(BUILD)/synth/treehopper/synth.v $(BUILD)/synth/lane_quad/synth.v
 	NETLISTS="$^" scripts/xcheck.sh netlist $(CHECK_DIR)/xcheck/netlist \
-	  $(call sim_four_state_netlist,$(CHECK_DIR)/xcheck/netlist/files.f,xcheck_tb)
+	  $(call sim_netlist,$(CHECK_DIR)/xcheck/netlist/files.f,xcheck_tb)
 
 # SLVT share of each level, the top counted flat with its partitions
 slvt: $(addprefix slvt-,$(LEVELS))

@@ -5,8 +5,12 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# The simulator's command line follows the level and reads the file list
+# written here. Without one, the netlist is built with Verilator.
 level=$1
-work=build/checks/scan/$level
+shift
+work=${WORK:-build/checks/scan/$level}
+list=$work/files.f
 threads=${CHECK_THREADS:-3}
 
 verdict() {
@@ -61,26 +65,36 @@ trace "$level" "$layout" "$chains" "$work" "$block_lef" "$block_summary" \
 netlists+=("$work/$level.v")
 
 # ---------------------------------------------------------------------------
-# Cell models
+# Sources
 # ---------------------------------------------------------------------------
-models=$work/cells.v
-scripts/kit_models.sh "$models"
+scripts/kit_models.sh "$work/cells.v"
+{
+  echo "+incdir+$work"
+  [ "$level" = treehopper ] && echo "+define+TREEHOPPER"
+  echo scripts/scan_shift_tb.sv
+  echo "$work/cells.v"
+  ls rtl/lib/models/fake*.sv
+  printf '%s\n' "${netlists[@]}"
+} > "$list"
 
 # ---------------------------------------------------------------------------
 # Simulation
 # ---------------------------------------------------------------------------
-defines=()
-[ "$level" = treehopper ] && defines+=(+define+TREEHOPPER)
-verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
-  --x-initial unique --x-assign unique --no-assert --top-module scan_shift_tb \
-  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-  -I"$work" "${defines[@]}" --Mdir "$work/obj" -o scan_shift \
-  scripts/scan_shift_tb.sv "$models" rtl/lib/models/fake*.sv "${netlists[@]}" \
-  > "$work/build.log" 2>&1 \
-  || verdict FAIL "simulation did not build ($work/build.log)" || exit 1
-
-"$work/obj/scan_shift" +verilator+rand+reset+2 +verilator+seed+${SEED:-1} > "$work/sim.log" 2>&1
-line=$(grep -E "^(PASS|FAIL) scan shift" "$work/sim.log")
+# The SRAM models' collision check is left out, because the shifted data
+# drive their enables and addresses at random. Verilator's C++ is built
+# without optimization, since the build takes far longer than the run.
+if [ $# -eq 0 ]; then
+  verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
+    --x-initial unique --x-assign unique --no-assert --top-module scan_shift_tb \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+    --Mdir "$work/obj" -o scan_shift -f "$list" > "$work/build.log" 2>&1 \
+    || verdict FAIL "simulation did not build ($work/build.log)" || exit 1
+  set -- "$work/obj/scan_shift" +verilator+rand+reset+2 +verilator+seed+${SEED:-1}
+fi
+"$@" > "$work/sim.log" 2>&1
+status=$?
 grep -E "^chain " "$work/sim.log" | head -5
-[ -n "$line" ] || verdict FAIL "simulation gave no result ($work/sim.log)" || exit 1
+line=$(grep -E "^(PASS|FAIL) scan shift" "$work/sim.log")
+[ -n "$line" ] || verdict FAIL "simulation gave no result, exit $status ($work/sim.log)" || exit 1
+[ $status -eq 0 ] || verdict FAIL "simulation exit $status, ${line#*: } ($work/sim.log)" || exit 1
 verdict "${line%% *}" "${line#*: }"
