@@ -9,7 +9,7 @@ EQCHECK ?= eqcheck
 # Synthesis
 # ---------------------------------------------------------------------------
 .SECONDEXPANSION:
-$(BUILD)/synth/%/synth.v: tools/synth.tcl designs/%.json constraints/%_func.sdc $$(RTL_$$*) $$(MACRO_LIBS_$$*)
+$(BUILD)/synth/%/synth.v: $(STAMP_DIR)/synth-%.sha
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl $* $(@D) constraints/$*_func.sdc \
