@@ -58,10 +58,32 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/synth/%/synth.v
 	$(SIGNOFF) run signoff/$*.toml --early $<
 
 # ---------------------------------------------------------------------------
-# Tools and layout
+# Content stamps
+# ---------------------------------------------------------------------------
+# A stamp is rewritten only when the hash of its files changes, so a rule
+# that depends on it reruns for new content, not for new dates (a fresh
+# checkout or a touched file). A missing file fails the stamp.
+STAMP_DIR := $(BUILD)/stamps
+
+define content_rule
+$(STAMP_DIR)/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(foreach level,$(LEVELS),$(eval $(call content_rule,synth-$(level),\
+  tools/synth.tcl designs/$(level).json constraints/$(level)_func.sdc $(RTL_$(level)) $(MACRO_LIBS_$(level)))))
+
+# ---------------------------------------------------------------------------
+# Tools, layout and own checks
 # ---------------------------------------------------------------------------
 include tools/tools.mk
 -include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: clean-synth
 clean-synth:
