@@ -20,6 +20,17 @@ if {[llength $srams] != 4} {
 }
 
 # ---------------------------------------------------------------------------
+# Scan flops
+# ---------------------------------------------------------------------------
+# The partition has no synchronizer, so every flop becomes a scan flop. The
+# swap comes before the outline, so the starting utilization counts the scan
+# flops that are placed.
+set kept [swap_scan_flops {} scan_en]
+if {[llength $kept] > 0} {
+  error "[llength $kept] flops have no scan twin"
+}
+
+# ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
 # The strip's height is fixed by the PHY row and the trace engine, so the
@@ -61,38 +72,17 @@ source $platform_dir/openRoad/make_tracks.tcl
 # facing west into the lane's logic. Its y is a multiple of 2.16 um, where
 # the rows (0.27 um) and the M4 tracks of its pins (0.048 um) meet.
 #
-# Its x puts the centre of its M4 pins on an M3 track, with no M5 track
-# over a pin or within 9 nm of one, which is not the site grid. The pins are
-# 0.024 um wide at 0.144 um pitch. With a track just beside them the router
-# reached each pin through a via whose M4 overhung the macro's rails, which
-# left 450 to 1,400 violations at the four pin edges; of the four places in
-# each 0.144 um, only this one routed clean.
+# Its x keeps the pins clear of the M5 tracks (pin_clear_x), which is not
+# the site grid. Of the four places in each 0.144 um, only that one routed
+# with no violation at the pin edges.
 set sram_y [snap [expr {$margin + ($core_height - $sram_height) / 2}] 2.16]
-set pin_box    [[$sram_master findMTerm {rdata_out[0]}] getBBox]
-set pin_low    [um [$pin_box xMin]]
-set pin_high   [um [$pin_box xMax]]
-set pin_centre [expr {($pin_low + $pin_high) / 2}]
-lassign [track_pattern M3] m3_origin m3_step
-lassign [track_pattern M5] m5_origin m5_step
-set clearance  0.009
 foreach sram $srams {
   set lane [path_index [$sram getName] g_lane]
   if {$lane < 0 || $lane > 3} {
     error "[$sram getName]: no lane index in its path"
   }
   set east [expr {$margin + ($lane + 1) * $column}]
-  set x [snap [expr {$east - $sram_width}] $m3_step [expr {$m3_origin - $pin_centre}]]
-  for {set tries 0} {$tries < 4} {incr tries} {
-    set low [expr {$x + $pin_low}]
-    set high [expr {$x + $pin_high}]
-    set west_track [snap [expr {$low - $clearance}] $m5_step $m5_origin down]
-    set east_track [snap [expr {$high + $clearance}] $m5_step $m5_origin up]
-    if {$west_track + $m5_step > $east_track - 1e-6} { break }
-    set x [expr {$x - $m3_step}]
-  }
-  if {$tries == 4} {
-    error "[$sram getName]: no place with its pins clear of the M5 tracks"
-  }
+  set x [pin_clear_x $sram_master R0 [expr {$east - $sram_width}]]
   place_macro -macro_name [$sram getName] -location [list $x $sram_y] -orientation R0 -exact
   $sram setPlacementStatus FIRM
   puts [format "sram: lane %d %s at (%.3f, %.3f) R0" $lane [$sram getName] $x $sram_y]
@@ -108,29 +98,9 @@ foreach sram $srams {
   reserve_hold_room $sram $row_halo_x
 }
 
-# M5 is closed over the first 0.06 um of each SRAM, which holds the first M5
-# track inside its pin edge. The macro closes M1 to M3 under its pins, so a
-# pin can only be reached on M4 or from M5, and a via on that track overhung
-# the macro's M4 rails; three such pins were left with violations. The pins
-# are then reached on M4 from the west, or from the M5 track just outside.
-set m5_layer [[ord::get_db_tech] findLayer M5]
-set pin_edge_width [expr {round(0.06 * [dbu])}]
+# M5 closed at the pin edges
 foreach sram $srams {
-  set box [$sram getBBox]
-  odb::dbObstruction_create [block] $m5_layer [$box xMin] [$box yMin] \
-    [expr {[$box xMin] + $pin_edge_width}] [$box yMax]
+  close_pin_edge $sram
 }
-
-# ---------------------------------------------------------------------------
-# Scan flops
-# ---------------------------------------------------------------------------
-# The partition has no synchronizer, so every flop becomes a scan flop.
-set kept [swap_scan_flops {} scan_en]
-if {[llength $kept] > 0} {
-  error "[llength $kept] flops have no scan twin"
-}
-
-set cell_area [std_cell_area]
-puts "outline: utilization with scan    [format %9.1f%% [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]"
 
 save_stage 1_floorplan
