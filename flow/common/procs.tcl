@@ -286,6 +286,65 @@ proc reserve_hold_room {inst row_halo_x} {
     [$inst getName] $inputs $area $width]
 }
 
+# The kit's SRAMs close M1 to M3 under their pin edge, so a pin (M4, 0.024
+# um wide) is reached on M4 from outside or by a via from M5. With a track
+# just beside the pins the router put vias whose M4 overhung the macro's
+# own M4 rails, which start 0.048 um inside its edge. The macro's x is
+# therefore set so that the pins' centre lies on an M3 track and no M5
+# track passes over a pin or within 9 nm of one. Starting from x, it moves
+# west by M3 tracks until that holds.
+proc pin_clear_x {master orient x} {
+  set width   [um [$master getWidth]]
+  set pin_box [[lindex [pin_edge_mterms $master] 0] getBBox]
+  set low     [um [$pin_box xMin]]
+  set high    [um [$pin_box xMax]]
+  if {$orient in {MY R180}} {
+    lassign [list [expr {$width - $high}] [expr {$width - $low}]] low high
+  }
+  set centre [expr {($low + $high) / 2}]
+  lassign [track_pattern M3] m3_origin m3_step
+  lassign [track_pattern M5] m5_origin m5_step
+  set clearance 0.009
+  set x [snap $x $m3_step [expr {$m3_origin - $centre}]]
+  for {set tries 0} {$tries < 4} {incr tries} {
+    set west_track [snap [expr {$x + $low - $clearance}] $m5_step $m5_origin down]
+    set east_track [snap [expr {$x + $high + $clearance}] $m5_step $m5_origin up]
+    if {$west_track + $m5_step > $east_track - 1e-6} {
+      return $x
+    }
+    set x [expr {$x - $m3_step}]
+  }
+  error "[$master getName]: no place near $x with its pins clear of the M5 tracks"
+}
+
+# Signal pins of a macro, all of which lie on one edge.
+proc pin_edge_mterms {master} {
+  set found {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      lappend found $mterm
+    }
+  }
+  return $found
+}
+
+# M5 is closed over the first 0.06 um of the macro on its pin side, which
+# holds the first M5 track inside the edge. A via there overhung the
+# macro's M4 rails; the pins are then reached on M4 from outside, or from
+# the M5 track just beyond the edge.
+proc close_pin_edge {inst} {
+  set layer [[ord::get_db_tech] findLayer M5]
+  set edge_width [expr {round(0.06 * [dbu])}]
+  set box [$inst getBBox]
+  if {[$inst getOrient] in {MY R180}} {
+    odb::dbObstruction_create [block] $layer [expr {[$box xMax] - $edge_width}] [$box yMin] \
+      [$box xMax] [$box yMax]
+  } else {
+    odb::dbObstruction_create [block] $layer [$box xMin] [$box yMin] \
+      [expr {[$box xMin] + $edge_width}] [$box yMax]
+  }
+}
+
 # ---------------------------------------------------------------------------
 # Column regions
 # ---------------------------------------------------------------------------
@@ -595,6 +654,99 @@ proc clock_net_near {nets x y reach target corner} {
     error "no clock tree net within $reach um of ($x, $y)"
   }
   return $best
+}
+
+# Takes the named clock pins of the instances off their nets before the
+# tree is built, since the builder would give macros a tree of their own.
+# Returns {instance pins} for each instance.
+proc detach_clock_pins {insts pin_names} {
+  set detached {}
+  foreach inst $insts {
+    set pins {}
+    foreach name $pin_names {
+      set iterm [$inst findITerm $name]
+      lappend pins $iterm
+      $iterm disconnect
+    }
+    lappend detached [list $inst $pins]
+  }
+  return $detached
+}
+
+# Hangs each instance's detached clock pins on the register tree behind a
+# buffer of their own, since their load would slow a leaf's flops. The tree
+# net is the one near the pins whose arrival puts the pins lead ps ahead of
+# the registers' mean at the corner. The buffer stands just outside the
+# macro's pin edge.
+proc hang_clock_pins {detached tree_nets register_mean lead corner} {
+  global sram_clock_buffer sram_clock_buffer_delay sram_clock_reach
+  foreach entry $detached {
+    lassign $entry inst pins
+    lassign [iterm_centre [lindex $pins 0]] x y
+    set target [expr {$register_mean - $lead - $sram_clock_buffer_delay}]
+    set tap [clock_net_near $tree_nets $x $y $sram_clock_reach $target $corner]
+    foreach iterm $pins {
+      $iterm connect $tap
+    }
+    set box [$inst getBBox]
+    set outside [expr {abs($x - [um [$box xMin]]) < abs($x - [um [$box xMax]]) ? -2.0 : 2.0}]
+    set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]
+    insert_buffer -buffer_cell $sram_clock_buffer \
+      -load_pins [lmap iterm $pins {string cat [$inst getName] / [[$iterm getMTerm] getName]}] \
+      -location [list [expr {$x + $outside}] $y] -buffer_name ${name}_clk_buf -net_name ${name}_clk
+  }
+}
+
+# Clock insertion delay inside a hardened partition at a corner, from the
+# max_clock_tree_path arc of its timing view, interpolated at the slew (ps)
+# of its clock pin.
+proc view_insertion_delay {corner slew} {
+  global corners
+  set text [file_text [lindex [extra_liberty_files [dict get $corners $corner]] 0]]
+  if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} \
+      $text -> template values]} {
+    error "the $corner timing view has no max_clock_tree_path"
+  }
+  set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"\)} $template]
+  regexp $pattern $text -> slews
+  set slews [split $slews ,]
+  set values [split $values ,]
+  for {set index 1} {$index < [llength $slews] - 1} {incr index} {
+    if {$slew < [lindex $slews $index]} { break }
+  }
+  set low [lindex $slews [expr {$index - 1}]]
+  set high [lindex $slews $index]
+  set share [expr {($slew - $low) / ($high - $low)}]
+  return [expr {[lindex $values [expr {$index - 1}]] + $share * ([lindex $values $index] - [lindex $values [expr {$index - 1}]])}]
+}
+
+# Registers of a clock that exchange data with the given registers of
+# another clock, found through the logic between them.
+proc bridge_registers {registers clock} {
+  set outputs [get_pins -of_objects $registers -filter "direction == output"]
+  set inputs [get_pins -of_objects $registers -filter "direction == input"]
+  set reached {}
+  foreach inst [concat [all_fanout -from $outputs -endpoints_only -only_cells -flat] \
+                       [all_fanin -to $inputs -startpoints_only -only_cells -flat]] {
+    dict set reached [get_full_name $inst] 1
+  }
+  set found {}
+  foreach inst [all_registers -clock $clock -edge_triggered -cells] {
+    if {[dict exists $reached [get_full_name $inst]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Mean rising clock arrival at the registers' clock pins at a corner.
+proc mean_pin_arrival {registers corner} {
+  set sum 0.0
+  foreach inst $registers {
+    set iterm [[[block] findInst [get_full_name $inst]] findITerm CLK]
+    set sum [expr {$sum + [clock_pin_arrival $iterm $corner]}]
+  }
+  return [expr {$sum / [llength $registers]}]
 }
 
 proc inst_centre {inst} {

@@ -149,6 +149,11 @@ set clock_max_slew      60
 set clock_cluster_size  24
 set sram_clock_buffer   BUFx12f_ASAP7_75t_L
 
+# The top's aclk tree is delayed by a chain of these at its root, each
+# about this much (ps) at SS, until it meets clk at the register bridge.
+set aclk_delay_buffer   BUFx4_ASAP7_75t_L
+set aclk_delay_step     15
+
 # The SRAMs are clocked this far ahead of the registers' mean at the slow
 # corner, found on tree nets within the reach (um) of their clock pins.
 set sram_clock_lead         60

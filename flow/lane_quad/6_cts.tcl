@@ -17,14 +17,8 @@ set_routing_layers -signal [join $signal_layers(lane_quad) -] -clock [join $cloc
 # The tree builder would put the four SRAMs on a macro tree of their own,
 # clocked well ahead of the flops that feed them. Their clock pins leave the
 # clock net for the build and join the register tree afterwards.
-set sram_clock_pins {}
-foreach sram [macro_insts fakeregfile_128x64] {
-  foreach pin {wclk rclk} {
-    set iterm [$sram findITerm $pin]
-    lappend sram_clock_pins [list $sram $iterm [$iterm getNet]]
-    $iterm disconnect
-  }
-}
+set srams [macro_insts fakeregfile_128x64]
+set sram_clock_pins [detach_clock_pins $srams {wclk rclk}]
 
 # ---------------------------------------------------------------------------
 # Tree
@@ -50,27 +44,10 @@ clock_tree_synthesis \
 set ::clock_tree_built 1
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival clk ss]
-set tree_nets [clock_tree_nets]
-foreach sram [macro_insts fakeregfile_128x64] {
-  set pins {}
-  foreach entry $sram_clock_pins {
-    lassign $entry owner iterm net
-    if {$owner eq $sram} { lappend pins $iterm }
-  }
-  lassign [iterm_centre [lindex $pins 0]] x y
-  set target [expr {$register_mean - $sram_clock_lead - $sram_clock_buffer_delay}]
-  set tap [clock_net_near $tree_nets $x $y $sram_clock_reach $target ss]
-  foreach iterm $pins {
-    $iterm connect $tap
-  }
-  set name [string map {. _ [ _ ] _ \\ {}} [$sram getName]]
-  insert_buffer -buffer_cell $sram_clock_buffer \
-    -load_pins [lmap iterm $pins {string cat [$sram getName] / [[$iterm getMTerm] getName]}] \
-    -location [list [expr {$x - 2.0}] $y] -buffer_name ${name}_clk_buf -net_name ${name}_clk
-}
+hang_clock_pins $sram_clock_pins [clock_tree_nets] $register_mean $sram_clock_lead ss
 detailed_placement
 estimate_parasitics -placement
-foreach sram [macro_insts fakeregfile_128x64] {
+foreach sram $srams {
   puts [format "sram clock: %s at %.1f ps, registers' mean %.1f ps" [$sram getName] \
     [clock_pin_arrival [$sram findITerm rclk] ss] $register_mean]
 }
