@@ -93,10 +93,11 @@ module reg_core
   localparam logic [5:0] LANE_WORD_LANE_CTRL = 6'd0;
   localparam logic [5:0] LANE_WORD_LOG_LOST  = 6'd16;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     DECODE,
     EXECUTE,
+    GATHER,
     READ,
     WAIT_BUS,
     WAIT_PAY,
@@ -224,7 +225,7 @@ module reg_core
           if (finish) begin
             state <= RESPOND;
           end else if (is_global) begin
-            state <= READ;
+            state <= GATHER;
           end else if (host_issue) begin
             state <= WAIT_BUS;
           end else if (is_payload) begin
@@ -232,6 +233,9 @@ module reg_core
           end else if (is_log) begin
             state <= WAIT_LOG;
           end
+        end
+        GATHER: begin
+          state <= READ;
         end
         READ, WAIT_BUS, WAIT_PAY, WAIT_LOG: begin
           if (finish) begin
@@ -290,11 +294,11 @@ module reg_core
   // Read data
   // ---------------------------------------------------------------------------
 
-  // A global read takes one more cycle (READ). The words held here and in
-  // the units of the west region are selected in EXECUTE into local_rdata.
-  // The alignment search, across the strip, selects and registers its own
-  // share (STATUS bits 1, 2 and 4, ALIGN_ERROR and SKEW) at the same time,
-  // zero for any other word, and READ merges the two by an OR.
+  // A global read takes two more cycles. The alignment search, across the
+  // strip, selects and registers its share of the word (STATUS bits 1, 2
+  // and 4, ALIGN_ERROR and SKEW) in EXECUTE, zero for any other word. In
+  // GATHER that share is ORed with the word from here and the west region
+  // into local_rdata, and READ returns it.
   assign align_select = {command_addr[5:4] == 2'b11,
                          command_addr[5:0] == WORD_ALIGN_ERROR,
                          command_addr[5:0] == WORD_STATUS};
@@ -321,8 +325,8 @@ module reg_core
   end
 
   always_ff @(posedge clk) begin
-    if (state == EXECUTE) begin
-      local_rdata <= global_rdata;
+    if (state == GATHER) begin
+      local_rdata <= global_rdata | {23'd0, align_rdata};
     end
   end
 
@@ -357,7 +361,7 @@ module reg_core
       WAIT_BUS: finish_rdata = bus_word;
       WAIT_PAY: finish_rdata = pay_rdata;
       WAIT_LOG: finish_rdata = log_rdata;
-      default:  finish_rdata = local_rdata | {23'd0, align_rdata};
+      default:  finish_rdata = local_rdata;
     endcase
   end
 
@@ -367,11 +371,12 @@ module reg_core
     end
   end
 
-  // TIME_HI keeps the upper bits of the last TIME_LO read
+  // TIME_HI keeps the upper bits of the last TIME_LO read, taken in the
+  // cycle that the low bits are
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       time_hi_hold <= '0;
-    end else if (state == EXECUTE && is_global && !command_write && global_word == WORD_TIME_LO) begin
+    end else if (state == GATHER && global_word == WORD_TIME_LO) begin
       time_hi_hold <= time_stamp[39:32];
     end
   end
