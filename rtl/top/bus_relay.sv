@@ -4,7 +4,6 @@
 
 module bus_relay (
   input  logic         clk,
-  input  logic         rst_n,
   input  logic         scan_en,
 
   input  logic         quad_rst_in_n,
@@ -39,6 +38,7 @@ module bus_relay (
   output logic [15:0]  log_info_out
 );
 
+  logic relay_rst_n;
   logic pay_clock;
   logic request_clock;
   logic response_clock;
@@ -47,9 +47,11 @@ module bus_relay (
   // Partition reset
   // ---------------------------------------------------------------------------
 
-  // First of the two band stages of the partition's reset
+  // First of the two band stages of the partition's reset. The relay's own
+  // flops take the second stage here.
   always_ff @(posedge clk) begin
     quad_rst_out_n <= quad_rst_in_n;
+    relay_rst_n    <= quad_rst_out_n;
   end
 
   // ---------------------------------------------------------------------------
@@ -57,7 +59,7 @@ module bus_relay (
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!relay_rst_n) begin
       pay_valid_out <= 1'b0;
       pay_run_out   <= 1'b0;
       reg_req_out   <= 1'b0;

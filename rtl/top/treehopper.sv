@@ -50,7 +50,10 @@ module treehopper (
   // Resets
   logic                    core_rst_sync_n;
   logic                    core_rst_stage_n;
-  logic                    core_rst_n;
+  logic                    west_rst_n;
+  logic                    align_rst_n;
+  logic                    order_rst_n;
+  logic                    reversal_rst_n;
   logic                    axi_rst_n;
   logic                    core_rst_axi_n;
   logic                    axi_rst_core_n;
@@ -217,12 +220,20 @@ module treehopper (
   );
 
   // The synchronized core reset reaches every clk flop through exactly two
-  // more flop stages. Each partition takes it through its relay and then its
-  // port flops, so no stage spans more than half the strip, and the top's
-  // own logic takes two stages here to leave reset in the same cycle.
+  // more flop stages, so all leave reset in the same cycle. Each partition
+  // takes it through its relay and then its port flops. The top's units take
+  // the first stage here, and the second from one flop for the west region
+  // and one for each unit in the north band (the relays inside), so no reset
+  // net spans the strip in one cycle.
   always_ff @(posedge clk) begin
     core_rst_stage_n <= core_rst_sync_n;
-    core_rst_n       <= core_rst_stage_n;
+  end
+
+  always_ff @(posedge clk) begin
+    west_rst_n     <= core_rst_stage_n;
+    align_rst_n    <= core_rst_stage_n;
+    order_rst_n    <= core_rst_stage_n;
+    reversal_rst_n <= core_rst_stage_n;
   end
 
   // ---------------------------------------------------------------------------
@@ -263,7 +274,7 @@ module treehopper (
 
   reg_core u_reg_core (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (west_rst_n),
     .axi_rst_n         (axi_rst_core_n),
     .bridge_req_valid  (bridge_req_valid),
     .bridge_req_tag    (bridge_req_tag),
@@ -324,7 +335,7 @@ module treehopper (
 
   seed_table u_seed_table (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (west_rst_n),
     .scan_en       (scan_en),
     .seed_write    (seed_write),
     .seed_index    (seed_index),
@@ -346,7 +357,7 @@ module treehopper (
 
   tx_payload u_tx_payload (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (west_rst_n),
     .scan_en    (scan_en),
     .tx_run     (tx_run),
     .pay_len    (pay_len),
@@ -370,7 +381,7 @@ module treehopper (
 
   event_log u_event_log (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (west_rst_n),
     .scan_en       (scan_en),
     .record_valid  (record_valid),
     .record_lane   (record_lane),
@@ -393,7 +404,7 @@ module treehopper (
 
   align_search u_align_search (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (align_rst_n),
     .arm           (align_arm),
     .rx_enable     (rx_enable),
     .align_timeout (align_timeout),
@@ -413,7 +424,7 @@ module treehopper (
 
   lane_order u_lane_order (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (order_rst_n),
     .lane0_valid   (port_aln_lane_num_valid[0][0]),
     .lane0_number  (port_aln_lane_num[0][4:0]),
     .lane15_valid  (port_aln_lane_num_valid[3][3]),
@@ -429,7 +440,7 @@ module treehopper (
 
   rx_reversal u_rx_reversal (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (reversal_rst_n),
     .reversed  (reversed),
     .dsk_data  (dsk_data),
     .dsk_start (dsk_start),
@@ -445,7 +456,6 @@ module treehopper (
 
   bus_relay u_relay0 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .quad_rst_in_n  (core_rst_sync_n),
     .quad_rst_out_n (relay_quad_rst_n[0]),
@@ -479,7 +489,6 @@ module treehopper (
 
   bus_relay u_relay1 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .quad_rst_in_n  (core_rst_sync_n),
     .quad_rst_out_n (relay_quad_rst_n[1]),
@@ -513,7 +522,6 @@ module treehopper (
 
   bus_relay u_relay2 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .quad_rst_in_n  (core_rst_sync_n),
     .quad_rst_out_n (relay_quad_rst_n[2]),
@@ -547,7 +555,6 @@ module treehopper (
 
   bus_relay u_relay3 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .quad_rst_in_n  (core_rst_sync_n),
     .quad_rst_out_n (relay_quad_rst_n[3]),
