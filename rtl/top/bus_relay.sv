@@ -35,7 +35,12 @@ module bus_relay (
   output logic         log_valid_out,
   output logic [1:0]   log_lane_out,
   output logic [3:0]   log_code_out,
-  output logic [15:0]  log_info_out
+  output logic [15:0]  log_info_out,
+
+  input  logic [4:0]   lane_num_in,
+  input  logic         lane_num_valid_in,
+  output logic [4:0]   lane_num_out,
+  output logic         lane_num_valid_out
 );
 
   logic relay_rst_n;
@@ -60,17 +65,19 @@ module bus_relay (
 
   always_ff @(posedge clk) begin
     if (!relay_rst_n) begin
-      pay_valid_out <= 1'b0;
-      pay_run_out   <= 1'b0;
-      reg_req_out   <= 1'b0;
-      reg_ack_out   <= 1'b0;
-      log_valid_out <= 1'b0;
+      pay_valid_out      <= 1'b0;
+      pay_run_out        <= 1'b0;
+      reg_req_out        <= 1'b0;
+      reg_ack_out        <= 1'b0;
+      log_valid_out      <= 1'b0;
+      lane_num_valid_out <= 1'b0;
     end else begin
-      pay_valid_out <= pay_valid_in;
-      pay_run_out   <= pay_run_in;
-      reg_req_out   <= reg_req_in;
-      reg_ack_out   <= reg_ack_in;
-      log_valid_out <= log_valid_in;
+      pay_valid_out      <= pay_valid_in;
+      pay_run_out        <= pay_run_in;
+      reg_req_out        <= reg_req_in;
+      reg_ack_out        <= reg_ack_in;
+      log_valid_out      <= log_valid_in;
+      lane_num_valid_out <= lane_num_valid_in;
     end
   end
 
@@ -117,6 +124,7 @@ module bus_relay (
     log_lane_out <= log_lane_in;
     log_code_out <= log_code_in;
     log_info_out <= log_info_in;
+    lane_num_out <= lane_num_in;
   end
 
 endmodule
