@@ -108,6 +108,7 @@ module align_search
   logic [15:0][9:0]  interval;
   logic [15:0]       interval_close;
   logic [15:0]       lane_overflow;
+  logic [15:0]       overflow_taken;
   logic              overflow_seen;
   logic              overflow_error;
   logic              timeout_error;
@@ -135,15 +136,18 @@ module align_search
                                & (record_lane[lane / 4] == 2'(lane % 4));
   end
 
-  // Records have a free latency, so an overflow record is registered here
-  // before it stops the reads, which keeps the far port's record out of the
-  // read decision's cycle. Both steps take the record only while armed or
+  // Records have a free latency, so an overflow record passes two flops
+  // here before it stops the reads: one per lane beside the decode and one
+  // for the whole search. The far port's record then stays out of the read
+  // decision's cycle. Every step takes the record only while armed or
   // aligned, as the unregistered check did.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      overflow_seen <= 1'b0;
+      overflow_taken <= '0;
+      overflow_seen  <= 1'b0;
     end else begin
-      overflow_seen <= ((state == ARMED) | (state == ALIGNED)) & ~arm & |(lane_overflow & lane_enable);
+      overflow_taken <= lane_overflow & {16{((state == ARMED) | (state == ALIGNED)) & ~arm}};
+      overflow_seen  <= ((state == ARMED) | (state == ALIGNED)) & ~arm & |(overflow_taken & lane_enable);
     end
   end
 
