@@ -24,11 +24,17 @@ module event_log (
   output logic [31:0]      host_rdata
 );
 
-  // Cycles from the partition's log port to this unit's input
-  localparam int RECORD_DELAY = 2;
+  // Cycles from the partition's log port to the merge: the port flops, the
+  // relay and this unit's input flops
+  localparam int RECORD_DELAY = 3;
 
   logic [39:0]       record_time;
   logic              write_slot;
+
+  logic [3:0]        input_valid;
+  logic [3:0][1:0]   input_lane;
+  logic [3:0][3:0]   input_code;
+  logic [3:0][15:0]  input_info;
 
   logic [2:0]        valid_count;
   logic              merged_valid;
@@ -89,32 +95,52 @@ module event_log (
   end
 
   // ---------------------------------------------------------------------------
+  // Input flops
+  // ---------------------------------------------------------------------------
+
+  // Records have a free latency, so they end in flops here before the merge,
+  // because the farthest relay is half the strip away
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= '0;
+    end else begin
+      input_valid <= record_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_lane <= record_lane;
+    input_code <= record_code;
+    input_info <= record_info;
+  end
+
+  // ---------------------------------------------------------------------------
   // Merge
   // ---------------------------------------------------------------------------
 
   // The lowest-numbered partition wins and the others count as dropped
-  assign valid_count = 3'(record_valid[0]) + 3'(record_valid[1])
-                     + 3'(record_valid[2]) + 3'(record_valid[3]);
+  assign valid_count = 3'(input_valid[0]) + 3'(input_valid[1])
+                     + 3'(input_valid[2]) + 3'(input_valid[3]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       merged_valid <= 1'b0;
       merged_drops <= '0;
     end else begin
-      merged_valid <= |record_valid;
-      merged_drops <= (record_valid == 4'd0) ? 2'd0 : 2'(valid_count - 3'd1);
+      merged_valid <= |input_valid;
+      merged_drops <= (input_valid == 4'd0) ? 2'd0 : 2'(valid_count - 3'd1);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (record_valid[0]) begin
-      merged_record <= {record_time, 2'd0, record_lane[0], record_code[0], record_info[0]};
-    end else if (record_valid[1]) begin
-      merged_record <= {record_time, 2'd1, record_lane[1], record_code[1], record_info[1]};
-    end else if (record_valid[2]) begin
-      merged_record <= {record_time, 2'd2, record_lane[2], record_code[2], record_info[2]};
-    end else if (record_valid[3]) begin
-      merged_record <= {record_time, 2'd3, record_lane[3], record_code[3], record_info[3]};
+    if (input_valid[0]) begin
+      merged_record <= {record_time, 2'd0, input_lane[0], input_code[0], input_info[0]};
+    end else if (input_valid[1]) begin
+      merged_record <= {record_time, 2'd1, input_lane[1], input_code[1], input_info[1]};
+    end else if (input_valid[2]) begin
+      merged_record <= {record_time, 2'd2, input_lane[2], input_code[2], input_info[2]};
+    end else if (input_valid[3]) begin
+      merged_record <= {record_time, 2'd3, input_lane[3], input_code[3], input_info[3]};
     end
   end
 
