@@ -47,6 +47,7 @@ module tx_payload (
   logic                     host_read_cycle;
   logic                     host_merge_cycle;
   logic                     host_write_cycle;
+  logic                     host_answer_cycle;
   logic                     host_is_write;
   logic [1:0]               host_sram;
   logic [1:0]               host_word;
@@ -163,18 +164,22 @@ module tx_payload (
   // Host window
   // ---------------------------------------------------------------------------
 
-  // A write reads the row, merges the word and writes the row back
+  // A write reads the row, merges the word and writes the row back. A read
+  // takes its word from the merged row a cycle later, so the SRAM's output
+  // passes only the bank select before a flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      host_read_cycle  <= 1'b0;
-      host_merge_cycle <= 1'b0;
-      host_write_cycle <= 1'b0;
-      host_ack         <= 1'b0;
+      host_read_cycle   <= 1'b0;
+      host_merge_cycle  <= 1'b0;
+      host_write_cycle  <= 1'b0;
+      host_answer_cycle <= 1'b0;
+      host_ack          <= 1'b0;
     end else begin
-      host_read_cycle  <= host_req;
-      host_merge_cycle <= host_read_cycle;
-      host_write_cycle <= host_merge_cycle & host_is_write;
-      host_ack         <= host_merge_cycle;
+      host_read_cycle   <= host_req;
+      host_merge_cycle  <= host_read_cycle;
+      host_write_cycle  <= host_merge_cycle & host_is_write;
+      host_answer_cycle <= host_merge_cycle;
+      host_ack          <= host_answer_cycle;
     end
   end
 
@@ -193,9 +198,14 @@ module tx_payload (
   always_ff @(posedge clk) begin
     if (host_merge_cycle) begin
       for (int j = 0; j < 4; j++) begin
-        merged_row[32*j +: 32] <= (host_word == 2'(j)) ? host_data : host_row_data[32*j +: 32];
+        merged_row[32*j +: 32] <= (host_is_write && host_word == 2'(j)) ? host_data : host_row_data[32*j +: 32];
       end
-      host_rdata <= host_row_data[32*host_word +: 32];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (host_answer_cycle) begin
+      host_rdata <= merged_row[32*host_word +: 32];
     end
   end
 
