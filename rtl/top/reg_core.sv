@@ -412,19 +412,16 @@ module reg_core
     end
   end
 
-  // Write strobes
+  // Write strobes. They take no reset, because the placer puts some beside
+  // their units across the strip, and the reset adds its whole fan-out tree
+  // to that wire. The state is IDLE from the first cycle of reset, so the
+  // strobes are low by the next, while every unit they reach is still in
+  // reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      align_arm         <= 1'b0;
-      align_error_clear <= '0;
-      log_dropped_clear <= 1'b0;
-      seed_write        <= 1'b0;
-    end else begin
-      align_arm         <= global_write & (global_word == WORD_CTRL) & command_wdata[1];
-      align_error_clear <= (global_write & (global_word == WORD_ALIGN_ERROR)) ? command_wdata[2:0] : 3'd0;
-      log_dropped_clear <= global_write & (global_word == WORD_LOG_DROPPED);
-      seed_write        <= global_write & (global_word[5:4] == 2'b10);
-    end
+    align_arm         <= global_write & (global_word == WORD_CTRL) & command_wdata[1];
+    align_error_clear <= (global_write & (global_word == WORD_ALIGN_ERROR)) ? command_wdata[2:0] : 3'd0;
+    log_dropped_clear <= global_write & (global_word == WORD_LOG_DROPPED);
+    seed_write        <= global_write & (global_word[5:4] == 2'b10);
   end
 
   assign seed_index = command_addr[3:0];
