@@ -185,3 +185,8 @@ compare to add one gate level at most.
 * The patched netlist has had no equivalence check and no gate-level
   simulation, and the ECO has no sign-off configuration yet. That
   configuration must list the run ``eco`` (11 runs in all).
+* The figures above are at six event counters a lane. The run ``eco``
+  selects its codes in counters 0 to 2 and writes 12-bit ``EVENT_SEL``
+  values, so it holds at three counters, where it was run once on an
+  altered copy. The patches must be re-based when the counter count
+  changes, and the cost taken again.
