@@ -16,9 +16,10 @@ BUILD    := $(if $(filter frozen,$(SIDE)),$(FROZEN),$(PATCHED))
 SRC      := $(BUILD)/src
 READY    := $(SRC)/.ready
 
-# Every step keeps to two cores
+# Make pins itself to two cores, and every recipe inherits the pinning
 ECO_CPUS ?= 0,1
-PIN      := taskset -c $(ECO_CPUS)
+PINNED   := $(shell taskset -cp $(ECO_CPUS) $$PPID > /dev/null && echo yes)
+$(if $(PINNED),,$(error cannot pin make to cores $(ECO_CPUS)))
 
 .DEFAULT_GOAL := all
 .PHONY: all src bench synth cost compare spec clean FORCE
@@ -68,7 +69,7 @@ PERIOD_NS   := 0.889
 $(BENCH_DIR)/obj/treehopper_tb: $(READY)
 	rm -rf $(BENCH_DIR)
 	mkdir -p $(BENCH_DIR)
-	$(PIN) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -j 2 --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1" \
 	  --top-module treehopper_tb -Mdir $(BENCH_DIR)/obj -o treehopper_tb \
 	  $(SRC)/rtl/lib/models/*.sv $(BENCH_FILES) > $(BUILD)/bench_build.log 2>&1 \
@@ -81,7 +82,7 @@ bench: $(BENCH_DIR)/obj/treehopper_tb
 	  log=$(BENCH_DIR)/$$run.log; \
 	  status=0; \
 	  start=$$(date +%s); \
-	  $(PIN) timeout 300 $< +test=$$run +period_ns=$(PERIOD_NS) > $$log 2>&1 || status=$$?; \
+	  timeout 300 $< +test=$$run +period_ns=$(PERIOD_NS) > $$log 2>&1 || status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL\|^%Error\|Assertion failed" $$log; then \
 	    verdict=pass; \
 	  else \
@@ -106,9 +107,16 @@ BLACK_BOXES_lane_quad :=
 $(RTL_lane_quad): $(READY)
 	@true
 
-include tools/tools.mk
+# The rule reruns when the content of its inputs changes
+STAMP_DIR := $(BUILD)/stamps
 
-GATESYN := $(PIN) $(GATESYN)
+$(STAMP_DIR)/synth-lane_quad.sha: FORCE | $(READY)
+	@mkdir -p $(@D)
+	@sha256sum tools/synth.tcl designs/lane_quad.json constraints/lane_quad_func.sdc \
+	  $(RTL_lane_quad) $(MACRO_LIBS_lane_quad) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+include tools/tools.mk
 
 synth: $(PATCHED)/synth/lane_quad/synth.v $(FROZEN)/synth/lane_quad/synth.v
 
@@ -140,7 +148,7 @@ $(COMPARE): $(PATCHED)/src/.ready $(FROZEN)/src/.ready $(ECO)/compare.tcl
 	mkdir -p $(@D)
 	FROZEN_SRC=$(FROZEN)/src PATCHED_SRC=$(PATCHED)/src OUT=$(@D) \
 	  FILES="$(call design_files,lane_quad,rtl)" \
-	  $(PIN) yosys -q -l $(@D)/compare.log -c $(ECO)/compare.tcl
+	  yosys -q -l $(@D)/compare.log -c $(ECO)/compare.tcl
 	cat $@
 
 # ---------------------------------------------------------------------------
