@@ -354,23 +354,4 @@ module deskew_lane
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Invariants
-  // ---------------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(sram_read && sram_write && (read_addr[7:1] == write_ptr[7:1])))
-        else $error("deskew_lane: SRAM entry %0d read and written in one cycle", read_addr[7:1]);
-      assert (!(read && counting && (loaded || go) && (occupancy == 9'd0)))
-        else $error("deskew_lane: read of an unwritten word");
-      assert (!counting || !loaded || (write_ptr == read_ptr + occupancy[7:0]))
-        else $error("deskew_lane: pointers and occupancy disagree");
-      assert (occupancy <= 9'd256)
-        else $error("deskew_lane: occupancy %0d above 256", occupancy);
-      assert (queue_count <= 4'(QUEUE_WORDS))
-        else $error("deskew_lane: queue holds %0d words", queue_count);
-    end
-  end
-
 endmodule

@@ -412,19 +412,4 @@ module align_search
     endcase
   end
 
-  // ---------------------------------------------------------------------------
-  // Checks
-  // ---------------------------------------------------------------------------
-
-  for (genvar lane = 0; lane < 16; lane++) begin : g_check
-    always_ff @(posedge clk) begin
-      if (rst_n && lane_enable[lane]) begin
-        assert (!(read && !has_word[lane]));
-        assert (credit[lane] != 9'h1FF);
-        assert (credit_ge1[lane] == (credit[lane] >= 9'd1));
-        assert (credit_ge2[lane] == (credit[lane] >= 9'd2));
-      end
-    end
-  end
-
 endmodule

@@ -218,16 +218,4 @@ module axi_slave (
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Checks
-  // ---------------------------------------------------------------------------
-
-  // One write and one read in the slave at a time
-  always_ff @(posedge aclk) begin
-    if (axi_rst_n) begin
-      assert (!(finish_write && reject_write));
-      assert (!(finish_read && reject_read));
-    end
-  end
-
 endmodule

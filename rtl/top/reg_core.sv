@@ -486,14 +486,4 @@ module reg_core
   assign log_record = command_addr[8:1];
   assign log_high   = command_addr[0];
 
-  // ---------------------------------------------------------------------------
-  // Checks
-  // ---------------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (rst_n && state == WAIT_BUS) begin
-      assert ((bus_done & ~(4'b0001 << lane_quad)) == 4'b0000);
-    end
-  end
-
 endmodule

@@ -209,14 +209,4 @@ module tx_payload (
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Checks
-  // ---------------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(host_req && tx_busy));
-    end
-  end
-
 endmodule

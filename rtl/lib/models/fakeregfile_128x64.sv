@@ -34,10 +34,22 @@ module fakeregfile_128x64 (
     end
   end
 
-  // Read and write of one entry in one cycle
+  // Read and write of one entry in one cycle. The check starts once both
+  // ports have been idle together, as they are during reset, so that a
+  // random start state before reset is not judged.
+  logic checking = 1'b0;
+
   always_ff @(posedge rclk) begin
-    assert (!(ren_in && wen_in && (raddr_in == waddr_in)))
-      else $error("fakeregfile_128x64: entry %0d read and written in one cycle", raddr_in);
+    if (!ren_in && !wen_in) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge rclk) begin
+    if (checking) begin
+      assert (!(ren_in && wen_in && (raddr_in == waddr_in)))
+        else $error("fakeregfile_128x64: entry %0d read and written in one cycle", raddr_in);
+    end
   end
 
 endmodule
