@@ -226,14 +226,23 @@ as in order, one request at a time per partition.
 --------------------
 
 The search has the states idle, quiet, armed, aligned and error. In quiet it
-counts cycles since any enabled lane's last ``aln_seen`` and moves to armed
-after 256. In armed it holds ``aln_arm`` high. An ``aln_seen`` that reaches the
-search in the first 3 cycles of armed (the round trip of the port flops)
-comes from a SKP that reached its lane before the arm did, so the search
-drops ``aln_arm``, which clears the markers, and returns to quiet. When every enabled lane has a credit it raises ``aln_go``
-and moves to aligned, in which ``aln_read`` follows the credits. The skew of
-a lane is the cycle of its first write strobe less that of the earliest
-lane's.
+counts the cycles since any enabled lane's last ``aln_seen`` and moves to
+armed after 252. In armed it holds ``aln_arm`` high. An ``aln_seen`` that
+reaches the search in the first 4 cycles of armed (the round trip of the
+port flops) comes from a SKP that reached its lane before the arm did, so
+the search drops ``aln_arm``, which clears the markers, and returns to
+quiet. The lanes therefore see 256 cycles without a SKP before they are
+armed, which selects one marker SKP on every lane for skews up to 256
+cycles (227.6 ns). A longer window would never arm at a SKP interval of 513
+cycles with a skew of 256, because the gap between two SKPs across all
+lanes is then 257 cycles. Both cases are run in simulation.
+
+When every enabled lane has a credit, the search raises ``aln_go`` and moves
+to aligned, in which ``aln_read`` follows the credits. ``aln_read`` is taken
+from per-lane flags (credit at least 1, at least 2), whose next state is a
+choice on the read, and the full credit count runs a cycle behind off the
+critical path. The skew of a lane is the cycle of its first write strobe
+less that of the earliest lane's.
 
 5.2 Register bridge and resets
 ------------------------------
@@ -248,8 +257,10 @@ that carries the tag of its request in flight.
 
 Each reset is synchronized into its own domain by a ``reset_sync`` and into
 the other domain by a second one. The synchronized core reset drives every
-``clk`` flop, the partitions' ``rst_n`` included, through one more flop
-stage in the top. The slave holds its ready outputs low while either
+``clk`` flop through two more flop stages, the second one local to each
+region (west units, alignment search, lane order, north flops, and each
+partition's relay and port flops), so that every ``clk`` flop leaves reset
+in the same cycle and no reset net crosses the strip in one cycle. The slave holds its ready outputs low while either
 synchronized reset is asserted. A core reset during a transfer answers it
 with SLVERR from the ``aclk`` side.
 
@@ -273,9 +284,22 @@ reversal as the interface document states.
 5.5 Event log
 -------------
 
-``event_log`` registers the four partitions' records, keeps the
-lowest-numbered partition's, and writes it with its timestamp in an even
-cycle. Host reads take odd cycles.
+``event_log`` registers the four partitions' records in input flops, keeps
+the lowest-numbered partition's, and writes it with its timestamp in an
+even cycle. Host reads take odd cycles. The timestamp counter runs behind
+by the records' own flops, so a timestamp still names the cycle at the
+partition's port.
+
+5.6 Long wires
+--------------
+
+The strip is about 800 um long, so every signal whose latency is free
+crosses it through flops: the register bus and the records pass a relay
+halfway between the west region and each partition, global register reads
+are gathered in the alignment search and in the west region before one OR,
+lane numbers of lanes 0 and 15 pass the relays, and overflow records pass
+two flops before they stop the reads. ``pay_run``, ``pay_data``, ``aln_arm``,
+``aln_go`` and ``aln_read`` keep equal stage counts to every partition.
 
 6 Memories
 ==========
