@@ -429,7 +429,9 @@ that has not been read. ``STATUS.ALIGNED`` is then set, and
 ``SKEW[i]`` gives the number of cycles by which lane ``i``'s marker came
 after the earliest lane's.
 
-A lane can hold the skew of up to 260 cycles at full rate. The read
+The search selects one marker SKP on every lane for skews of up to 256
+cycles (227.6 ns), and a lane can hold a skew of up to 260 cycles at full
+rate. The read
 pointers are loaded once, by the first ``aln_go`` after the markers. Alignment fails,
 setting a bit of ``ALIGN_ERROR`` and ``STATUS.ALIGN_ERROR``, when a lane's
 overflow queue is full as a word arrives (bit 0), when not every enabled lane
