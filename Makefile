@@ -85,6 +85,48 @@ include tools/tools.mk
 -include flow/flow.mk
 include scripts/checks.mk
 
+# ---------------------------------------------------------------------------
+# Whole runs
+# ---------------------------------------------------------------------------
+# ci: the continuous-integration steps. signoff: every level from the
+# netlist to GDS, then the sign-off command on each level and the project's
+# own checks; a miss fails the target once all have run.
+.PHONY: ci signoff signoff-lane_quad signoff-treehopper handoff
+
+ci:
+	bash scripts/ci.sh
+
+signoff-lane_quad: synth-lane_quad pnr-route-lane_quad pnr-views
+	$(SIGNOFF) run signoff/lane_quad.toml
+
+signoff-treehopper: synth-treehopper pnr-route-treehopper
+	$(SIGNOFF) run signoff/treehopper.toml
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-lane_quad || status=1; \
+	$(MAKE) signoff-treehopper || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
+# Hand-off views of both levels, from the sign-off runs' own outputs
+HANDOFF := $(BUILD)/handoff
+handoff:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	cp $(PNR_DIR)/treehopper/final.gds $(HANDOFF)/gds/treehopper.gds
+	cp $(PNR_DIR)/lane_quad/final.gds $(HANDOFF)/gds/lane_quad.gds
+	cp $(LANE_QUAD_PNR_VIEWS)/lane_quad.lef $(HANDOFF)/lef/
+	cp $(LANE_QUAD_PNR_VIEWS)/lane_quad_*.lib $(HANDOFF)/lib/
+	for level in $(LEVELS); do \
+	  cp $(BUILD)/signoff/$$level/layout/final.v $(HANDOFF)/netlist/$$level.v || exit 1; \
+	  for spef in $(BUILD)/signoff/$$level/parasitics/*.spef; do \
+	    cp $$spef $(HANDOFF)/spef/$${level}_$$(basename $$spef) || exit 1; \
+	  done; \
+	done
+	cp constraints/*.sdc $(HANDOFF)/sdc/
+	find $(HANDOFF) -type f | sort
+
 .PHONY: clean-synth
 clean-synth:
 	rm -rf $(BUILD)/synth $(BUILD)/equiv
