@@ -4,7 +4,7 @@
 # Applied with patch -p1 to doc/interface.rst when the change is taken.
 
 diff --git a/doc/interface.rst b/doc/interface.rst
-index d4f42d3..f936fd9 100644
+index 959630c..fa23141 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -204,8 +204,9 @@ word it is ``{LFSR[7:0], LFSR[15:8], parity, LFSR[22:16], 8'hE1}``. The
@@ -74,7 +74,7 @@ index d4f42d3..f936fd9 100644
  ``sync`` and ``start`` with it.
  
  6.2 Alignment
-@@ -599,3 +602,42 @@ cycle holds one more record back, beyond which records are dropped.
+@@ -601,3 +604,42 @@ cycle holds one more record back, beyond which records are dropped.
  synchronous, so the clock source must keep the skew between ``clk`` and
  ``aclk`` at the pins within 20 ps. The constraints add this skew to the
  uncertainty of every path between the two clocks.

@@ -4,7 +4,7 @@
 # Applied with patch -p1 to a copy of the frozen sources (eco/Makefile).
 
 diff --git a/rtl/quad/deskew_lane.sv b/rtl/quad/deskew_lane.sv
-index 0318d5e..3cc4645 100644
+index 4d73318..a18300d 100644
 --- a/rtl/quad/deskew_lane.sv
 +++ b/rtl/quad/deskew_lane.sv
 @@ -42,11 +42,15 @@ module deskew_lane
