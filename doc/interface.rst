@@ -351,7 +351,7 @@ first: ``fb = c[31] ^ w[i]``, then ``c = {c[30:0], 1'b0} ^ (fb ? 32'h04C11DB7 : 
 The signature resets to ``FFFFFFFF`` and is set to ``FFFFFFFF`` by a write
 to ``SIGNATURE``.
 
-Each lane has ``EVENT_COUNTERS`` = 6 counters of 32 bits. Counter ``n``
+Each lane has ``EVENT_COUNTERS`` = 3 counters of 32 bits. Counter ``n``
 counts the events selected by ``EVENT_SEL[4n+3:4n]``, one a cycle at most,
 and stays at ``FFFFFFFF`` once there. A write to a counter clears it. When
 a clear and an event meet in one cycle the clear wins, and the counter
@@ -562,7 +562,8 @@ Offset     Name             Reset   Fields
                                     (until the next arm); 8 in data
                                     stream; read only
 ``0x18``   ``SIGNATURE``    ``FFFFFFFF``  write sets ``FFFFFFFF``
-``0x1C``   ``EVENT_SEL``    ``0x00BA9876``  4 bits a counter
+``0x1C``   ``EVENT_SEL``    ``0x876``  4 bits a counter (counter n
+                                    selects code 6 + n at reset)
 ``0x20``   ``COUNT[n]``     0       counter ``n`` at ``0x20 + 4n``, write clears
 ``0x40``   ``LOG_LOST``     0       15:0 records dropped in the partition,
                                     saturating, write clears

@@ -47,8 +47,8 @@ Unit               Function
 ``quad_regs``      register slave for the four lanes, record arbiter
 =================  ==========================================================
 
-Each lane has ``EVENT_COUNTERS`` counters of 32 bits. The parameter is set
-in the package ``treehopper_pkg`` (section 11).
+Each lane has ``EVENT_COUNTERS`` (3) counters of 32 bits. The parameter is
+set in the package ``treehopper_pkg`` (section 11).
 
 2.2 Top level
 -------------
@@ -421,6 +421,23 @@ database, with its outline and pins unchanged.
 11 Size
 =======
 
-The estimate is 22,000 cells a partition and 15,000 at the top, about
-103,000 placed. ``EVENT_COUNTERS`` is set from the first synthesis to bring
-the partition nearest 22,000 cells.
+The specification estimates 22,000 cells a partition and 15,000 at the top,
+about 103,000 placed. The first synthesis of the full RTL at the slow corner
+gave the following counts (buffers and ties included).
+
+===================  ===============  ==========  ===========================
+Level                EVENT_COUNTERS   Cells       Registers
+===================  ===============  ==========  ===========================
+``lane_quad``        3                27,020      7,601
+``lane_quad``        6                28,139      8,046
+``lane_quad``        8                31,650      not recorded
+``treehopper``       any              14,950      4,999
+===================  ===============  ==========  ===========================
+
+``EVENT_COUNTERS`` is therefore set to 3, the setting nearest 22,000 cells a
+partition. No setting reaches the estimate, because the counters are not
+the main cost. About 5,000 of a partition's registers are in the deskew
+lanes, mostly the 256 x 3 sync and start flops of each lane with their
+256-to-1 read multiplexers, and 1,400 more are the four 10-word overflow
+queues. The placed total at 3 counters is about 4 x 27,000 + 15,000 =
+123,000 cells before the clock tree and repair, 19% over the estimate.

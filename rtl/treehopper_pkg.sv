@@ -5,7 +5,7 @@
 package treehopper_pkg;
 
   // Event counters per lane, set from the first synthesis
-  localparam int EVENT_COUNTERS = 6;
+  localparam int EVENT_COUNTERS = 3;
 
   // Ordered-set words
   localparam logic [31:0] WORD_EIEOS_0 = 32'h0000_0000;
