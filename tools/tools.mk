@@ -22,7 +22,8 @@ $(BUILD)/synth/%/synth.v: $(STAMP_DIR)/synth-%.sha
 # Equivalence
 # ---------------------------------------------------------------------------
 # eqcheck refuses a path through a link and inputs in its working folder, so
-# each job runs in the real build folder with its inputs in in/.
+# each job runs in the real build folder with its inputs in in/. Only exit 0
+# passes; a fault may also end as 2, no answer, once the budget is spent.
 EQUIV_CLOCKS_lane_quad        := 'clk'
 EQUIV_RESET_lane_quad         := rst_n: 0
 EQUIV_CONSTANTS_lane_quad     := scan_en: 0
@@ -31,28 +32,68 @@ EQUIV_CLOCKS_treehopper       := 'clk', 'aclk'
 EQUIV_RESET_treehopper        := rst_n: 0, aresetn: 0
 EQUIV_CONSTANTS_treehopper    := scan_en: 0, test_mode: 0
 EQUIV_CONTROL_RULE_treehopper := off
+EQUIV_BUDGET_S                := 900
+EQUIV_THREADS                 := 4
 
-$(BUILD)/equiv/%/pass: $(BUILD)/synth/%/synth.v tools/equiv.yaml
-	mkdir -p $(BUILD)/equiv
+# Layout sizes and buffers with every flavour, so a placed netlist is read
+# with all of them.
+EQUIV_PLACED_LIBS := $(foreach vt,RVT LVT SLVT,\
+                       $(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                       $(PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                       $(PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                       $(PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                       $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+                     $(MACRO_LIBS_lane_quad) $(MACRO_LIBS_treehopper)
+
+# One job: the flat reference of the RTL, the netlist in in/netlist.v, the
+# synthesis stages as hints. $(1) level, $(2) job folder, $(3) further
+# reference options. The recipe before it leaves in/netlist.v and libs.txt.
+define equiv_job
 	set -e; \
-	dir=$$(realpath $(BUILD)/equiv)/$*; \
-	rm -rf $$dir; \
-	mkdir -p $$dir/in; \
-	$(GATESYN) ref --top $* $$(sed 's/^/--lib /' $(BUILD)/synth/$*/libs.txt) \
-	  $(addprefix --blackbox ,$(BLACK_BOXES_$*)) --findings $$dir/in/findings.txt \
-	  -o $$dir/in/ref.v $(RTL_$*) > $$dir/ref.log 2>&1; \
-	cp $< $$dir/in/synth.v; \
-	cp -r $(BUILD)/synth/$*/stages $$dir/in/stages; \
-	sed -e "s|@TOP@|$*|" \
-	    -e "s|@LIBS@|$$(sed "s/.*/'&'/" $(BUILD)/synth/$*/libs.txt | paste -sd, -)|" \
-	    -e "s|@CLOCKS@|$(EQUIV_CLOCKS_$*)|" \
-	    -e "s|@RESET@|$(EQUIV_RESET_$*)|" \
-	    -e "s|@CONSTANTS@|$(EQUIV_CONSTANTS_$*)|" \
-	    -e "s|@CONTROL_RULE@|$(EQUIV_CONTROL_RULE_$*)|" \
+	dir=$$(realpath $(BUILD)/equiv)/$(2); \
+	$(GATESYN) ref --top $(1) $$(sed 's/^/--lib /' $$dir/libs.txt) \
+	  $(addprefix --blackbox ,$(BLACK_BOXES_$(1))) $(3) --findings $$dir/in/findings.txt \
+	  -o $$dir/in/ref.v $(RTL_$(1)) > $$dir/ref.log 2>&1 || { tail -20 $$dir/ref.log; exit 1; }; \
+	cp -r $(BUILD)/synth/$(1)/stages $$dir/in/stages; \
+	sed -e "s|@TOP@|$(1)|" \
+	    -e "s|@LIBS@|$$(sed "s/.*/'&'/" $$dir/libs.txt | paste -sd, -)|" \
+	    -e "s|@CLOCKS@|$(EQUIV_CLOCKS_$(1))|" \
+	    -e "s|@RESET@|$(EQUIV_RESET_$(1))|" \
+	    -e "s|@CONSTANTS@|$(EQUIV_CONSTANTS_$(1))|" \
+	    -e "s|@CONTROL_RULE@|$(EQUIV_CONTROL_RULE_$(1))|" \
+	    -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
+	    -e "s|@THREADS@|$(EQUIV_THREADS)|" \
 	    tools/equiv.yaml > $$dir/job.yaml; \
 	cd $$dir; \
 	status=0; \
 	$(EQCHECK) --config job.yaml > equiv.log 2>&1 || status=$$?; \
-	grep -h "Verdict" equiv.log; \
+	grep -h "Verdict" equiv.log || tail -20 equiv.log; \
 	exit $$status
+endef
+
+# Synthesized netlist
+$(BUILD)/equiv/%/pass: $(BUILD)/synth/%/synth.v tools/equiv.yaml
+	mkdir -p $(BUILD)/equiv
+	dir=$$(realpath $(BUILD)/equiv)/$*; \
+	rm -rf $$dir; \
+	mkdir -p $$dir/in; \
+	cp $(BUILD)/synth/$*/libs.txt $$dir/libs.txt; \
+	cp $< $$dir/in/netlist.v
+	$(call equiv_job,$*,$*)
+	touch $@
+
+# Placed netlist, the last of the flow through placement. Layout stitches
+# the chains into scan_out, which the RTL ties low, so that port is taken
+# off the reference and off the check's copy of the netlist.
+$(BUILD)/equiv/%_placed/pass: $$(PNR_DIR)/%/5_place.odb $(BUILD)/synth/%/synth.v \
+                              tools/equiv.yaml tools/placed_netlist.tcl
+	mkdir -p $(BUILD)/equiv
+	dir=$$(realpath $(BUILD)/equiv)/$*_placed; \
+	rm -rf $$dir; \
+	mkdir -p $$dir/in; \
+	printf '%s\n' $(EQUIV_PLACED_LIBS) > $$dir/libs.txt; \
+	ODB=$< NETLIST=$$dir/placed.v CHECK_NETLIST=$$dir/in/netlist.v CUT_PORTS='scan_out*' \
+	  laypnr -exit tools/placed_netlist.tcl > $$dir/netlist.log 2>&1 \
+	  || { tail -20 $$dir/netlist.log; exit 1; }
+	$(call equiv_job,$*,$*_placed,--remove-port scan_out)
 	touch $@
