@@ -34,25 +34,34 @@ BLACK_BOXES_treehopper := lane_quad
 # ---------------------------------------------------------------------------
 # Synthesis and equivalence
 # ---------------------------------------------------------------------------
-.PHONY: synth equiv $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS))
+# equiv-LEVEL: the synthesized netlist; equiv-placed-LEVEL: the netlist of
+# the placed database
+.PHONY: synth equiv $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) \
+        $(addprefix equiv-placed-,$(LEVELS))
 
 synth: $(addprefix synth-,$(LEVELS))
 equiv: $(addprefix equiv-,$(LEVELS))
 
 $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/synth/%/synth.v
 $(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/equiv/%/pass
+$(addprefix equiv-placed-,$(LEVELS)): equiv-placed-%: $(BUILD)/equiv/%_placed/pass
 
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-# check: sources and testbench; early: constraints on the synthesized netlist
+# check: sources and testbench, and the mutants of the top, whose draw
+# covers the partition's modules too; early: constraints on the synthesized
+# netlist
+CHECK_ONLY_lane_quad  := lock,design,bench
+CHECK_ONLY_treehopper := lock,design,bench,mutants
+
 .PHONY: check early $(addprefix check-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 
 check: $(addprefix check-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
 
 $(addprefix check-,$(LEVELS)): check-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/$*.toml --only $(CHECK_ONLY_$*)
 
 $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/synth/%/synth.v
 	$(SIGNOFF) run signoff/$*.toml --early $<
