@@ -6,7 +6,7 @@ include tools/pnr.mk
 
 PNR_DIR     ?= $(BUILD)/pnr
 PNR_THREADS ?= 8
-PNR_COMMON  := flow/common/settings.tcl flow/common/procs.tcl
+PNR_COMMON  := flow/common/settings.tcl flow/common/procs.tcl $(PNR_HOOKS)
 PNR_VIEWS   := slow typical fast
 
 NETLIST_lane_quad  ?= $(BUILD)/synth/lane_quad/synth.v
@@ -22,11 +22,14 @@ PNR_BLOCKS_treehopper := $(LANE_QUAD_PNR_VIEWS)/lane_quad.lef \
 pnr_env = DESIGN=$(1) RUN_DIR=$(PNR_DIR)/$(1) NETLIST=$(NETLIST_$(1)) \
           SDC=$(PNR_SDC_$(1)) PNR_THREADS=$(PNR_THREADS) BLOCK_VIEWS=$(LANE_QUAD_PNR_VIEWS)
 
+# A level's own script of a stage, else the one both levels share.
+stage_script = $(or $(wildcard flow/$(1)/$(2).tcl),flow/common/$(2).tcl)
+
 # Runs one script of a level into its log; the log's tail shows a failure.
 # $(1) level, $(2) script, $(3) log name, $(4) extra environment
 define pnr_run
 	mkdir -p $(PNR_DIR)/$(1)
-	$(call pnr_env,$(1)) $(4) $(PNR) flow/$(1)/$(2).tcl > $(PNR_DIR)/$(1)/$(3).log 2>&1 \
+	$(call pnr_env,$(1)) $(4) $(PNR) $(call stage_script,$(1),$(2)) > $(PNR_DIR)/$(1)/$(3).log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/$(1)/$(3).log; exit 1; }
 endef
 
@@ -37,14 +40,14 @@ endef
 # flow from the stage that changed.
 # $(1) level, $(2) stage, $(3) previous stage or nothing
 define pnr_stage_rule
-$(PNR_DIR)/$(1)/$(2).odb: flow/$(1)/$(2).tcl $(if $(3),$(PNR_DIR)/$(1)/$(3).odb,$(NETLIST_$(1)) $(PNR_BLOCKS_$(1))) $(PNR_SDC_$(1)) $(PNR_COMMON)
+$(PNR_DIR)/$(1)/$(2).odb: $(call stage_script,$(1),$(2)) $(if $(3),$(PNR_DIR)/$(1)/$(3).odb,$(NETLIST_$(1)) $(PNR_BLOCKS_$(1))) $(PNR_SDC_$(1)) $(PNR_COMMON)
 	$$(call pnr_run,$(1),$(2),$(2))
 endef
 
 PNR_PLACE_ORDER := 1_floorplan:- 2_pins:1_floorplan 3_power:2_pins 4_scan:3_power 5_place:4_scan
 PNR_ROUTE_ORDER := 6_cts:5_place 7_groute:6_cts 8_droute:7_groute 9_finish:8_droute
 PNR_ORDER_lane_quad  := $(PNR_PLACE_ORDER) $(PNR_ROUTE_ORDER)
-PNR_ORDER_treehopper := $(PNR_PLACE_ORDER)
+PNR_ORDER_treehopper := $(PNR_PLACE_ORDER) $(PNR_ROUTE_ORDER)
 pnr_pair = $(subst :, ,$(1))
 $(foreach level,lane_quad treehopper,\
   $(foreach pair,$(PNR_ORDER_$(level)),\
@@ -52,23 +55,37 @@ $(foreach level,lane_quad treehopper,\
 
 # The last stage writes the final database, DEF and netlist beside its own.
 $(PNR_DIR)/lane_quad/final.def: $(PNR_DIR)/lane_quad/9_finish.odb
+$(PNR_DIR)/treehopper/final.def: $(PNR_DIR)/treehopper/9_finish.odb
 
 # ---------------------------------------------------------------------------
 # GDS
 # ---------------------------------------------------------------------------
 # KLayout streams the final DEF with the platform's layer map and merges the
-# cells' layouts. The deskew SRAM has no layout in the kit.
-GDS_ALLOW_EMPTY := fakeregfile_.*
-PNR_GDS_LEFS    := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
-                   $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                   $(PLATFORM)/lef/fakeregfile_128x64.lef
-PNR_GDS_CELLS   := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# cells' layouts. The kit has no layout of its SRAMs, which stay empty. The
+# top merges the routed partition's GDS in place of its abstract. LEF paths
+# are given in full, since KLayout reads them from the DEF's folder.
+PNR_GDS_LEFS  := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(PLATFORM)/lef/fakeregfile_128x64.lef
+PNR_GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(PNR_DIR)/lane_quad/final.gds: $(PNR_DIR)/lane_quad/final.def flow/common/stream_gds.py
-	klayout -zz -rd def_file=$< -rd gds_file=$@ -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
-	  -rd lef_files="$(PNR_GDS_LEFS)" -rd cell_files="$(PNR_GDS_CELLS)" \
-	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -r flow/common/stream_gds.py \
-	  > $(PNR_DIR)/lane_quad/stream_gds.log 2>&1 || { tail -20 $(PNR_DIR)/lane_quad/stream_gds.log; exit 1; }
+GDS_ALLOW_EMPTY_lane_quad  := fakeregfile_.*
+GDS_ALLOW_EMPTY_treehopper := fake(ram|regfile)_.*
+GDS_LEFS_lane_quad         :=
+GDS_LEFS_treehopper        := $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram_256x64.lef \
+                              $(LANE_QUAD_PNR_VIEWS)/lane_quad.lef
+GDS_BLOCKS_lane_quad       :=
+GDS_BLOCKS_treehopper      := $(PNR_DIR)/lane_quad/final.gds
+
+define gds_rule
+$(PNR_DIR)/$(1)/final.gds: $(PNR_DIR)/$(1)/final.def flow/common/stream_gds.py $(GDS_BLOCKS_$(1))
+	klayout -zz -rd def_file=$$< -rd gds_file=$$@ -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lef_files="$(abspath $(PNR_GDS_LEFS) $(GDS_LEFS_$(1)))" -rd cell_files="$(PNR_GDS_CELLS)" \
+	  -rd block_files="$(GDS_BLOCKS_$(1))" -rd allow_empty='$(GDS_ALLOW_EMPTY_$(1))' \
+	  -r flow/common/stream_gds.py > $(PNR_DIR)/$(1)/stream_gds.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/$(1)/stream_gds.log; exit 1; }
+endef
+$(foreach level,lane_quad treehopper,$(eval $(call gds_rule,$(level))))
 
 # ---------------------------------------------------------------------------
 # Partition views
@@ -84,24 +101,33 @@ $(LANE_QUAD_PNR_VIEWS)/lane_quad_%.lib: flow/lane_quad/11_timing_view.tcl $(PNR_
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
-# pnr-LEVEL: through placement; pnr-route-lane_quad: the partition through
-# routing to its final DEF and GDS; pnr-views: the partition's abstract and
-# timing views; pnr-check-LEVEL: floorplan and scan targets; pnr-early-LEVEL:
-# the sign-off command's early checks on the placed DEF; pnr-picture-LEVEL:
-# a picture of the placed level; pnr-picture-final-lane_quad: one of the
-# routed partition.
-.PHONY: pnr pnr-views pnr-route-lane_quad $(addprefix pnr-,lane_quad treehopper) \
+# pnr-LEVEL: through placement; pnr-route-LEVEL: through routing to the
+# final DEF and GDS; pnr-views: the partition's abstract and timing views;
+# pnr-check-LEVEL: floorplan and scan targets; pnr-early-LEVEL: the sign-off
+# command's early checks on the placed DEF; pnr-picture-LEVEL and
+# pnr-picture-final-LEVEL: pictures of the placed and the routed level;
+# pnr-bumps: the top's IR feed points for sign-off.
+.PHONY: pnr pnr-views $(addprefix pnr-,lane_quad treehopper) \
+        $(addprefix pnr-route-,lane_quad treehopper) \
         $(addprefix pnr-check-,lane_quad treehopper) \
         $(addprefix pnr-early-,lane_quad treehopper) \
-        $(addprefix pnr-picture-,lane_quad treehopper) pnr-picture-final-lane_quad
+        $(addprefix pnr-picture-,lane_quad treehopper) \
+        $(addprefix pnr-picture-final-,lane_quad treehopper)
 
 PNR_IMAGE_WIDTH_lane_quad  := 500
 PNR_IMAGE_WIDTH_treehopper := 1200
+PNR_FINAL_WIDTH_lane_quad  := 600
+PNR_FINAL_WIDTH_treehopper := 1600
+PNR_FINAL_LAYERS_lane_quad  := M5 M6
+PNR_FINAL_LAYERS_treehopper := M4 M5 M6 M7
+PNR_EXTRA_LEFS_lane_quad    :=
+PNR_EXTRA_LEFS_treehopper   := $(LANE_QUAD_PNR_VIEWS)/lane_quad.lef
 
 pnr: pnr-lane_quad pnr-treehopper
 pnr-lane_quad: $(PNR_DIR)/lane_quad/5_place.odb
 pnr-treehopper: $(PNR_DIR)/treehopper/5_place.odb
 pnr-route-lane_quad: $(PNR_DIR)/lane_quad/final.gds
+pnr-route-treehopper: $(PNR_DIR)/treehopper/final.gds
 pnr-views: $(PNR_BLOCKS_treehopper)
 
 $(addprefix pnr-check-,lane_quad treehopper): pnr-check-%: $(PNR_DIR)/%/5_place.odb
@@ -114,14 +140,25 @@ $(addprefix pnr-early-,lane_quad treehopper): pnr-early-%: $(PNR_DIR)/%/5_place.
 $(addprefix pnr-picture-,lane_quad treehopper): pnr-picture-%: $(PNR_DIR)/%/5_place.odb
 	mkdir -p doc/images
 	DEF=$(PNR_DIR)/$*/5_place.def IMAGE=doc/images/$*_placed.png IMAGE_WIDTH=$(PNR_IMAGE_WIDTH_$*) \
-	  EXTRA_LEFS="$(if $(filter treehopper,$*),$(LANE_QUAD_PNR_VIEWS)/lane_quad.lef)" \
+	  EXTRA_LEFS="$(PNR_EXTRA_LEFS_$*)" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/common/picture.tcl > $(PNR_DIR)/$*/picture.log 2>&1
 
-pnr-picture-final-lane_quad: $(PNR_DIR)/lane_quad/final.def
+# The top's IR feed points lie on its M9 stripes under the bump pads, so
+# the sign-off table is written again from the grid whenever it moves.
+.PHONY: pnr-bumps
+pnr-bumps: $(PNR_DIR)/treehopper/3_power.odb
+	BLOCK_LEF=$(LANE_QUAD_PNR_VIEWS)/lane_quad.lef DEF=$(PNR_DIR)/treehopper/3_power.def \
+	  OUTPUT=signoff/treehopper_bumps.toml openroad -exit flow/treehopper/bump_sources.tcl \
+	  > $(PNR_DIR)/treehopper/bump_sources.log 2>&1 || { tail -5 $(PNR_DIR)/treehopper/bump_sources.log; exit 1; }
+	grep "^bumps:" $(PNR_DIR)/treehopper/bump_sources.log
+
+# The routed picture is drawn with its wires and cut to 16 colours.
+$(addprefix pnr-picture-final-,lane_quad treehopper): pnr-picture-final-%: $(PNR_DIR)/%/final.def
 	mkdir -p doc/images
-	DEF=$< IMAGE=$(PNR_DIR)/lane_quad/routed.png IMAGE_WIDTH=600 NETS=1 LAYERS="M5 M6" \
-	  QT_QPA_PLATFORM=offscreen openroad -exit flow/common/picture.tcl > $(PNR_DIR)/lane_quad/picture_final.log 2>&1
-	convert $(PNR_DIR)/lane_quad/routed.png -colors 16 PNG8:doc/images/lane_quad_routed.png
+	DEF=$< IMAGE=$(PNR_DIR)/$*/routed.png IMAGE_WIDTH=$(PNR_FINAL_WIDTH_$*) NETS=1 \
+	  LAYERS="$(PNR_FINAL_LAYERS_$*)" EXTRA_LEFS="$(PNR_EXTRA_LEFS_$*)" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/common/picture.tcl > $(PNR_DIR)/$*/picture_final.log 2>&1
+	convert $(PNR_DIR)/$*/routed.png -colors 16 PNG8:doc/images/$*_routed.png
 
 .PHONY: clean-pnr
 clean-pnr:

@@ -101,12 +101,15 @@ proc port_side {bterm} {
 # Utilization
 # ---------------------------------------------------------------------------
 # Synthesized cell area from the netlist, by the LEF size of each master.
+# Flops count as the scan twins that the floorplan swaps in before it sizes
+# the outline.
 proc netlist_area {netlist} {
   set db [ord::get_db]
   set area 0.0
   set input [open $netlist]
   while {[gets $input line] >= 0} {
     if {[regexp {^\s+([A-Za-z][A-Za-z0-9_]*)\s+\S+\s+\($} $line -> master_name]} {
+      regsub {^DFF([HL])QN?(x[0-9]+_ASAP7_75t_[A-Z]+)$} $master_name {SDF\1\2} master_name
       set master [$db findMaster $master_name]
       if {$master ne "NULL" && ![$master isBlock]} {
         set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
@@ -151,9 +154,9 @@ proc check_utilization {target tolerance placed_limit} {
 # Macros
 # ---------------------------------------------------------------------------
 # Every macro inside the core, fixed, on the row grid, overlapping nothing,
-# and in x either on the site grid or, with pin_track given as {layer pin},
-# with the centre of that pin on a track of the layer.
-proc check_macro_legality {{pin_track {}}} {
+# and in x either on the site grid or, for the SRAM masters given, with the
+# centre of their pins on a track of the layer.
+proc check_macro_legality {{pin_layer {}} {pin_masters {}}} {
   set core [[block] getCoreArea]
   set macros {}
   set faults {}
@@ -171,12 +174,12 @@ proc check_macro_legality {{pin_track {}}} {
     if {![on_grid [um [expr {[$box yMin] - [$core yMin]}]] 0.27]} {
       lappend faults "[$inst getName] off the row grid"
     }
-    if {[llength $pin_track] == 0} {
+    if {[[$inst getMaster] getName] ni $pin_masters} {
       if {![on_grid [um [expr {[$box xMin] - [$core xMin]}]] 0.054]} {
         lappend faults "[$inst getName] off the site grid"
       }
-    } elseif {![pin_on_track $inst {*}$pin_track]} {
-      lappend faults "[$inst getName] has [lindex $pin_track 1] off the [lindex $pin_track 0] tracks"
+    } elseif {![pin_on_track $inst $pin_layer]} {
+      lappend faults "[$inst getName] has its pins off the $pin_layer tracks"
     }
     foreach other $macros {
       if {$other ne $inst && [overlap $box [$other getBBox]]} {
@@ -184,17 +187,26 @@ proc check_macro_legality {{pin_track {}}} {
       }
     }
   }
-  set grid [expr {[llength $pin_track] ? "pins on [lindex $pin_track 0] tracks" : "on the site grid"}]
+  set grid [expr {[llength $pin_masters] ? "SRAM pins on $pin_layer tracks, others on the site grid" : "on the site grid"}]
   result macros:legal [expr {[llength $faults] == 0}] \
     [expr {[llength $faults] ? [join [lrange $faults 0 4] "; "] : "[llength $macros] macros inside the core, fixed, $grid, apart"}]
 }
 
-# Whether the centre of a macro pin lies on a vertical track of the layer.
-proc pin_on_track {inst layer_name pin_name} {
+# Whether the centre of a macro's pins, all on one vertical edge, lies on a
+# vertical track of the layer; a mirrored macro has them on its east edge.
+proc pin_on_track {inst layer_name} {
   set grid [[block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
   lassign [$grid getGridPatternX 0] origin count step
-  set box [[[$inst getMaster] findMTerm $pin_name] getBBox]
-  set centre [expr {[[$inst getBBox] xMin] + ([$box xMin] + [$box xMax]) / 2}]
+  set master [$inst getMaster]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} { break }
+  }
+  set pin [$mterm getBBox]
+  set offset [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  if {[$inst getOrient] in {MY R180}} {
+    set offset [expr {[$master getWidth] - $offset}]
+  }
+  set centre [expr {[[$inst getBBox] xMin] + $offset}]
   return [expr {($centre - $origin) % $step == 0}]
 }
 

@@ -18,7 +18,7 @@ proc lane_of_x {x} {
 # Utilization and keep-outs
 # ---------------------------------------------------------------------------
 check_utilization 0.54 0.01 0.70
-check_macro_legality {M3 rdata_out[0]}
+check_macro_legality M3 fakeregfile_128x64
 check_keepouts 1.08 0.54
 
 # Room for the late change: a soft blockage in every lane column.

@@ -14,14 +14,14 @@ set core [[block] getCoreArea]
 # The top's core is set by its partitions and the band's wires, not by its
 # own logic, so only the placed utilization is bounded.
 check_utilization 0 0 0.80
-check_macro_legality
+check_macro_legality M3 {fakeram_256x128 fakeram_256x64}
 check_keepouts 1.08 0.54
 
 # ---------------------------------------------------------------------------
 # Partitions
 # ---------------------------------------------------------------------------
-# Four partitions upright along the south edge, u_quad0 to u_quad3 west to
-# east, with channels of 10 to 12 um.
+# Four partitions upright along the south edge, above the strip of PHY port
+# buffers, u_quad0 to u_quad3 west to east, with channels of 10 to 12 um.
 set faults {}
 set quads [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [insts_of lane_quad]]
 set index 0
@@ -31,7 +31,7 @@ foreach quad $quads {
   if {[path_index [$quad getName] u_quad] != $index} {
     lappend faults "[$quad getName] is partition $index from the west"
   }
-  if {[$quad getOrient] ne "R0" || [$box yMin] != [$core yMin]} {
+  if {[$quad getOrient] ne "R0" || [um [expr {[$box yMin] - [$core yMin]}]] > 2.2} {
     lappend faults "[$quad getName] [$quad getOrient] at y [um [$box yMin]]"
   }
   if {$previous ne ""} {

@@ -1,7 +1,8 @@
 # ===========================================================================
 # treehopper.toml : sign-off configuration of the top level
 # ===========================================================================
-include = "signoff/treehopper.limits.toml"
+# The second file holds the IR feed points under the bump pads (make pnr-bumps).
+include = ["signoff/treehopper.limits.toml", "signoff/treehopper_bumps.toml"]
 design  = "designs/treehopper.json"
 
 # aclk is clk divided by two with coinciding rising edges

@@ -158,6 +158,11 @@ proc global_route_checked {report {allow 0} {draws 4}} {
   error "global route overflows on $overflow gcell edges after $draws draws, see $report"
 }
 
+proc limits_met {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  return [expr {[string trim $text] eq ""}]
+}
+
 proc timing_met {} {
   global session_corners
   foreach corner $session_corners {
@@ -679,12 +684,12 @@ proc detach_clock_pins {insts pin_names} {
 # the registers' mean at the corner. The buffer stands just outside the
 # macro's pin edge.
 proc hang_clock_pins {detached tree_nets register_mean lead corner} {
-  global sram_clock_buffer sram_clock_buffer_delay sram_clock_reach
+  global sram_clock_buffer sram_clock_buffer_delay sram_clock_reach design
   foreach entry $detached {
     lassign $entry inst pins
     lassign [iterm_centre [lindex $pins 0]] x y
     set target [expr {$register_mean - $lead - $sram_clock_buffer_delay}]
-    set tap [clock_net_near $tree_nets $x $y $sram_clock_reach $target $corner]
+    set tap [clock_net_near $tree_nets $x $y $sram_clock_reach($design) $target $corner]
     foreach iterm $pins {
       $iterm connect $tap
     }
@@ -721,22 +726,186 @@ proc view_insertion_delay {corner slew} {
 }
 
 # Registers of a clock that exchange data with the given registers of
-# another clock, found through the logic between them.
+# another clock, found through the logic between them: forward from their
+# outputs and backward from their data and scan inputs, to the next
+# register's such pins. Macros and clock gates end a search.
 proc bridge_registers {registers clock} {
-  set outputs [get_pins -of_objects $registers -filter "direction == output"]
-  set inputs [get_pins -of_objects $registers -filter "direction == input"]
-  set reached {}
-  foreach inst [concat [all_fanout -from $outputs -endpoints_only -only_cells -flat] \
-                       [all_fanin -to $inputs -startpoints_only -only_cells -flat]] {
-    dict set reached [get_full_name $inst] 1
-  }
+  set insts [lmap inst $registers {[block] findInst [get_full_name $inst]}]
+  set reached [dict merge [logic_reach $insts forward] [logic_reach $insts backward]]
   set found {}
   foreach inst [all_registers -clock $clock -edge_triggered -cells] {
-    if {[dict exists $reached [get_full_name $inst]]} {
+    set db_inst [[block] findInst [get_full_name $inst]]
+    if {$db_inst ne "NULL" && [dict exists $reached [$db_inst getName]]} {
       lappend found $inst
     }
   }
   return $found
+}
+
+proc logic_reach {insts direction} {
+  set data_pins {D SI}
+  set queue {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {$direction eq "forward" ? [$iterm isOutputSignal] : $name in $data_pins} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  set seen [dict create]
+  set found [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} { continue }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set name [[$iterm getMTerm] getName]
+      if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} { continue }
+      if {[regexp {^(SDF|DFF)} [$master getName]]} {
+        if {$direction eq "backward" || $name in $data_pins} {
+          dict set found [$inst getName] 1
+        }
+        continue
+      }
+      if {[$master isBlock] || [string match ICG* [$master getName]]} { continue }
+      foreach other [$inst getITerms] {
+        if {[[$other getMTerm] getSigType] ne "SIGNAL"} { continue }
+        if {$direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]} {
+          lappend queue [$other getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Levels a clock's tree with reference registers of another clock: its
+# tree gets a chain of buffers at its port, lengthened at the port end
+# while its registers' mean arrival at the corner is more than half a
+# buffer ahead of the reference registers' mean, and shortened from that
+# end while it is more than half a buffer behind. The parasitics are
+# estimated again by the command given after each change.
+proc level_clock_root {port registers reference corner master step estimate} {
+  set gap [expr {[mean_pin_arrival $reference $corner] - [mean_pin_arrival $registers $corner]}]
+  puts [format "clock leveling: %s %.1f ps ahead at %s, chain of %d" $port $gap $corner [llength [port_chain $port]]]
+  while {abs($gap) > $step / 2} {
+    set chain [port_chain $port]
+    if {$gap > 0} {
+      set pin_box [[[block] findBTerm $port] getBBox]
+      set x [expr {[um [$pin_box xMax]] + 2.0 + 0.5 * [llength $chain]}]
+      set y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+      set name ${port}_delay
+      insert_buffer -net [[[[block] findBTerm $port] getNet] getName] -buffer_cell $master \
+        -location [list $x $y] -buffer_name $name -net_name $name
+      set_dont_touch [[lindex [port_chain $port] 0] getName]
+    } elseif {[llength $chain] > 0} {
+      remove_chain_head $port
+    } else {
+      break
+    }
+    eval $estimate
+    set last $gap
+    set gap [expr {[mean_pin_arrival $reference $corner] - [mean_pin_arrival $registers $corner]}]
+    set step [expr {max(abs($last - $gap), 1.0)}]
+    if {[llength [port_chain $port]] > 40} {
+      error "$port still [format %.1f $gap] ps ahead with 40 delay buffers"
+    }
+  }
+  puts [format "clock leveling: %s %.1f ps ahead at %s, chain of %d" $port $gap $corner [llength [port_chain $port]]]
+}
+
+# Levels a hardened block's registers with the design's own: the block's
+# clock pin gets a chain of buffers in front of it, lengthened while the
+# pin's arrival plus the block's insertion delay (from its timing view) is
+# more than half a buffer ahead of the registers' mean at the corner, and
+# shortened while it is more than half a buffer behind.
+proc level_block_clock {inst pin_name clock corner master step estimate} {
+  set name [$inst getName]
+  set buffer_name [string map {. _ [ _ ] _ \\ {}} $name]_clk_delay
+  set gap [block_clock_gap $inst $pin_name $clock $corner]
+  set start $gap
+  while {abs($gap) > $step / 2} {
+    set iterm [$inst findITerm $pin_name]
+    set driver [net_driver [$iterm getNet]]
+    if {$gap > 0} {
+      lassign [iterm_centre $iterm] x y
+      insert_buffer -buffer_cell $master -load_pins [list $name/$pin_name] \
+        -location [list $x [expr {$y + 1.0}]] -buffer_name $buffer_name -net_name $buffer_name
+      set_dont_touch [[net_driver [[$inst findITerm $pin_name] getNet]] getName]
+    } elseif {$driver ne "" && [string match *_clk_delay* [$driver getName]]} {
+      set upstream [[$driver findITerm A] getNet]
+      set out_net [[$driver findITerm Y] getNet]
+      $driver setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $upstream
+      [$driver findITerm A] disconnect
+      [$driver findITerm Y] disconnect
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $out_net
+    } else {
+      break
+    }
+    eval $estimate
+    set last $gap
+    set gap [block_clock_gap $inst $pin_name $clock $corner]
+    set step [expr {max(abs($last - $gap), 1.0)}]
+  }
+  puts [format "clock leveling: %s from %.1f to %.1f ps ahead of the registers' mean at %s" \
+    $name $start $gap $corner]
+}
+
+proc block_clock_gap {inst pin_name clock corner} {
+  set pin [clock_pin_arrival [$inst findITerm $pin_name] $corner]
+  set slew [get_property [get_pins [$inst getName]/$pin_name] slew_max_rise]
+  return [expr {[mean_clock_arrival $clock $corner] - $pin - [view_insertion_delay $corner $slew]}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The delay buffers behind a port, from the port on.
+proc port_chain {port} {
+  set chain {}
+  set net [[[block] findBTerm $port] getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} { break }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match ${port}_delay* [$inst getName]]} { break }
+    lappend chain $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $chain
+}
+
+# Takes out the chain's buffer next to the port; the port's net then drives
+# the next one.
+proc remove_chain_head {port} {
+  set head [lindex [port_chain $port] 0]
+  set port_net [[[block] findBTerm $port] getNet]
+  set out_net [[$head findITerm Y] getNet]
+  $head setDoNotTouch 0
+  [$head findITerm A] disconnect
+  [$head findITerm Y] disconnect
+  foreach iterm [$out_net getITerms] {
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+  odb::dbInst_destroy $head
+  odb::dbNet_destroy $out_net
 }
 
 # Mean rising clock arrival at the registers' clock pins at a corner.
@@ -991,8 +1160,9 @@ proc stitch_chain {flops scan_in scan_out} {
 }
 
 # Buffers a high-fanout net as a tree by recursive bisection of its loads,
-# up to one root buffer at the driver.
-proc build_buffer_tree {net_name master fanout prefix} {
+# up to one root buffer at the driver. Levels above the leaves may take a
+# lower fanout, for the longer spans they drive.
+proc build_buffer_tree {net_name master fanout prefix {upper_fanout 0}} {
   set block [block]
   set net [$block findNet $net_name]
   set sinks {}
@@ -1007,7 +1177,8 @@ proc build_buffer_tree {net_name master fanout prefix} {
   while {[llength $sinks] > 1} {
     set next {}
     set index 0
-    foreach group [bisect $sinks $fanout] {
+    set level_fanout [expr {$level > 0 && $upper_fanout > 0 ? $upper_fanout : $fanout}]
+    foreach group [bisect $sinks $level_fanout] {
       set name ${prefix}_${level}_$index
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
       set out [odb::dbNet_create $block ${name}_out]

@@ -11,6 +11,12 @@ set threads    [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 4
 set_thread_count $threads
 file mkdir $run_dir
 
+# The router's own commands stand behind procedures of the hooks file,
+# which the place-and-route command names.
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+
 # ---------------------------------------------------------------------------
 # Kit
 # ---------------------------------------------------------------------------
@@ -118,8 +124,19 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # routing. M5 and M6 carry no cell pins, and over the SRAMs (which close M1
 # to M4) they are the only layers, so they keep back less. Wires that cross
 # lane 1's SRAM near the middle of the partition have M6 alone, and any
-# reserve there left one or two gcell edges over capacity.
-set route_adjustments {M2-M4 0.25 M5 0.10 M6 0.0}
+# reserve there left one or two gcell edges over capacity. The top's band
+# holds few cell pins for its wires, and with 25% to 15% held back on M2 to
+# M4, 30 to 2 gcell edges stayed one track over.
+set route_adjustments(lane_quad)  {M2-M4 0.25 M5 0.10 M6 0.0}
+set route_adjustments(treehopper) {M2-M4 0.10 M5 0.10 M6 0.0 M7 0.10}
+
+# Electrical repair on the global routes. At the top it buffered 14,000
+# nets that broke no limit (three did), for edges that it wanted sharper
+# near the partitions, and took the route from 20 gcell edges over capacity
+# to 42; the top repairs timing alone there, and its limits at placement
+# and on the routed wires.
+set groute_repair_design(lane_quad)  1
+set groute_repair_design(treehopper) 0
 
 # Detailed routing starts only from global routes whose setup WNS (ps) is
 # above this, about 2% of the period.
@@ -149,25 +166,42 @@ set clock_max_slew      60
 set clock_cluster_size  24
 set sram_clock_buffer   BUFx12f_ASAP7_75t_L
 
-# The top's aclk tree is delayed by a chain of these at its root, each
-# about this much (ps) at SS, until it meets clk at the register bridge.
-set aclk_delay_buffer   BUFx4_ASAP7_75t_L
-set aclk_delay_step     15
+# Clocks whose tree is leveled with another clock's at the registers that
+# they exchange data with (the top's register bridge). The tree is delayed
+# by a chain of these buffers at its port, each about this much (ps) at SS.
+set leveled_clocks(lane_quad)  {}
+set leveled_clocks(treehopper) {aclk clk}
+
+# Hardened blocks whose registers are leveled with the design's own on the
+# global routes, by buffers in front of their clock pins. The tree builder
+# levels them by their insertion delay at placement, where the top's
+# leaves read some 50 ps faster than routed.
+set leveled_blocks(lane_quad)  {}
+set leveled_blocks(treehopper) {lane_quad clk clk}
+set clock_delay_buffer  BUFx4_ASAP7_75t_L
+set clock_delay_step    15
 
 # The SRAMs are clocked this far ahead of the registers' mean at the slow
-# corner, found on tree nets within the reach (um) of their clock pins.
-set sram_clock_lead         60
-set sram_clock_buffer_delay 25
-set sram_clock_reach        20
+# corner, found on tree nets within the reach (um) of their clock pins. The
+# top's tree is deeper and sparser at the arrival sought, so it reaches
+# further.
+set sram_clock_lead              60
+set sram_clock_buffer_delay      25
+set sram_clock_reach(lane_quad)  20
+set sram_clock_reach(treehopper) 60
 
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
 # Margins in ps. Hold inside a block reads 4 to 6 ps worse in flat timing
-# than alone, so the hold margin carries that.
-set setup_margin        5
-set hold_margin         10
-set hold_buffer_percent 20
+# than alone, so the partition's hold margin carries that. The top's paths
+# end at registers of its own or at a partition's port flops, and it keeps
+# 5 ps; at 10 ps its global route took 3,300 hold cells, most of them on
+# paths that already met hold.
+set setup_margin             5
+set hold_margin(lane_quad)   10
+set hold_margin(treehopper)  5
+set hold_buffer_percent      20
 
 # On extracted wires the routed design is repaired to these margins.
 set routed_setup_margin 2

@@ -18,6 +18,10 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files.split()
 options.lefdef_config.read_lef_with_def = False
 
+# A block's abstract names itself as its FOREIGN cell; its LEF drawing is
+# taken here and replaced below by the block's own GDS.
+options.lefdef_config.macro_resolution_mode = 1
+
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
@@ -32,6 +36,43 @@ for cell in layout.each_cell():
         cell.clear()
 
 for gds in cell_files.split():
+    layout.read(gds)
+
+# ---------------------------------------------------------------------------
+# Hardened blocks
+# ---------------------------------------------------------------------------
+# A block's GDS brings the cells that it places and the vias of its own
+# routing. A cell that the top already holds must be drawn alike in both,
+# and the top's copy is cleared so that reading the block fills it once.
+
+
+def drawing(source, cell):
+    shapes = {}
+    for index in source.layer_indexes():
+        region = pya.Region(cell.begin_shapes_rec(index))
+        if not region.is_empty():
+            info = source.get_info(index)
+            shapes[(info.layer, info.datatype)] = region
+    return shapes
+
+
+for gds in block_files.split():
+    block = pya.Layout()
+    block.read(gds)
+    if abs(block.dbu - layout.dbu) > 1e-9:
+        print(f"stream: {gds} has a database unit of {block.dbu}, the top {layout.dbu}")
+        sys.exit(1)
+    block_tops = {cell.name for cell in block.top_cells()}
+    for cell in block.each_cell():
+        if cell.name in block_tops or not layout.has_cell(cell.name):
+            continue
+        mine = layout.cell(cell.name)
+        ours = drawing(layout, mine)
+        theirs = drawing(block, cell)
+        if ours.keys() != theirs.keys() or any(not (ours[key] ^ theirs[key]).is_empty() for key in ours):
+            print(f"stream: {cell.name} is drawn differently in {gds} and in the top")
+            sys.exit(1)
+        mine.clear()
     layout.read(gds)
 
 # ---------------------------------------------------------------------------

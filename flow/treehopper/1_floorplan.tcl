@@ -78,22 +78,35 @@ puts [format "strip: west region %.3f um" [expr {$west_end - $margin_x}]]
 # channels of at least 10 um. The north band above them carries every
 # signal along the strip on M2, M4 and M6 (M7 is vertical and the only
 # layer over a partition). About 900 wires cross its middle cut (544
-# reversal wires, 256 payload bits, the register bus), which at a third of
-# M2's tracks and 60% of M4's and M6's sets its height.
+# reversal wires, 256 payload bits, the register bus). They get a quarter
+# of M2's tracks and half of M4's and M6's, which sets its height, since
+# the alignment search and the relays draw on M2 and M4 in the same cut.
+# With a third of M2 and 60% of the others (30 um) the global route ended
+# some 1,500 gcell edges over on M2 and M4 at the search.
 set channel    10.0
 set quad_pitch [snap [expr {$quad_width + $channel}] $x_step 0 up]
 set quad_x0    [snap [expr {$west_end + $channel}] $x_step $margin_x up]
 set cut_wires  900
-set band_tracks [expr {0.3 / 0.036 + 0.6 / 0.048 + 0.6 / 0.064}]
+set band_tracks [expr {0.25 / 0.036 + 0.5 / 0.048 + 0.5 / 0.064}]
 set band       [snap [expr {$cut_wires / $band_tracks}] $row_height 0 up]
 
+# Every port gets a buffer, the PHY pins too, although their nets go
+# straight to a partition's own port flops and buffers. Those buffers stand
+# in a strip of rows under the partitions, between each pin and the
+# partition pin above it, so that no PHY net runs along the strip. Four
+# rows hold a partition's 288 buffers at a fifth of their length, plus the
+# rows' halo under the partition.
+set port_strip [expr {4 * $row_height + $row_halo_y}]
+set quad_y     [expr {$margin_y + $port_strip}]
+
 set core_width  [expr {$quad_x0 + 3 * $quad_pitch + $quad_width - $margin_x}]
-set core_height [expr {$quad_height + $band}]
+set core_height [expr {$port_strip + $quad_height + $band}]
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 
 puts [format "strip: partition %.3f x %.3f um, pitch %.3f um, channel %.3f um" \
   $quad_width $quad_height $quad_pitch [expr {$quad_pitch - $quad_width}]]
+puts [format "strip: port buffer strip %.2f um under the partitions" $port_strip]
 puts [format "strip: north band %.2f um (%d wires over %.1f tracks/um)" $band $cut_wires $band_tracks]
 puts [format "strip: die %.3f x %.3f um, %.1f to 1" $die_width $die_height [expr {$die_width / $die_height}]]
 
@@ -108,24 +121,27 @@ source $platform_dir/openRoad/make_tracks.tcl
 foreach quad $quads {
   set index [path_index [$quad getName] u_quad]
   set x [expr {$quad_x0 + $index * $quad_pitch}]
-  place_macro -macro_name [$quad getName] -location [list $x $margin_y] -orientation R0 -exact
+  place_macro -macro_name [$quad getName] -location [list $x $quad_y] -orientation R0 -exact
   $quad setPlacementStatus FIRM
-  puts [format "macro: %s at (%.3f, %.3f) R0" [$quad getName] $x $margin_y]
+  puts [format "macro: %s at (%.3f, %.3f) R0" [$quad getName] $x $quad_y]
 }
 
 # Payload SRAM k holds logical lanes 4k to 4k+3; S0 and S1 take banks 0
-# and 1, S2 and S3 banks 2 and 3.
+# and 1, S2 and S3 banks 2 and 3. Each x is then moved west onto the
+# tracks that keep its pins clear of M5 (pin_clear_x), as in the partition.
 set payload_y $y_step
 set places [list [list $x_s0 MY] [list $x_s1 MY] [list $x_s2 R0] [list $x_s3 R0]]
 foreach sram $payload {
   set bank [path_index [$sram getName] g_sram]
   lassign [lindex $places $bank] x orient
+  set x [pin_clear_x [$sram getMaster] $orient $x]
   place_macro -macro_name [$sram getName] -location [list $x $payload_y] -orientation $orient -exact
   $sram setPlacementStatus FIRM
   puts [format "macro: %s at (%.3f, %.3f) %s" [$sram getName] $x $payload_y $orient]
 }
 
 set log_y [snap [expr {$die_height - $margin_y - $log_height - $row_halo_y}] $y_step]
+set x_log [pin_clear_x [$log_sram getMaster] R0 $x_log]
 place_macro -macro_name [$log_sram getName] -location [list $x_log $log_y] -orientation R0 -exact
 $log_sram setPlacementStatus FIRM
 puts [format "macro: %s at (%.3f, %.3f) R0" [$log_sram getName] $x_log $log_y]
@@ -135,6 +151,11 @@ puts [format "macro: %s at (%.3f, %.3f) R0" [$log_sram getName] $x_log $log_y]
 # ---------------------------------------------------------------------------
 foreach sram [concat $payload [list $log_sram]] {
   reserve_hold_room $sram $row_halo_x
+}
+
+# M5 closed at the pin edges
+foreach sram [concat $payload [list $log_sram]] {
+  close_pin_edge $sram
 }
 
 # ---------------------------------------------------------------------------
@@ -158,7 +179,7 @@ foreach line $kept {
 # so each stage gets a region: port k in a strip along the partition's
 # north edge, relay k halfway between the shared channel's north mouth and
 # partition k. Each region is sized for its flops at half density.
-set band_y      [expr {$margin_y + $quad_height}]
+set band_y      [expr {$quad_y + $quad_height}]
 set channel_x   [expr {$x_s1 + $payload_width + $shared_channel / 2}]
 set region_fill 0.5
 
@@ -208,13 +229,16 @@ foreach quad $quads {
 
 # The alignment search gathers the strobes of all sixteen lanes and answers
 # every partition with one read enable, so it sits above the channel between
-# u_quad1 and u_quad2, as far from u_quad0 as from u_quad3.
+# u_quad1 and u_quad2, as far from u_quad0 as from u_quad3. Its region is
+# filled to a third only, since the wires of all sixteen lanes and the
+# band's traffic meet there.
+set search_fill 0.35
 set quad1 [[[block] findInst u_quad1] getBBox]
 set quad2 [[[block] findInst u_quad2] getBBox]
 set middle [expr {([um [$quad1 xMax]] + [um [$quad2 xMin]]) / 2}]
 lassign [flop_area u_align_search] area members
 set height [expr {$band / 2}]
-set width [snap [expr {$area / $region_fill / $height}] $x_step 0 up]
+set width [snap [expr {$area / $search_fill / $height}] $x_step 0 up]
 set low [snap [expr {$middle - $width / 2}] $x_step $margin_x]
 set y_low [snap [expr {$band_y + $band / 4}] $row_height $margin_y]
 band_region align_search $low $y_low [expr {$low + $width}] [expr {$y_low + $height}] $members

@@ -38,10 +38,11 @@ foreach group [split_by_x [dict get $by_clock clk] 4] {
 }
 lappend chains [list chain20 "scan_in\[20\]" "scan_out\[20\]" aclk [order_chain [dict get $by_clock aclk] 2.7]]
 
+# A chain's last flop can stand 800 um from the west edge, so the buffer
+# at its end is left to repair, which sizes it and buffers the wire.
 foreach chain $chains {
   lassign $chain name scan_in scan_out clock flops
-  set out_buffer [stitch_chain $flops $scan_in $scan_out]
-  set_dont_touch [$out_buffer getName]
+  stitch_chain $flops $scan_in $scan_out
   puts "scan: $name on $clock, [llength $flops] flops"
 }
 write_chain_record $run_dir/scan_chains.txt $chains
@@ -50,10 +51,16 @@ write_chain_record $run_dir/scan_chains.txt $chains
 # Scan enable
 # ---------------------------------------------------------------------------
 # The partitions' scan_en pins join the tree's leaves like any other load.
-set tree [build_buffer_tree scan_en BUFx4_ASAP7_75t_L 24 scan_en_tree]
+# Above the leaves each buffer drives two, so that no level spans more than
+# half of what the one above it does; with 24 loads on every level the
+# root's wire spanned the strip, and its loads saw edges of 1 ns. Only the
+# leaves are kept from repair, which may size the upper levels.
+set tree [build_buffer_tree scan_en BUFx4_ASAP7_75t_L 24 scan_en_tree 2]
 foreach buffer $tree {
-  set_dont_touch [$buffer getName]
-  set_dont_touch [[[$buffer findITerm Y] getNet] getName]
+  if {[string match scan_en_tree_0_* [$buffer getName]]} {
+    set_dont_touch [$buffer getName]
+    set_dont_touch [[[$buffer findITerm Y] getNet] getName]
+  }
 }
 
 connect_supplies 0

@@ -16,7 +16,13 @@ check_constrained
 # ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
+# The band's placement regions hold each pipeline stage to its place in
+# the first pass. They are then lifted, and a second pass from those places
+# spreads the cells at their edges, where the global route ended a track
+# over on columns of gcell edges.
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed 1
+remove_regions
+global_placement -timing_driven -incremental -density $place_density -random_seed 1
 
 # ---------------------------------------------------------------------------
 # Ports and electrical repair

@@ -1,5 +1,5 @@
 # ===========================================================================
-# 8_droute.tcl : lane quad detailed route
+# 8_droute.tcl : detailed route
 # ===========================================================================
 
 source flow/common/settings.tcl
@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 set_layer_parasitics
-set_routing_layers -signal [join $signal_layers(lane_quad) -] -clock [join $clock_layers(lane_quad) -]
+set_routing_layers -signal [join $signal_layers($design) -] -clock [join $clock_layers($design) -]
 
 # ---------------------------------------------------------------------------
 # Entry

@@ -1,5 +1,5 @@
 # ===========================================================================
-# 9_finish.tcl : lane quad routed repair, fill and final checks
+# 9_finish.tcl : routed repair, fill and final checks
 # ===========================================================================
 
 source flow/common/settings.tcl
@@ -13,7 +13,7 @@ set_layer_parasitics
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_cells
 unset_dont_use $hold_delay_cells
-set_routing_layers -signal [join $signal_layers(lane_quad) -] -clock [join $clock_layers(lane_quad) -]
+set_routing_layers -signal [join $signal_layers($design) -] -clock [join $clock_layers($design) -]
 
 # ---------------------------------------------------------------------------
 # Timing on extracted wires
@@ -24,12 +24,11 @@ report_corner_timing $run_dir/9_finish.before
 # ---------------------------------------------------------------------------
 # Routed repair
 # ---------------------------------------------------------------------------
-# What misses on extracted wires is repaired on the routed database: cells
-# are sized and buffered, placed legally, and their nets routed again.
-if {![timing_met]} {
-  repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-    -route_args [list -droute_end_iter $route_iterations]
+# What misses on extracted wires, in timing or in the slew, load and fanout
+# limits, is repaired on the routed database: cells are sized and buffered,
+# placed legally, and their nets routed again.
+if {![timing_met] || ![limits_met]} {
+  repair_on_routes $routed_setup_margin $routed_hold_margin $platform_dir/rcx_patterns.rules $route_iterations
   report_corner_timing $run_dir/9_finish.repaired
 }
 
@@ -53,7 +52,7 @@ if {$violations > 0} {
 if {$violations > 0} {
   error "$violations routing violations left"
 }
-set faults [check_wiring]
+set faults [wiring_faults]
 if {$faults > 0} {
   error "$faults wiring faults"
 }
