@@ -11,7 +11,7 @@ partitions (`lane_quad`) sit under the top level (`treehopper`), which holds
 the alignment search, lane reversal, the payload and error-log SRAMs and the
 AXI4-Lite registers.
 
-![Routed lane quad partition](doc/images/lane_quad_routed.png)
+![Routed top level with its four partitions](doc/images/treehopper_routed.png)
 
 ## Targets and results
 
@@ -24,7 +24,7 @@ typical-only SRAM views are estimates. Run names refer to
 |---|---|---|---|
 | Partition setup at SS, 5% OCV, 27 ps | WNS >= 0 at 0.889 ns | +26.0 ps | sign-off s2, `46a16ae` |
 | Partition hold at SS and FF, 8 ps | WNS >= 0 | +9.1 ps (FF) | sign-off s2, `46a16ae` |
-| Top setup and hold, both modes | WNS >= 0 | not yet signed off | top layout in progress |
+| Top setup and hold at SS and FF | WNS >= 0 | +21.0 ps setup, +9.0 ps hold (router's extraction, not sign-off) | top layout, `8537f09` |
 | Flat timing across both levels | WNS >= 0 | not yet run on a routed top | |
 | Transmit throughput | >= 576 Gb/s | 576.000 Gb/s | bench `test=workload` in s2 |
 | Receive throughput | >= 576 Gb/s | 576.000 Gb/s | bench `test=workload` in s2 |
@@ -46,8 +46,9 @@ Nothing is signed off yet. The partition has reached GDS and a whole
 sign-off run, in which every layout, timing and deck check passed; the
 misses of each level stand in [signoff/pending](signoff/pending) with their
 figures and causes. The top level has been placed, routed and streamed to
-GDS by the same scripted flow, and its first whole sign-off run is the next
-work. The late change is prepared as RTL and testbench patches in
+GDS with the partitions merged, with no router violation or overflow, by
+the same scripted flow (commit `8537f09`); its first whole sign-off run is
+the next work. The late change is prepared as RTL and testbench patches in
 [eco/](eco/README.rst) and tested in simulation; its layout ECO is not done.
 
 The figures of the partition's sign-off run s2 come from the layout of
