@@ -34,7 +34,7 @@ step() {
     echo "FAIL  $name  ($((SECONDS - start)) s, exit $status)"
     tail -25 "$log_dir/$name.log" | sed 's/^/      /'
   fi
-  grep -h "^SIGNOFF \|FIGURE\|passed, .* failed\|Verdict" "$log_dir/$name.log" | sed 's/^/      /' | tail -8
+  grep -h "^SIGNOFF \|FIGURE\|passed, .* failed\|Verdict: " "$log_dir/$name.log" | sed 's/^/      /' | tail -8
 }
 
 # Sources, bench, mutants and sign-off lock
