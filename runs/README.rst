@@ -31,12 +31,47 @@ q6     8_droute      +20.2     0         +8.6      0         3      --        ``
 q7     7_groute      +20.2     0         -2.1      1         --     6,928     ``lane_quad_route_reserve``
 q8     GDS           +36.8     0         +8.1      0         0      6,981     ``lane_quad_sram_pins``
 q9     GDS           +21.4     0         +9.9      0         0      6,790     ``lane_quad_scan_order``
+q10    GDS           +42.9     0         +8.9      0         0      6,747     --
 =====  ============  ========  ========  ========  ========  =====  ========  ==========================
 
 q4 and q6 are timed at global route, q5 and q8 on extracted wires. q6 kept
-no area figure, and q7 stopped before its repair at global route.
+no area figure, and q7 stopped before its repair at global route. q10 ran
+q9's scripts on the outline sized after the scan swap (162.864 um wide).
 
-2 Lane quad sign-off
+2 Top layout
+============
+
+Each run below took the top from its synthesized netlist (15,247 cells,
+5,267 registers) with the routed partition's views. The figures are as in
+section 1. A run that stopped at global route is timed there before its
+repair, and its overflow is that of its last route. Area is the top's own
+cell area, without fillers, partitions and SRAMs.
+
+=====  ============  ========  ========  ========  ========  =====  ========  ==========================
+Run    Stage         WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area      Record
+                                         (ps)      (edges)          (um2)
+=====  ============  ========  ========  ========  ========  =====  ========  ==========================
+t1     5_place       -1.9      -3.6      --        --        --     --        --
+t2     7_groute      -491.5    -117,975  -70.0     failed    --     --        ``treehopper_route``
+t3     7_groute      -74.9     -730      -50.6     1,528     --     --        ``treehopper_route``
+t4     7_groute      -10.2     -21       -28.1     42        --     --        ``treehopper_clock``
+t5     7_groute      -43.3     -239      -26.6     29        --     --        ``treehopper_clock``
+t6     7_groute      -48.0     -245      -21.5     10        --     --        ``treehopper_clock``
+t7     7_groute      -23.3     -175      -12.2     2         --     --        ``treehopper_route``
+t8     GDS           +20.2     0         +8.6      0         0      4,724     ``treehopper_route``
+t9     GDS           +10.7     0         +8.6      0         0      4,865     --
+t10    7_groute      -30.1     -409      -25.0     3         --     --        --
+t11    GDS           +21.0     0         +9.0      0         0      4,708     --
+=====  ============  ========  ========  ========  ========  =====  ========  ==========================
+
+t1 placed the partitions of 147.312 um, the others those of 162.864 um.
+t9 gave each level of the ``scan_en`` tree above its leaves two loads and
+left one slew miss at the root's wire (347 ps against 320 ps), which t11
+repairs on the routed wires. t10 tried ``BUFx12f`` cells on those levels
+and overflowed. The placement of t9 read -80.0 ps and that of t11 -27.5
+ps, both on ``u_reg_core.rx_enable``.
+
+3 Lane quad sign-off
 ====================
 
 Each whole run of ``signoff run signoff/lane_quad.toml`` is listed below
