@@ -78,8 +78,8 @@ Bench runs are named by their plusargs (``test=NAME``) in the testbench.
      - serious
      - Feed points along the M9 stripes under each 16 um bump pad, with M8
        and M9 widths set from the workload's power.
-     - sign-off ``ir`` at each level and the summed drop script (not yet
-       run)
+     - sign-off ``ir`` at each level (partition run, 0.935% of its 1%) and
+       ``make ir-sum`` (not yet run on a signed-off top)
    * - 9
      - Counted with the plan's own registers, the pointers loaded at cycle 7.
      - minor
@@ -123,6 +123,7 @@ Bench runs are named by their plusargs (``test=NAME``) in the testbench.
      - Skew between ``clk`` and ``aclk`` at the pins has no budget, though
        the bridge is timed as synchronous.
      - serious
-     - A limit of 20 ps for integration, added to the uncertainty of every
-       path between the two clocks.
-     - sign-off ``timing`` on the top
+     - A limit of 20 ps for integration (interface section 9), added to the
+       uncertainty of every path between the two clocks in the top's
+       constraints.
+     - sign-off ``timing`` on the top (not yet run whole)
