@@ -495,41 +495,44 @@ the same cycle, the write goes first.
 ===============  ==============================================
 Address          Region
 ===============  ==============================================
-``0x0000``       global registers (section 8.2)
-``0x4000``       lane quad ``q`` at ``0x4000 + 0x1000*q``,
+``0x0000`                       global registers (section 8.2)
+``0x4000`                       lane quad ``q`` at ``0x4000 + 0x1000*q``,
                  lane ``j`` at ``+ 0x100*j`` (section 8.3)
-``0x8000``       payload, row ``r``, logical lane ``n`` at
+``0x8000`                       payload, row ``r``, logical lane ``n`` at
                  ``0x8000 + 64*r + 4*n``
-``0xC000``       error log, record ``m``, low word at
+``0xC000`                       error log, record ``m``, low word at
                  ``0xC000 + 8*m``, high word at ``+ 4``
 ===============  ==============================================
 
 8.2 Global registers
 --------------------
 
-=========  ===============  ======  =======================================
-Offset     Name             Reset   Fields
-=========  ===============  ======  =======================================
-``0x000``  ``ID``           ``54485043``  read only
-``0x004``  ``CTRL``         0       0 ``TX_RUN``; 1 ``ARM`` (write 1, reads 0);
-                                    4 ``REV_OVERRIDE``; 5 ``REV_VALUE``
-``0x008``  ``STATUS``       0       0 ``TX_BUSY``; 1 ``ALIGNED``;
-                                    2 ``ALIGN_ERROR``; 3 ``REVERSED``;
-                                    4 ``SEARCHING``; 5 ``LOADER_BUSY``;
-                                    read only
-``0x00C``  ``PAY_LEN``      255     7:0 rows less one
-``0x010``  ``ALIGN_TIMEOUT`` 1024   15:0 cycles
-``0x014``  ``ALIGN_ERROR``  0       2:0 causes (section 6.2), write 1 to clear
-``0x018``  ``LOG_PTR``      0       7:0 next record; 8 wrapped; read only
-``0x01C``  ``LOG_DROPPED``  0       31:0 dropped records, saturating;
-                                    write clears
-``0x020``  ``TIME_LO``      0       timestamp bits 31:0, read only
-``0x024``  ``TIME_HI``      0       timestamp bits 39:32, read only
-``0x080``  ``SEED[n]``      section 3.3   22:0 seed of logical lane ``n``
-                                    at ``0x080 + 4n``
-``0x0C0``  ``SKEW[i]``      0       8:0 skew of physical lane ``i``
-                                    at ``0x0C0 + 4i``, read only
-=========  ===============  ======  =======================================
+=========  ===================  ==============  ======================================
+Offset     Name                 Reset           Fields
+=========  ===================  ==============  ======================================
+``0x000``  ``ID``               ``54485043``    read only
+``0x004``  ``CTRL``             0               0 ``TX_RUN``; 1 ``ARM`` (write 1,
+                                                reads 0); 4 ``REV_OVERRIDE``;
+                                                5 ``REV_VALUE``
+``0x008``  ``STATUS``           0               0 ``TX_BUSY``; 1 ``ALIGNED``;
+                                                2 ``ALIGN_ERROR``; 3 ``REVERSED``;
+                                                4 ``SEARCHING``; 5 ``LOADER_BUSY``;
+                                                read only
+``0x00C``  ``PAY_LEN``          255             7:0 rows less one
+``0x010``  ``ALIGN_TIMEOUT``    1024            15:0 cycles
+``0x014``  ``ALIGN_ERROR``      0               2:0 causes (section 6.2), write 1
+                                                to clear
+``0x018``  ``LOG_PTR``          0               7:0 next record; 8 wrapped; read
+                                                only
+``0x01C``  ``LOG_DROPPED``      0               31:0 dropped records, saturating;
+                                                write clears
+``0x020``  ``TIME_LO``          0               timestamp bits 31:0, read only
+``0x024``  ``TIME_HI``          0               timestamp bits 39:32, read only
+``0x080``  ``SEED[n]``          section 3.3     22:0 seed of logical lane ``n`` at
+                                                ``0x080 + 4n``
+``0x0C0``  ``SKEW[i]``          0               8:0 skew of physical lane ``i`` at
+                                                ``0x0C0 + 4i``, read only
+=========  ===================  ==============  ======================================
 
 A write to ``SEED`` or a change of reversal starts the seed loader, which
 writes ``SEED`` and ``ALT_SEED`` of all sixteen lanes over the register bus
@@ -543,31 +546,32 @@ The timestamp counts ``clk`` cycles from reset and wraps at 2^40.
 8.3 Lane registers
 ------------------
 
-=========  ===============  ======  =======================================
-Offset     Name             Reset   Fields
-=========  ===============  ======  =======================================
-``0x00``   ``LANE_CTRL``    3       0 ``TX_EN``; 1 ``RX_EN``;
-                                    15:8 ``START_DELAY``
-``0x04``   ``SEED``         none    22:0 seed of this physical lane,
-                                    written by the loader after reset
-``0x08``   ``ALT_SEED``     none    22:0 section 5.4, written by the
-                                    loader after reset
-``0x0C``   ``SKP_CTRL``     see     15:0 ``SKP_BLOCKS`` (reset 370);
-                                    18:16 ``SKP_LEN`` words (reset 4,
-                                    values 2 to 6 are legal)
-``0x10``   ``RX_SKP_MAX``   375     15:0 data blocks
-``0x14``   ``LANE_STATUS``  0       4:0 lane number; 5 lane number valid
-                                    (until reset); 6 marker taken (until
-                                    the arm falls); 7 queue overflow
-                                    (until the next arm); 8 in data
-                                    stream; read only
-``0x18``   ``SIGNATURE``    ``FFFFFFFF``  write sets ``FFFFFFFF``
-``0x1C``   ``EVENT_SEL``    ``0x876``  4 bits a counter (counter n
-                                    selects code 6 + n at reset)
-``0x20``   ``COUNT[n]``     0       counter ``n`` at ``0x20 + 4n``, write clears
-``0x40``   ``LOG_LOST``     0       15:0 records dropped in the partition,
-                                    saturating, write clears
-=========  ===============  ======  =======================================
+=========  ===================  ==============  ======================================
+Offset     Name                 Reset           Fields
+=========  ===================  ==============  ======================================
+``0x00``   ``LANE_CTRL``        3               0 ``TX_EN``; 1 ``RX_EN``;
+                                                15:8 ``START_DELAY``
+``0x04``   ``SEED``             none            22:0 seed of this physical lane,
+                                                written by the loader after reset
+``0x08``   ``ALT_SEED``         none            22:0 section 5.4, written by the
+                                                loader after reset
+``0x0C``   ``SKP_CTRL``         see fields      15:0 ``SKP_BLOCKS`` (reset 370);
+                                                18:16 ``SKP_LEN`` words (reset 4,
+                                                values 2 to 6 are legal)
+``0x10``   ``RX_SKP_MAX``       375             15:0 data blocks
+``0x14``   ``LANE_STATUS``      0               4:0 lane number; 5 lane number
+                                                valid (until reset); 6 marker
+                                                taken (until the arm falls); 7 queue
+                                                overflow (until the next arm); 8 in
+                                                data stream; read only
+``0x18``   ``SIGNATURE``        ``FFFFFFFF``    write sets ``FFFFFFFF``
+``0x1C``   ``EVENT_SEL``        ``0x876``       4 bits a counter (counter n selects
+                                                code 6 + n at reset)
+``0x20``   ``COUNT[n]``         0               counter ``n`` at ``0x20 + 4n``, write
+                                                clears
+``0x40``   ``LOG_LOST``         0               15:0 records dropped in the
+                                                partition, saturating, write clears
+=========  ===================  ==============  ======================================
 
 ``LOG_DROPPED`` counts the records that the top dropped, and ``LOG_LOST``
 those that a partition dropped.

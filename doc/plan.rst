@@ -375,17 +375,26 @@ The outline is a strip about five times as long as it is high. The PHY row
 to the south and the trace engine to the north fix its height. The sizes
 below are derived from the first synthesis (section 11).
 
-=====================  ===========  ==========================================
-Region                 Size (um)    Contents
-=====================  ===========  ==========================================
-West region            120 x 116    AXI4-Lite slave, registers, seed table,
-                                    event log, four ``fakeram_256x128``,
-                                    ``fakeram_256x64``
-Partitions             4 x 110 x 75 ``u_quad0`` to ``u_quad3`` west to east,
-                                    10 um channels
-North band             480 x 40     reversal and north flops, payload and
-                                    register pipelines, ``align_search``
-=====================  ===========  ==========================================
+=====================  =============  ========================================
+Region                 Size (um)      Contents
+=====================  =============  ========================================
+West region            120 x 116      AXI4-Lite slave, registers, seed table,
+                                      event log, four ``fakeram_256x128``,
+                                      ``fakeram_256x64``
+Partitions             4 x 110 x 75   ``u_quad0`` to ``u_quad3`` west to
+                                      east, 10 um channels
+North band             480 x 40       reversal and north flops, payload and
+                                      register pipelines, ``align_search``
+=====================  =============  ========================================
+
+The sizes above are the plan's first estimates. The partition keeps the
+75.06 um height and takes its width from 54% starting utilization of the
+synthesized cells after the scan swap and its four SRAMs: at six counters
+that is 5,202 um2 of cells and 1,124 um2 of SRAMs in a core of 160.7 x 72.9
+um, a die of 162.9 x 75.06 um. The strip then grows to 828.1 x 114.75 um
+(7.2 to 1), with channels of 10.4 um between the partitions and a north
+band of 36 um, sized for about 900 wires across its middle cut. The
+derivations and their scripts are in the layout flow's own document.
 
 Inside a partition each lane has a column of 27.5 um in lane order. The
 lane's ``fakeregfile_128x64`` (8.36 x 33.6 um, pins on its west edge) stands
