@@ -9,8 +9,10 @@ Treehopper-PCS integration notes
 1 Hand-off views
 ================
 
-Treehopper-PCS is handed over as a hard block. The following views are built
-by ``make handoff`` from the repository, into ``build/handoff``.
+Treehopper-PCS is handed over as a hard block. The following views are collected
+by ``make handoff`` from the layout and sign-off runs, into
+``build/handoff``. The top's own abstract and timing views are not written
+yet.
 
 ==================  =========================================================
 View                Contents
@@ -58,13 +60,13 @@ to 19 the top's ``clk`` chains and bit 20 its ``aclk`` chain.
 The block's ports are budgeted from the clock's mean arrival at its port
 registers as follows, with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load.
 
-==================  ==============  ==========================================
-Ports               Budget (ns)     Neighbour
-==================  ==============  ==========================================
-``phy_*``           0.35            SerDes PHY row, abutting on the south edge
-``trc_*``           0.40            trace engine on the north edge
-``axi_*``           0.90 (``aclk``) host bridge across the die
-==================  ==============  ==========================================
+==================  =================  ==========================================
+Ports               Budget (ns)        Neighbour
+==================  =================  ==========================================
+``phy_*``           0.35               SerDes PHY row, abutting on the south edge
+``trc_*``           0.40               trace engine on the north edge
+``axi_*``           0.90 (``aclk``)    host bridge across the die
+==================  =================  ==========================================
 
 5 Power
 =======
