@@ -24,7 +24,7 @@ typical-only SRAM views are estimates. Run names refer to
 |---|---|---|---|
 | Partition setup at SS, 5% OCV, 27 ps | WNS >= 0 at 0.889 ns | +26.0 ps | sign-off s2, `46a16ae` |
 | Partition hold at SS and FF, 8 ps | WNS >= 0 | +9.1 ps (FF) | sign-off s2, `46a16ae` |
-| Top setup and hold at SS and FF | WNS >= 0 | +21.0 ps setup, +9.0 ps hold (router's extraction, not sign-off) | top layout, `8537f09` |
+| Top setup and hold at SS and FF, both modes | WNS >= 0 | +44.1 ps setup, +8.9 ps hold | sign-off timing checks alone (`--only slack,clocks,electrical,sdc,constrained`) on the routed top of `8537f09`; 3 slew misses |
 | Flat timing across both levels | WNS >= 0 | not yet run on a routed top | |
 | Transmit throughput | >= 576 Gb/s | 576.000 Gb/s | bench `test=workload` in s2 |
 | Receive throughput | >= 576 Gb/s | 576.000 Gb/s | bench `test=workload` in s2 |
