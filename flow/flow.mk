@@ -54,8 +54,9 @@ $(foreach level,lane_quad treehopper,\
     $(eval $(call pnr_stage_rule,$(level),$(word 1,$(call pnr_pair,$(pair))),$(filter-out -,$(word 2,$(call pnr_pair,$(pair))))))))
 
 # The last stage writes the final database, DEF and netlist beside its own.
-$(PNR_DIR)/lane_quad/final.def: $(PNR_DIR)/lane_quad/9_finish.odb
-$(PNR_DIR)/treehopper/final.def: $(PNR_DIR)/treehopper/9_finish.odb
+# The empty recipes have make take the DEF as remade with that stage.
+$(PNR_DIR)/lane_quad/final.def: $(PNR_DIR)/lane_quad/9_finish.odb ;
+$(PNR_DIR)/treehopper/final.def: $(PNR_DIR)/treehopper/9_finish.odb ;
 
 # ---------------------------------------------------------------------------
 # GDS

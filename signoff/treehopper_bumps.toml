@@ -263,22 +263,6 @@ sources.VDD = [
   ["M9", 36.296, 89.375],
 ]
 sources.VSS = [
-  ["M9", 811.296, 25.375],
-  ["M9", 811.296, 27.375],
-  ["M9", 811.296, 29.375],
-  ["M9", 811.296, 31.375],
-  ["M9", 811.296, 33.375],
-  ["M9", 811.296, 35.375],
-  ["M9", 811.296, 37.375],
-  ["M9", 811.296, 39.375],
-  ["M9", 811.296, 75.375],
-  ["M9", 811.296, 77.375],
-  ["M9", 811.296, 79.375],
-  ["M9", 811.296, 81.375],
-  ["M9", 811.296, 83.375],
-  ["M9", 811.296, 85.375],
-  ["M9", 811.296, 87.375],
-  ["M9", 811.296, 89.375],
   ["M9", 761.296, 25.375],
   ["M9", 761.296, 27.375],
   ["M9", 761.296, 29.375],

@@ -62,13 +62,18 @@ proc save_stage {stage} {
   write_def $run_dir/$stage.def
 }
 
-# An SDC line that matches nothing stops the flow, since it leaves a path untimed.
+# An SDC line that matches nothing stops the flow, since it leaves a path
+# untimed. A level with a slew limit of its own gets it on top.
 proc read_constraints {file} {
+  global design max_slew
   tee -quiet -variable ::sdc_log [list read_sdc $file]
   puts -nonewline $::sdc_log
   set missing [regexp -all -line {^\[WARNING STA-\d+\] .* not found} $::sdc_log]
   if {$missing > 0} {
     error "$file: $missing constraint objects match nothing"
+  }
+  if {[info exists max_slew($design)]} {
+    set_max_transition $max_slew($design) [current_design]
   }
 }
 

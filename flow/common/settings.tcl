@@ -193,6 +193,11 @@ set sram_clock_reach(treehopper) 60
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
+# The top repairs slews to 280 ps against Liberty's 320 ps at SS. Sign-off's
+# own extraction read three routed slews of the top at 370 ps, where the
+# router read them within the limit.
+set max_slew(treehopper) 280
+
 # Margins in ps. Hold inside a block reads 4 to 6 ps worse in flat timing
 # than alone, so the partition's hold margin carries that. The top's paths
 # end at registers of its own or at a partition's port flops, and it keeps

@@ -53,15 +53,10 @@ write_chain_record $run_dir/scan_chains.txt $chains
 # The partitions' scan_en pins join the tree's leaves like any other load.
 # Above the leaves each buffer drives two, so that no level spans more than
 # half of what the one above it does; with 24 loads on every level the
-# root's wire spanned the strip, and its loads saw edges of 1 ns. Only the
-# leaves are kept from repair, which may size the upper levels.
-set tree [build_buffer_tree scan_en BUFx4_ASAP7_75t_L 24 scan_en_tree 2]
-foreach buffer $tree {
-  if {[string match scan_en_tree_0_* [$buffer getName]]} {
-    set_dont_touch [$buffer getName]
-    set_dont_touch [[[$buffer findITerm Y] getNet] getName]
-  }
-}
+# root's wire spanned the strip, and its loads saw edges of 1 ns. The tree
+# is left to repair, since the placement that follows spreads some leaves'
+# loads apart (the north output flops' scan enables read 350 ps).
+build_buffer_tree scan_en BUFx4_ASAP7_75t_L 24 scan_en_tree 2
 
 connect_supplies 0
 save_stage 4_scan
