@@ -230,7 +230,9 @@ also the state for the first word after the SKP. The data parity bit is the
 even parity of every scrambled bit of the data blocks sent since the last
 SDS or SKP ordered set, so the XOR of those bits and the parity bit is 0.
 
-The seed of logical lane ``n`` resets to ``23'h1DBFBC ^ (n << 16)``.
+The seed of logical lane ``n`` resets to ``23'h1DBFBC ^ (n << 16)``. The
+seeds take their reset values only while both ``rst_n`` and ``aresetn`` are
+asserted, as at power-up, and keep them over a reset of one domain alone.
 
 4 Transmit
 ==========

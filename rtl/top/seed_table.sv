@@ -7,6 +7,7 @@ module seed_table
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             seed_rst_n,
   input  logic             scan_en,
 
   input  logic             seed_write,
@@ -47,13 +48,13 @@ module seed_table
 
     clock_gate u_gate (
       .clk     (clk),
-      .en      (~rst_n | (seed_write & (seed_index == 4'(lane)))),
+      .en      (~seed_rst_n | (seed_write & (seed_index == 4'(lane)))),
       .test_en (scan_en),
       .gclk    (seed_clock[lane])
     );
 
     always_ff @(posedge seed_clock[lane]) begin
-      if (!rst_n) begin
+      if (!seed_rst_n) begin
         value <= default_seed(4'(lane));
       end else begin
         value <= seed_wdata;

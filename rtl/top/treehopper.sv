@@ -339,9 +339,12 @@ module treehopper (
     .log_rdata         (log_rdata)
   );
 
+  // Seeds keep their values over a reset of one domain alone, and take
+  // their defaults only while both domains are in reset, as at power-up
   seed_table u_seed_table (
     .clk           (clk),
     .rst_n         (west_rst_n),
+    .seed_rst_n    (west_rst_n | axi_rst_core_n),
     .scan_en       (scan_en),
     .seed_write    (seed_write),
     .seed_index    (seed_index),
