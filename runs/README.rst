@@ -32,17 +32,21 @@ q7     7_groute      +20.2     0         -2.1      1         --     6,928     ``
 q8     GDS           +36.8     0         +8.1      0         0      6,981     ``lane_quad_sram_pins``
 q9     GDS           +21.4     0         +9.9      0         0      6,790     ``lane_quad_scan_order``
 q10    GDS           +42.9     0         +8.9      0         0      6,747     --
+q11    GDS           +18.4     0         +8.9      0         0      6,392     --
 =====  ============  ========  ========  ========  ========  =====  ========  ==========================
 
 q4 and q6 are timed at global route, q5 and q8 on extracted wires. q6 kept
 no area figure, and q7 stopped before its repair at global route. q10 ran
-q9's scripts on the outline sized after the scan swap (162.864 um wide).
+q9's scripts on the outline sized after the scan swap (162.864 um wide),
+and q11 the same on the netlist with three counters (27,020 cells, 154.224
+um wide).
 
 2 Top layout
 ============
 
 Each run below took the top from its synthesized netlist (15,247 cells,
-5,267 registers) with the routed partition's views. The figures are as in
+5,267 registers, and 15,239 cells for t12 and t13) with the routed
+partition's views. The figures are as in
 section 1. A run that stopped at global route is timed there before its
 repair, and its overflow is that of its last route. Area is the top's own
 cell area, without fillers, partitions and SRAMs.
@@ -61,15 +65,20 @@ t7     7_groute      -23.3     -175      -12.2     2         --     --        ``
 t8     GDS           +20.2     0         +8.6      0         0      4,724     ``treehopper_route``
 t9     GDS           +10.7     0         +8.6      0         0      4,865     --
 t10    7_groute      -30.1     -409      -25.0     3         --     --        --
-t11    GDS           +21.0     0         +9.0      0         0      4,708     --
+t11    GDS           +21.0     0         +9.0      0         0      4,708     ``treehopper_signoff_1``
+t12    GDS           +26.8     0         +10.4     0         0      5,798     ``treehopper_signoff_1``
+t13    GDS           +39.9     0         +10.9     0         0      4,757     ``treehopper_signoff_1``
 =====  ============  ========  ========  ========  ========  =====  ========  ==========================
 
-t1 placed the partitions of 147.312 um, the others those of 162.864 um.
-t9 gave each level of the ``scan_en`` tree above its leaves two loads and
-left one slew miss at the root's wire (347 ps against 320 ps), which t11
-repairs on the routed wires. t10 tried ``BUFx12f`` cells on those levels
-and overflowed. The placement of t9 read -80.0 ps and that of t11 -27.5
-ps, both on ``u_reg_core.rx_enable``.
+t1 placed the partitions of 147.312 um, t2 to t11 those of 162.864 um,
+and t12 and t13 those of q11. t9 gave each level of the ``scan_en`` tree
+above its leaves two loads and left one slew miss at the root's wire (347
+ps against 320 ps), which t11 repairs on the routed wires. t10 tried
+``BUFx12f`` cells on those levels and overflowed. t12 repaired slews to 280
+ps and left 25 scan enables of the north output flops at up to 348 ps
+behind leaves kept from repair; t13 leaves the whole tree to repair. The
+placement of t9 read -80.0 ps, those of t11 and t13 -27.5 and -33.5 ps,
+all on ``u_reg_core.rx_enable``.
 
 3 Lane quad sign-off
 ====================
