@@ -22,8 +22,8 @@ typical-only SRAM views are estimates. Run names refer to
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Partition setup at SS, 5% OCV, 27 ps | WNS >= 0 at 0.889 ns | +26.0 ps | sign-off s2, `46a16ae` |
-| Partition hold at SS and FF, 8 ps | WNS >= 0 | +9.1 ps (FF) | sign-off s2, `46a16ae` |
+| Partition setup at SS, 5% OCV, 27 ps | WNS >= 0 at 0.889 ns | +23.4 ps | sign-off s3 (three counters), `3cf5a09` |
+| Partition hold at SS and FF, 8 ps | WNS >= 0 | +6.9 ps | sign-off s3, `3cf5a09` |
 | Top setup and hold at SS and FF, both modes | WNS >= 0 | +44.1 ps setup, +8.9 ps hold | sign-off timing checks alone (`--only slack,clocks,electrical,sdc,constrained`) on the routed top of `8537f09`; 3 slew misses |
 | Flat timing across both levels | WNS >= 0 | not yet run on a routed top | |
 | Transmit throughput | >= 576 Gb/s | 576.000 Gb/s | bench `test=workload` in s2 |
@@ -33,10 +33,10 @@ typical-only SRAM views are estimates. Run names refer to
 | Partition starting utilization | 54% | 54.0% | floorplan after the scan swap, `74db616` |
 | Channels between partitions | <= 12 um | 10.4 um | placed top, `d9f111b` |
 | SLVT share | <= 35% of cells | 4.2% partition, 5.0% top flat | `make slvt`, `d9f111b` |
-| Static IR drop, partition share | <= 1% | 0.935% | sign-off s2, `46a16ae` |
+| Static IR drop, partition share | <= 1% | 1.004% (miss) | sign-off s3, `3cf5a09` |
 | Static IR drop, top share and sum | <= 2%, <= 3% | not yet run | |
-| Partition DRC and LVS | clean | clean | sign-off s2, `46a16ae` |
-| Mutants caught | >= 85% | 76.7% | sign-off s2, `46a16ae` |
+| Partition DRC and LVS | clean | clean | sign-off s2 `46a16ae`, s3 `3cf5a09` |
+| Mutants caught | >= 85% | 27 of 30 (top draw), 26 of 30 (partition draw) | bench runs before the seed fix, `a7394fa` |
 | Partition cells at synthesis | nearest 22,000 (3 to 8 counters) | 27,020 at 3 counters | synthesis trial, section 11 of the plan |
 
 
@@ -51,10 +51,9 @@ the same scripted flow (commit `8537f09`); its first whole sign-off run is
 the next work. The late change is prepared as RTL and testbench patches in
 [eco/](eco/README.rst) and tested in simulation; its layout ECO is not done.
 
-The figures of the partition's sign-off run s2 come from the layout of
-commit `46a16ae`, which had six event counters and a 147 um outline. Since
-then `EVENT_COUNTERS` was set to 3, the outline was sized after the scan
-swap (162.9 um at six counters), and invariant assertions left the RTL, so
+The partition's latest whole sign-off run (s3, three counters, 154.2 um
+outline) missed only its IR share (1.004% of 1%), the figures record, and
+the reset run, whose seed fault was mended afterwards in the top's RTL, so
 both levels must be run again on the current commit.
 
 The specification is [doc/plan.rst](doc/plan.rst) with
