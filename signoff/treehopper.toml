@@ -140,6 +140,13 @@ reason = "test mode bypasses the reset synchronizers, so the tester drives every
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_quad*.scan_in"]
+modes  = ["func"]
+reason = "scan_in[15:0] reach only the SI pins of the partitions' first scan flops, which take them only while scan_en is high; scan_en is held at 0 in this mode, so they change no state"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -27,10 +27,13 @@ report_corner_timing $run_dir/9_finish.before
 # What misses on extracted wires, in timing or in the slew, load and fanout
 # limits, is repaired on the routed database: cells are sized and buffered,
 # placed legally, and their nets routed again.
+lift_case_analysis
 if {![timing_met] || ![limits_met]} {
   repair_on_routes $routed_setup_margin $routed_hold_margin $platform_dir/rcx_patterns.rules $route_iterations
-  report_corner_timing $run_dir/9_finish.repaired
 }
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+report_corner_timing $run_dir/9_finish.repaired
 
 # ---------------------------------------------------------------------------
 # Fill
@@ -66,5 +69,6 @@ write_def $run_dir/final.def
 write_verilog $run_dir/final.v
 
 extract_parasitics -for_timing
-report_clock_tree $run_dir/9_finish
 report_corner_timing $run_dir/9_finish
+lift_case_analysis
+report_clock_tree $run_dir/9_finish

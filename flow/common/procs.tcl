@@ -163,6 +163,19 @@ proc global_route_checked {report {allow 0} {draws 4}} {
   error "global route overflows on $overflow gcell edges after $draws draws, see $report"
 }
 
+# Ports held by case analysis whose nets still switch in another mode
+# (scan_en shifts), so that sign-off judges their slews in every mode. The
+# case is lifted while limits are checked and repaired, since the timer
+# gives a held net no edge to judge.
+proc lift_case_analysis {} {
+  global design lifted_cases
+  if {[info exists lifted_cases($design)]} {
+    foreach port $lifted_cases($design) {
+      unset_case_analysis [get_ports $port]
+    }
+  }
+}
+
 proc limits_met {} {
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
   return [expr {[string trim $text] eq ""}]

@@ -198,6 +198,10 @@ set sram_clock_reach(treehopper) 60
 # router read them within the limit.
 set max_slew(treehopper) 280
 
+# The top's scan enable tree is repaired with its case lifted: held at 0,
+# its slews went unseen, and sign-off read 460 ps at scan enables.
+set lifted_cases(treehopper) {scan_en}
+
 # Margins in ps. Hold inside a block reads 4 to 6 ps worse in flat timing
 # than alone, so the partition's hold margin carries that. The top's paths
 # end at registers of its own or at a partition's port flops, and it keeps

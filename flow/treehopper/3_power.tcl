@@ -28,16 +28,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The top's own rows get the partition's rails and M5 and M6 stripes. M7
 # stripes run over the whole strip and land on the partitions' M6 pins;
 # the M8 and M9 mesh above them carries the current from the bumps, and
-# its M9 stripes are the supply pins. Each rail's M9 stripes are 50 um
-# apart, the pitch of its bumps.
+# its M9 stripes are the supply pins.
+#
+# The widths are set from the workload's power (200 mW, 2.2 W/mm2) and
+# the kit's sheet resistance of 0.4 ohm a square from M7 up. Each rail's
+# bumps are 50 um apart, and under each 16 um pad the rail has three M9
+# straps of 2 um, the widest M8 and M9 allow, 3 um apart; the grid
+# generator left out straps of one rail that stood 2 um apart or less. M8
+# straps of 2 um alternate every 3 um, and M7
+# straps of the widest 0.544 um every 2.7 um, so that a partition's M6 pin
+# reaches M7 within 1.35 um. With single 1.6 um M8 and M9 straps every 25
+# and 50 um and M7 every 10.8 um, the drop read 8.3% on VDD.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 10.9  -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 23.4  -pitch 50.0 -offset 10.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 2.7  -offset 0.5
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 1.0
+foreach offset {7.0 12.0 17.0} {
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset $offset
+}
 
 # The kit's default via arrays break its spacing rules above M6: the cut
 # pitch is widened between M6 and M7 (V6 spacing) and between M8 and M9.

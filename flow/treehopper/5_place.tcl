@@ -29,7 +29,9 @@ global_placement -timing_driven -incremental -density $place_density -random_see
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
 buffer_ports
+lift_case_analysis
 repair_design
+read_constraints $::env(SDC)
 
 # ---------------------------------------------------------------------------
 # Legal placement
