@@ -45,8 +45,8 @@ um wide).
 ============
 
 Each run below took the top from its synthesized netlist (15,247 cells,
-5,267 registers, and 15,239 cells for t12 and t13) with the routed
-partition's views. The figures are as in
+5,267 registers; 15,239 cells for t12 and t13, and 15,374 with the seed
+fix for t14) with the routed partition's views. The figures are as in
 section 1. A run that stopped at global route is timed there before its
 repair, and its overflow is that of its last route. Area is the top's own
 cell area, without fillers, partitions and SRAMs.
@@ -68,17 +68,21 @@ t10    7_groute      -30.1     -409      -25.0     3         --     --        --
 t11    GDS           +21.0     0         +9.0      0         0      4,708     ``treehopper_signoff_1``
 t12    GDS           +26.8     0         +10.4     0         0      5,798     ``treehopper_signoff_1``
 t13    GDS           +39.9     0         +10.9     0         0      4,757     ``treehopper_signoff_1``
+t14    GDS           +10.6     0         +7.4      0         0      4,704     ``treehopper_signoff_2``
+t15    GDS           +19.1     0         +8.0      0         0      4,829     ``treehopper_signoff_2``
 =====  ============  ========  ========  ========  ========  =====  ========  ==========================
 
 t1 placed the partitions of 147.312 um, t2 to t11 those of 162.864 um,
-and t12 and t13 those of q11. t9 gave each level of the ``scan_en`` tree
+and t12 to t14 those of q11. t9 gave each level of the ``scan_en`` tree
 above its leaves two loads and left one slew miss at the root's wire (347
 ps against 320 ps), which t11 repairs on the routed wires. t10 tried
 ``BUFx12f`` cells on those levels and overflowed. t12 repaired slews to 280
 ps and left 25 scan enables of the north output flops at up to 348 ps
 behind leaves kept from repair; t13 leaves the whole tree to repair. The
-placement of t9 read -80.0 ps, those of t11 and t13 -27.5 and -33.5 ps,
-all on ``u_reg_core.rx_enable``.
+placement of t9 read -80.0 ps, those of t11, t13 and t14 -27.5, -33.5 and
+-41.3 ps, all on ``u_reg_core.rx_enable``, and that of t15 -3.1 ps. t14
+has the denser grid of the record ``treehopper_signoff_1``, and t15 the M6
+offset of ``treehopper_signoff_2``.
 
 3 Lane quad sign-off
 ====================
@@ -94,4 +98,24 @@ Run    Layout  Verdict   Setup     Hold      Failing    Record
 =====  ======  ========  ========  ========  =========  ==========================
 s1     q8      FAIL      +43.9     +8.3      12         ``lane_quad_signoff_1``
 s2     q9      FAIL      +26.0     +9.1      3          ``lane_quad_signoff_2``
+s3     q11     FAIL      +23.4     +6.9      5          --
+=====  ======  ========  ========  ========  =========  ==========================
+
+s3 ran on the layout that the top's runs t12 to t14 read. Its failures
+were the reset run's seed fault (bench, coverage, gate-level simulation),
+IR drop of 1.004% against the partition's 1% share, and its figures
+against those recorded at six counters; the mutants stayed open.
+
+4 Top sign-off
+==============
+
+Each whole run of ``signoff run signoff/treehopper.toml`` is listed below
+in the same way.
+
+=====  ======  ========  ========  ========  =========  ==========================
+Run    Layout  Verdict   Setup     Hold      Failing    Record
+                         (ps)      (ps)      checks
+=====  ======  ========  ========  ========  =========  ==========================
+ts1    t13     FAIL      +83.4     +10.1     9          ``treehopper_signoff_1``
+ts2    t14     FAIL      +32.3     +7.0      2          ``treehopper_signoff_2``
 =====  ======  ========  ========  ========  =========  ==========================

@@ -39,11 +39,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # straps of the widest 0.544 um every 2.7 um, so that a partition's M6 pin
 # reaches M7 within 1.35 um. With single 1.6 um M8 and M9 straps every 25
 # and 50 um and M7 every 10.8 um, the drop read 8.3% on VDD.
+#
+# M6's first pair lies whole within the strip of port buffers under the
+# partitions, below their halo, so that both rails cross it. At an offset
+# of 0.513 um VDD's stripe there was cut to 32 nm, the strip was fed from
+# the channels alone, and its east end dropped 35 mV.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 2.7  -offset 0.5
 add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 1.0
 foreach offset {7.0 12.0 17.0} {
