@@ -118,4 +118,8 @@ Run    Layout  Verdict   Setup     Hold      Failing    Record
 =====  ======  ========  ========  ========  =========  ==========================
 ts1    t13     FAIL      +83.4     +10.1     9          ``treehopper_signoff_1``
 ts2    t14     FAIL      +32.3     +7.0      2          ``treehopper_signoff_2``
+ts3    t15     FAIL      +57.5     +9.0      1          ``treehopper_signoff_3``
 =====  ======  ========  ========  ========  =========  ==========================
+
+The figures of ts3 stand in ``signoff.csv``. Its one failing check,
+``levels``, waits for a whole run of the partition that passes.
