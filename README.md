@@ -24,7 +24,7 @@ typical-only SRAM views are estimates. Run names refer to
 |---|---|---|---|
 | Partition setup at SS, 5% OCV, 27 ps | WNS >= 0 at 0.889 ns | +23.4 ps | sign-off s3 (three counters), `3cf5a09` |
 | Partition hold at SS and FF, 8 ps | WNS >= 0 | +6.9 ps | sign-off s3, `3cf5a09` |
-| Top setup and hold at SS and FF, both modes | WNS >= 0 | +44.1 ps setup, +8.9 ps hold | sign-off timing checks alone (`--only slack,clocks,electrical,sdc,constrained`) on the routed top of `8537f09`; 3 slew misses |
+| Top setup and hold at SS and FF, both modes | WNS >= 0 | +57.5 ps setup, +9.0 ps hold | top sign-off ts3 (28 of 29 checks pass, `levels` open), `5add992` |
 | Flat timing across both levels | WNS >= 0 | not yet run on a routed top | |
 | Transmit throughput | >= 576 Gb/s | 576.000 Gb/s | bench `test=workload` in s2 |
 | Receive throughput | >= 576 Gb/s | 576.000 Gb/s | bench `test=workload` in s2 |
@@ -34,7 +34,7 @@ typical-only SRAM views are estimates. Run names refer to
 | Channels between partitions | <= 12 um | 10.4 um | placed top, `d9f111b` |
 | SLVT share | <= 35% of cells | 4.2% partition, 5.0% top flat | `make slvt`, `d9f111b` |
 | Static IR drop, partition share | <= 1% | 1.004% (miss) | sign-off s3, `3cf5a09` |
-| Static IR drop, top share and sum | <= 2%, <= 3% | not yet run | |
+| Static IR drop, top share and sum | <= 2%, <= 3% | 1.39% VDD, 1.61% VSS; 2.61% summed | top sign-off ts3, `5add992` |
 | Partition DRC and LVS | clean | clean | sign-off s2 `46a16ae`, s3 `3cf5a09` |
 | Mutants caught | >= 85% | 27 of 30 (top draw), 26 of 30 (partition draw) | bench runs before the seed fix, `a7394fa` |
 | Partition cells at synthesis | nearest 22,000 (3 to 8 counters) | 27,020 at 3 counters | synthesis trial, section 11 of the plan |
