@@ -40,11 +40,20 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ---------------------------------------------------------------------------
 # SRAM grid
 # ---------------------------------------------------------------------------
-# The deskew SRAMs' supply pins are M4 rails across the macro; the core's M5
-# stripes land on them.
+# The deskew SRAMs' supply pins are M4 rails across the macro, 0.768 um
+# apart. Each SRAM draws about 12 mA, so the single V4 cut where a rail
+# meets an M5 stripe sets most of the drop: with the core's one pair of
+# stripes over the 8.36 um macro, the partition's third whole sign-off read
+# 7.03 mV (1.004%) at the SRAM of lane 2. A pair every 1.35 um puts six
+# cuts on each rail and six M5 paths up to the M6 pins.
+# The grid's halo stops half a row short of the rows' halo, so that the
+# rails at the edge of the cut rows keep the core's stripes.
+set sram_halo_y [expr {$row_halo_y - $row_height}]
 define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -voltage_domains CORE \
-  -halo [list $row_halo_x $row_halo_y $row_halo_x $row_halo_y]
+  -halo [list $row_halo_x $sram_halo_y $row_halo_x $sram_halo_y]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 connect_supplies
