@@ -720,6 +720,34 @@ proc hang_clock_pins {detached tree_nets register_mean lead corner} {
   }
 }
 
+# Builds the register tree with the SRAMs' clock pins detached, then hangs
+# those pins back on it a lead ahead of the registers' mean arrival at SS,
+# which it returns. Clock wires are priced as M5, where the tree is routed,
+# rather than the platform's mean clock layer (51 ohm/um against 19).
+proc build_register_tree {srams sram_clock_pins report_pin} {
+  global clock_buffers clock_root_buffer clock_max_skew clock_max_slew \
+    clock_cluster_size sram_clock_lead
+  set_wire_rc -clock -layer M5
+  clock_tree_synthesis \
+    -buf_list  $clock_buffers \
+    -root_buf  $clock_root_buffer \
+    -max_skew  $clock_max_skew \
+    -max_slew  $clock_max_slew \
+    -sink_clustering_size $clock_cluster_size
+
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+  set register_mean [mean_clock_arrival clk ss]
+  hang_clock_pins $sram_clock_pins [clock_tree_nets] $register_mean $sram_clock_lead ss
+  detailed_placement
+  estimate_parasitics -placement
+  foreach sram $srams {
+    puts [format "sram clock: %s at %.1f ps, registers' mean %.1f ps" [$sram getName] \
+      [clock_pin_arrival [$sram findITerm $report_pin] ss] $register_mean]
+  }
+  return $register_mean
+}
+
 # Clock insertion delay inside a hardened partition at a corner, from the
 # max_clock_tree_path arc of its timing view, interpolated at the slew (ps)
 # of its clock pin.

@@ -21,36 +21,14 @@ set srams [macro_insts fakeregfile_128x64]
 set sram_clock_pins [detach_clock_pins $srams {wclk rclk}]
 
 # ---------------------------------------------------------------------------
-# Tree
-# ---------------------------------------------------------------------------
-# Clock wires are priced as M5, where the tree is routed, rather than the
-# platform's mean clock layer (51 ohm/um against 19).
-set_wire_rc -clock -layer M5
-clock_tree_synthesis \
-  -buf_list  $clock_buffers \
-  -root_buf  $clock_root_buffer \
-  -max_skew  $clock_max_skew \
-  -max_slew  $clock_max_slew \
-  -sink_clustering_size $clock_cluster_size
-
-# ---------------------------------------------------------------------------
-# SRAM clock pins on the register tree
+# Tree and SRAM clock pins
 # ---------------------------------------------------------------------------
 # Each SRAM's two clock pins hang on the tree behind a buffer of their own,
 # since their 25 fF each would slow a leaf's flops. The tree net is the one
 # near the pins whose arrival puts the SRAM a lead ahead of the registers'
 # mean. The SRAM then meets its 50 ps hold without hold buffers, and its
 # inputs still have most of the cycle.
-set ::clock_tree_built 1
-estimate_parasitics -placement
-set register_mean [mean_clock_arrival clk ss]
-hang_clock_pins $sram_clock_pins [clock_tree_nets] $register_mean $sram_clock_lead ss
-detailed_placement
-estimate_parasitics -placement
-foreach sram $srams {
-  puts [format "sram clock: %s at %.1f ps, registers' mean %.1f ps" [$sram getName] \
-    [clock_pin_arrival [$sram findITerm rclk] ss] $register_mean]
-}
+build_register_tree $srams $sram_clock_pins rclk
 
 # ---------------------------------------------------------------------------
 # Port budgets after the tree

@@ -22,30 +22,9 @@ set srams [concat [macro_insts fakeram_256x128] [macro_insts fakeram_256x64]]
 set sram_clock_pins [detach_clock_pins $srams clk]
 
 # ---------------------------------------------------------------------------
-# Trees
+# Trees and SRAM clock pins
 # ---------------------------------------------------------------------------
-set_wire_rc -clock -layer M5
-clock_tree_synthesis \
-  -buf_list  $clock_buffers \
-  -root_buf  $clock_root_buffer \
-  -max_skew  $clock_max_skew \
-  -max_slew  $clock_max_slew \
-  -sink_clustering_size $clock_cluster_size
-
-set ::clock_tree_built 1
-estimate_parasitics -placement
-set register_mean [mean_clock_arrival clk ss]
-
-# ---------------------------------------------------------------------------
-# SRAM clock pins on the register tree
-# ---------------------------------------------------------------------------
-hang_clock_pins $sram_clock_pins [clock_tree_nets] $register_mean $sram_clock_lead ss
-detailed_placement
-estimate_parasitics -placement
-foreach sram $srams {
-  puts [format "sram clock: %s at %.1f ps, registers' mean %.1f ps" [$sram getName] \
-    [clock_pin_arrival [$sram findITerm clk] ss] $register_mean]
-}
+build_register_tree $srams $sram_clock_pins clk
 
 # ---------------------------------------------------------------------------
 # Partitions against the top's registers
