@@ -49,11 +49,11 @@ $(addprefix equiv-placed-,$(LEVELS)): equiv-placed-%: $(BUILD)/equiv/%_placed/pa
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-# check: sources and testbench, and the mutants of the top, whose draw
-# covers the partition's modules too; early: constraints on the synthesized
-# netlist
-CHECK_ONLY_lane_quad  := lock,design,bench
-CHECK_ONLY_treehopper := lock,design,bench,mutants
+# check: sources, testbench and coverage, and the mutants of the top, whose
+# draw covers the partition's modules too; early: constraints on the
+# synthesized netlist
+CHECK_ONLY_lane_quad  := lock,design,bench,coverage
+CHECK_ONLY_treehopper := lock,design,bench,mutants,coverage
 
 .PHONY: check early $(addprefix check-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 
