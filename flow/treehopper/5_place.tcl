@@ -29,6 +29,14 @@ global_placement -timing_driven -incremental -density $place_density -random_see
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
 buffer_ports
+
+# The tree stage's timing repair once took out the reset ports' buffers
+# and joined the synchronizers straight to rst_n and aresetn. The data
+# ports' nets are kept as they are from here on, so every port keeps its
+# buffer. The clock ports are left free for their trees.
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set_dont_touch [get_nets [get_name $port]]
+}
 lift_case_analysis
 repair_design
 read_constraints $::env(SDC)
