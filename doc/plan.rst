@@ -389,12 +389,13 @@ North band             480 x 40       reversal and north flops, payload and
 
 The sizes above are the plan's first estimates. The partition keeps the
 75.06 um height and takes its width from 54% starting utilization of the
-synthesized cells after the scan swap and its four SRAMs: at six counters
-that is 5,202 um2 of cells and 1,124 um2 of SRAMs in a core of 160.7 x 72.9
-um, a die of 162.9 x 75.06 um. The strip then grows to 828.1 x 114.75 um
-(7.2 to 1), with channels of 10.4 um between the partitions and a north
-band of 36 um, sized for about 900 wires across its middle cut. The
-derivations and their scripts are in the layout flow's own document.
+synthesized cells after the scan swap and its four SRAMs. At three counters
+that is 4,868 um2 of cells and 1,124 um2 of SRAMs in a core of 152.1 x 72.9
+um, a die of 154.224 x 75.06 um (11,576 um2). The strip is then 793.584 x
+114.75 um (91,064 um2, 6.9 to 1), with channels of 10.368 um between the
+partitions, a west region of 144.3 um and a north band of 37 um, sized for
+about 900 wires across its middle cut. The derivations and their scripts
+are in the layout flow's own document.
 
 Inside a partition each lane has a column of 27.5 um in lane order. The
 lane's ``fakeregfile_128x64`` (8.36 x 33.6 um, pins on its west edge) stands
@@ -450,3 +451,15 @@ lanes, mostly the 256 x 3 sync and start flops of each lane with their
 256-to-1 read multiplexers, and 1,400 more are the four 10-word overflow
 queues. The placed total at 3 counters is about 4 x 27,000 + 15,000 =
 123,000 cells before the clock tree and repair, 19% over the estimate.
+
+12 RTL freeze
+=============
+
+The RTL is frozen at commit ``4d6204b``, the seed fix that the reset run
+of the partition's third sign-off asked for. Both levels are laid out and
+judged by the sign-off command on it, and the outline of section 8 joins
+the limits as a goal.
+A later change to ``rtl/`` or ``designs/`` needs a reason from a report, a
+review finding or a failing test, which its commit names. The late change
+of section 10 is made as an ECO on the frozen design, with its RTL and
+testbench changes as patches.
