@@ -105,11 +105,15 @@ include scripts/checks.mk
 ci:
 	bash scripts/ci.sh
 
+# SIGNOFF_FLAGS=--record has a release run write its figures to
+# runs/signoff.csv, which later runs are held to.
+SIGNOFF_FLAGS ?=
+
 signoff-lane_quad: synth-lane_quad pnr-route-lane_quad pnr-views
-	$(SIGNOFF) run signoff/lane_quad.toml
+	$(SIGNOFF) run signoff/lane_quad.toml $(SIGNOFF_FLAGS)
 
 signoff-treehopper: synth-treehopper pnr-route-treehopper
-	$(SIGNOFF) run signoff/treehopper.toml
+	$(SIGNOFF) run signoff/treehopper.toml $(SIGNOFF_FLAGS)
 
 signoff:
 	status=0; \
