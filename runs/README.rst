@@ -129,7 +129,10 @@ Run    Layout  Verdict   Setup     Hold      Failing    Record
 ts1    t13     FAIL      +83.4     +10.1     9          ``treehopper_signoff_1``
 ts2    t14     FAIL      +32.3     +7.0      2          ``treehopper_signoff_2``
 ts3    t15     FAIL      +57.5     +9.0      1          ``treehopper_signoff_3``
+ts4    t16     FAIL      +96.5     +7.6      2          ``treehopper_signoff_4``
+ts5    t17     OPEN      +52.6     +10.1     1          ``treehopper_signoff_4``
 =====  ======  ========  ========  ========  =========  ==========================
 
-The figures of ts3 stand in ``signoff.csv``. Its one failing check,
-``levels``, waits for a whole run of the partition that passes.
+Each of ts3 to ts5 left ``levels`` failing or open, since no partition run
+had yet read PASS on the same testbench. ts4 failed ``port_buffers`` as
+well, and ts5's power and IR figures are not valid (see its record).
