@@ -295,7 +295,9 @@ flags. A word with ``valid`` low is not received. The checker holds the
 following state: whether it is in a data stream, which is entered by an SDS
 and left by an EIEOS, a TS1 or a TS2; whether the last data block carried
 EDS; the descrambler; the count of data blocks since the last SKP or SDS;
-and the data parity since the last SKP or SDS.
+and the data parity since the last SKP or SDS. A reset of the core domain
+clears the descrambler to the all-zero state, which it keeps until the
+first EIEOS loads ``SEED``.
 
 The events of a lane are listed below with their 4-bit codes. An event
 counter counts the events whose code it selects.

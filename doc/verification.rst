@@ -228,10 +228,10 @@ those of the mutant check at each level.
        cannot show it. Timing sign-off judges the clock pin.
    * - top, 24
      - bit 6 of the reset value of lane 10's descrambler
-     - The interface gives the descrambler's load after each EIEOS but not
-       its state after reset, so data received after a reset and before the
-       first EIEOS has no specified signature. The model assumes 0. A test
-       needs that value stated first.
+     - Until the present commit the interface gave the descrambler's load
+       after each EIEOS but not its state after reset. It now states the
+       all-zero state that the model assumes, but no run yet receives data
+       after a reset and before the first EIEOS.
    * - top, 99
      - ``TIME_HI`` sampled whenever the last global access was ``TIME_LO``
      - The sampled bits 39 to 32 change only every 2^32 cycles (3.8 s), so a
@@ -277,8 +277,9 @@ more thinly than the rest.
   quiet window, a SKP that cancels the arm, ``aln_go`` in a cycle without
   a read, and a write or read response held by a host that is not ready
   (the bench always takes responses at once).
-* The descrambler's state after a reset is not specified (mutant 24 of the
-  top), so no run receives data before its first EIEOS.
+* No run receives data after a reset and before the first EIEOS, so the
+  descrambler's all-zero state after a reset (mutant 24 of the top) is not
+  checked.
 * Until the present runs, every AXI4-Lite reset of ``test=resets`` came
   before its request reached the core, so the dropped response of
   interface section 7 was never produced. The run now resets the AXI4-Lite
