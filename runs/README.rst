@@ -106,6 +106,7 @@ s1     q8      FAIL      +43.9     +8.3      12         ``lane_quad_signoff_1``
 s2     q9      FAIL      +26.0     +9.1      3          ``lane_quad_signoff_2``
 s3     q11     FAIL      +23.4     +6.9      5          --
 s4     q12     FAIL      +48.2     +8.1      2          ``lane_quad_signoff_4``
+s5     q12     PASS      +48.2     +8.1      0          ``release_1``
 =====  ======  ========  ========  ========  =========  ==========================
 
 s3 ran on the layout that the top's runs t12 to t14 read. Its failures
@@ -113,8 +114,8 @@ were the reset run's seed fault (bench, coverage, gate-level simulation),
 IR drop of 1.004% against the partition's 1% share, and its figures
 against those recorded at six counters; the mutants stayed open. s4 passed
 every check. It failed only on the pending rows for its IR share and its
-record, under which nothing failed any more, and its figures stand in
-``signoff.csv``.
+record, under which nothing failed any more. s5 is the partition's part of
+the release run r1 (section 5).
 
 4 Top sign-off
 ==============
@@ -131,8 +132,25 @@ ts2    t14     FAIL      +32.3     +7.0      2          ``treehopper_signoff_2``
 ts3    t15     FAIL      +57.5     +9.0      1          ``treehopper_signoff_3``
 ts4    t16     FAIL      +96.5     +7.6      2          ``treehopper_signoff_4``
 ts5    t17     OPEN      +52.6     +10.1     1          ``treehopper_signoff_4``
+ts6    t17     PASS      +52.6     +10.1     0          ``release_1``
 =====  ======  ========  ========  ========  =========  ==========================
 
 Each of ts3 to ts5 left ``levels`` failing or open, since no partition run
 had yet read PASS on the same testbench. ts4 failed ``port_buffers`` as
-well, and ts5's power and IR figures are not valid (see its record).
+well, and ts5's power and IR figures are not valid (see its record). ts6
+is the top's part of the release run, after s5 on the same testbench.
+
+5 Release runs
+==============
+
+A release run is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone
+with an empty build folder: both levels from synthesis to GDS, the
+sign-off command on each, and the project's own checks. Its figures stand
+in ``signoff.csv``.
+
+=====  ========  ===================  ===================  ===========  ==================
+Run    Commit    Partition            Top                  Own checks   Record
+=====  ========  ===================  ===================  ===========  ==================
+r1     4a06a18   s5, SIGNOFF PASS     ts6, SIGNOFF PASS    all pass     ``release_1``
+=====  ========  ===================  ===================  ===========  ==================
+

@@ -19,16 +19,16 @@ treehopper,bench_align_load_cycles,3
 treehopper,bench_rx_block_gbps,576
 treehopper,bench_rx_latency_cycles,8
 treehopper,bench_tx_block_gbps,576
-treehopper,cell_area_um2,4611.06
+treehopper,cell_area_um2,4561.95
 treehopper,core_area_um2,89057.8
 treehopper,die_area_um2,91063.8
 treehopper,excepted_endpoints,1188
 treehopper,exceptions,10
-treehopper,hold_slack_ns,0.009023
+treehopper,hold_slack_ns,0.010056
 treehopper,max_delays_ns,10.889
 treehopper,period_ns,0.889
-treehopper,power_mw,199.817
-treehopper,setup_slack_ns,0.057489
+treehopper,power_mw,200.073
+treehopper,setup_slack_ns,0.052625
 treehopper,synth_cells,15365
 treehopper,timed_endpoints,27300
-treehopper,wire_length_um,746889
+treehopper,wire_length_um,749330

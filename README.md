@@ -13,54 +13,77 @@ AXI4-Lite registers.
 
 ![Routed top level with its four partitions](doc/images/treehopper_routed.png)
 
-## Targets and results
-
-The table gives each target of the specification against the latest
-measured figure and the run that gave it. Figures that rest on the kit's
-typical-only SRAM views are estimates. Run names refer to
-[runs/README.rst](runs/README.rst).
-
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Partition setup at SS, 5% OCV, 27 ps | WNS >= 0 at 0.889 ns | +23.4 ps | sign-off s3 (three counters), `3cf5a09` |
-| Partition hold at SS and FF, 8 ps | WNS >= 0 | +6.9 ps | sign-off s3, `3cf5a09` |
-| Top setup and hold at SS and FF, both modes | WNS >= 0 | +57.5 ps setup, +9.0 ps hold | top sign-off ts3 (28 of 29 checks pass, `levels` open), `5add992` |
-| Flat timing across both levels | WNS >= 0 | not yet run on a routed top | |
-| Transmit throughput | >= 576 Gb/s | 576.000 Gb/s | bench `test=workload` in s2 |
-| Receive throughput | >= 576 Gb/s | 576.000 Gb/s | bench `test=workload` in s2 |
-| Receive latency, latest lane | <= 10 cycles | 8 cycles | bench `test=workload` in s2 |
-| Read pointers loaded after last marker | <= 7 cycles | 3 cycles | bench `test=workload` in s2 |
-| Partition starting utilization | 54% | 54.0% | floorplan after the scan swap, `74db616` |
-| Channels between partitions | <= 12 um | 10.4 um | placed top, `d9f111b` |
-| SLVT share | <= 35% of cells | 4.2% partition, 5.0% top flat | `make slvt`, `d9f111b` |
-| Static IR drop, partition share | <= 1% | 1.004% (miss) | sign-off s3, `3cf5a09` |
-| Static IR drop, top share and sum | <= 2%, <= 3% | 1.39% VDD, 1.61% VSS; 2.61% summed | top sign-off ts3, `5add992` |
-| Partition DRC and LVS | clean | clean | sign-off s2 `46a16ae`, s3 `3cf5a09` |
-| Mutants caught | >= 85% | 27 of 30 (top draw), 26 of 30 (partition draw) | bench runs before the seed fix, `a7394fa` |
-| Partition cells at synthesis | nearest 22,000 (3 to 8 counters) | 27,020 at 3 counters | synthesis trial, section 11 of the plan |
-
-
 ## Status
 
-Nothing is signed off yet. The partition has reached GDS and a whole
-sign-off run, in which every layout, timing and deck check passed; the
-misses of each level stand in [signoff/pending](signoff/pending) with their
-figures and causes. The top level has been placed, routed and streamed to
-GDS with the partitions merged, with no router violation or overflow, by
-the same scripted flow (commit `8537f09`); its first whole sign-off run is
-the next work. The late change is prepared as RTL and testbench patches in
-[eco/](eco/README.rst) and tested in simulation; its layout ECO is not done.
+Both levels are signed off. The release run r1, `make signoff` in a fresh
+clone of commit `4a06a18` with an empty build folder, gave SIGNOFF PASS on
+`lane_quad` (26 checks) and on `treehopper` (28 checks, `levels` included),
+and every one of the project's own checks passed
+([runs/release_1.rst](runs/release_1.rst)). The commits after `4a06a18`
+change only documents and run records. The signoff command found no locked
+limits beside that clone, so its `lock` check had nothing to judge there;
+`signoff lock` on the working tree of the same commit passes. CI
+(`bash .ci/run`) passed in a fresh clone of `4a06a18`: 9 steps passed, 0
+failed, in 19.7 minutes.
 
-The partition's latest whole sign-off run (s3, three counters, 154.2 um
-outline) missed only its IR share (1.004% of 1%), the figures record, and
-the reset run, whose seed fault was mended afterwards in the top's RTL, so
-both levels must be run again on the current commit.
+The RTL is frozen at commit `4d6204b` (section 12 of the plan). The outline
+that the 54% starting utilization gives is 154.224 x 75.06 um (11,576 um2)
+for the partition and 793.584 x 114.75 um (91,064 um2) for the top.
+
+| Work | State |
+|---|---|
+| Specification, interface, review findings and their tests | done |
+| Trial netlist and sizing (three event counters) | done |
+| Full pass: scan, clock trees, routing, GDS, partition views, sign-off of both levels, the project's own checks, `make signoff` | done: release run r1 at `4a06a18` |
+| RTL freeze | declared at `4d6204b` |
+| Late change as an ECO on the routed partition | open: RTL, bench and interface patches in [eco/](eco/README.rst), layout ECO not done; the bench patch no longer applies to the current testbench |
+| Hand-off views of the top (LEF, Liberty) | open |
+
+The table gives each target of the specification against the figure of
+release run r1 (commit `4a06a18`), in which the partition's sign-off run is
+s5 and the top's is ts6. Power and IR drop rest on the SRAMs' estimated
+power, and paths through the SRAMs on their typical-only timing views, so
+those figures are estimates.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Partition setup at SS, 5% OCV | WNS >= 0 at 0.889 ns | +48.2 ps | r1, s5 |
+| Partition hold at SS, TT and FF | WNS >= 0 | +8.1 ps (FF) | r1, s5 |
+| Top setup at SS, func and shift | WNS >= 0 | +52.6 ps | r1, ts6 |
+| Top hold at SS, TT and FF | WNS >= 0 | +10.1 ps (FF) | r1, ts6 |
+| Flat timing across both levels, both modes | WNS >= 0 | setup +48.2 ps, hold +8.5 ps | r1, `make flat-timing` |
+| Transmit throughput | >= 576 Gb/s | 576.000 Gb/s | r1, bench `test=workload` |
+| Receive throughput | >= 576 Gb/s | 576.000 Gb/s | r1, bench `test=workload` |
+| Receive latency, latest lane | <= 10 cycles | 8 cycles | r1, bench `test=workload` |
+| Read pointers loaded after last marker | <= 7 cycles | 3 cycles | r1, bench `test=workload` |
+| Line and branch coverage | >= 90% | 98.9% and 97.7% (top), 98.9% and 97.1% (partition) | r1 |
+| Mutants caught | >= 85% | 28 of 30 at each level; control 19 of 20 (top), 18 of 20 (partition) | r1 |
+| Scan shift through every chain | no bit wrong | 21 chains at the top, 4 a partition, 0 bits wrong | r1, `make scan-shift` |
+| Control outputs after reset, four-state | none unknown | 0 of 13, RTL and netlists | r1, `make xcheck` |
+| Partition starting utilization | 54% | 54.0% | r1, `make utilization-lane_quad` |
+| Channels between partitions | <= 12 um | 10.368 um | r1, `make channels-treehopper` |
+| SLVT share | <= 35% of cells | 5.4% partition, 5.4% both levels | r1, `make slvt` |
+| Static IR drop, partition share | <= 1% | 0.31% VDD, 0.35% VSS | r1, s5 |
+| Static IR drop, top share and sum | <= 2%, <= 3% | 1.39% VDD, 1.61% VSS; 1.96% summed | r1, ts6, `make ir-sum` |
+| DRC and LVS | clean | clean at both levels | r1 |
+| Partition cells at synthesis | nearest 22,000 (3 to 8 counters) | 27,016 at 3 counters | r1; section 11 of the plan |
+| Placed cells, both levels | about 103,000 | 157,365 (4 x 30,413 + 35,713), over the estimate | r1; section 11 of the plan |
+
+Known weaknesses are listed where they arise. Three mutants of the top's
+draws and four of the partition's survive, each with its reason, and some
+behaviour is not yet driven by any run (section 4 of the verification
+document). The placed design is 53% larger than the specification's
+estimate, because of the deskew buffers' sync and start flops and overflow
+queues (section 11 of the plan). The kit's SRAMs have typical timing views
+alone, so paths through them are judged with a 10% derate.
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst); the review findings and the tests
-that cover them are in [doc/design_review.rst](doc/design_review.rst), and
-integration notes in [doc/integration.rst](doc/integration.rst).
-
+that cover them are in [doc/design_review.rst](doc/design_review.rst), the
+testbench, its coverage and mutant figures and its listed misses in
+[doc/verification.rst](doc/verification.rst), and integration notes in
+[doc/integration.rst](doc/integration.rst). Every layout and sign-off run is
+in [runs/README.rst](runs/README.rst).
 
 ## Building and testing
 
@@ -71,9 +94,11 @@ source of a sign-off verdict.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: bench, synthesis and placement of the partition, equivalence, early sign-off of both levels, floorplan and scan targets |
+| `bash .ci/run` | the test command: sign-off's lock, design, bench, coverage and (top) mutant checks, synthesis and placement of the partition with its floorplan and scan targets, equivalence of the placed netlist, early sign-off of both levels |
 | `make synth` | synthesis of both levels |
-| `make pnr-lane_quad` | partition layout through placement |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make pnr-route-lane_quad pnr-views` | partition layout to GDS, with its abstract and one timing view a corner |
+| `make pnr-route-treehopper` | top layout to GDS, with the routed partitions merged |
+| `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, utilization, channels, summed IR drop, flat timing |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each level and the project's own checks (`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`) |
 
 Build products go to `build/`, which may be a link to a cache folder.
