@@ -78,8 +78,8 @@ Bench runs are named by their plusargs (``test=NAME``) in the testbench.
      - serious
      - Feed points along the M9 stripes under each 16 um bump pad, with M8
        and M9 widths set from the workload's power.
-     - sign-off ``ir`` at each level (partition run, 0.935% of its 1%) and
-       ``make ir-sum`` (not yet run on a signed-off top)
+     - sign-off ``ir`` at each level and ``make ir-sum`` in release run r1
+       (0.35% in the partition, 1.61% in the top, 1.96% summed)
    * - 9
      - Counted with the plan's own registers, the pointers loaded at cycle 7.
      - minor
@@ -126,4 +126,4 @@ Bench runs are named by their plusargs (``test=NAME``) in the testbench.
      - A limit of 20 ps for integration (interface section 9), added to the
        uncertainty of every path between the two clocks in the top's
        constraints.
-     - sign-off ``timing`` on the top (not yet run whole)
+     - sign-off ``slack`` and ``clocks`` on the top in release run r1
