@@ -72,4 +72,5 @@ Power and IR drop rest on the SRAMs' estimated power and on their typical
 timing views, and are estimates. Setup moved by 25 ps with no change to
 the logic or the tree, because the grid's new M5 stripes over the SRAMs
 moved the global route of the nets around them. The partition's scan
-shift was run on this layout beside the run (section 5 of the run table).
+shift passed on this layout beside the run (``make scan-shift-lane_quad``:
+4 chains, 0 of 7,671 bits wrong).
