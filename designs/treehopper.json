@@ -18,6 +18,7 @@
     "rtl/top/bus_relay.sv",
     "rtl/top/quad_port.sv",
     "rtl/top/tx_payload.sv",
+    "rtl/top/enable_relay.sv",
     "rtl/top/align_search.sv",
     "rtl/top/rx_reversal.sv",
     "rtl/top/lane_order.sv",

@@ -448,6 +448,11 @@ Writing ``CTRL.ARM`` again, aligned or not, stops the aligned stream
 and starts a new search. Changing ``RX_EN`` during an alignment is not
 supported.
 
+The search reads ``RX_EN`` through a relay stage. A ``LANE_CTRL`` write
+reaches it 3 cycles after the register core executes the write, which is
+before the write's response leaves on the AXI4-Lite port, so a
+``CTRL.ARM`` written after that response is served with the new enables.
+
 6.3 Aligned stream
 ------------------
 

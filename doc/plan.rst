@@ -297,9 +297,11 @@ The strip is about 800 um long, so every signal whose latency is free
 crosses it through flops: the register bus and the records pass a relay
 halfway between the west region and each partition, global register reads
 are gathered in the alignment search and in the west region before one OR,
-lane numbers of lanes 0 and 15 pass the relays, and overflow records pass
-two flops before they stop the reads. ``pay_run``, ``pay_data``, ``aln_arm``,
-``aln_go`` and ``aln_read`` keep equal stage counts to every partition.
+lane numbers of lanes 0 and 15 pass the relays, overflow records pass two
+flops before they stop the reads, and the receive enables pass a relay of
+their own halfway between the west region and the search. ``pay_run``,
+``pay_data``, ``aln_arm``, ``aln_go`` and ``aln_read`` keep equal stage
+counts to every partition.
 
 6 Memories
 ==========

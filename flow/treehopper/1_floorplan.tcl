@@ -244,6 +244,19 @@ set y_low [snap [expr {$band_y + $band / 4}] $row_height $margin_y]
 band_region align_search $low $y_low [expr {$low + $width}] [expr {$y_low + $height}] $members
 puts [format "band: u_align_search, %d cells, %.3f x %.2f um at x %.3f" [llength $members] $width $height $low]
 
+# The receive enables pass their relay halfway between the west region and
+# the search, in the band's relay row, so neither leg spans half the strip.
+set search_low $low
+lassign [flop_area u_enable_relay] area members
+set side [expr {sqrt($area / $region_fill)}]
+set height [snap $side $row_height 0 up]
+set width [snap $side $x_step 0 up]
+set middle [expr {($west_end + $search_low) / 2}]
+set low [snap [expr {$middle - $width / 2}] $x_step $margin_x]
+set y_low [snap [expr {$band_y + $band / 3}] $row_height $margin_y]
+band_region enable_relay $low $y_low [expr {$low + $width}] [expr {$y_low + $height}] $members
+puts [format "band: u_enable_relay, %d cells, %.3f x %.2f um at x %.3f" [llength $members] $width $height $low]
+
 set cell_area [std_cell_area]
 set macro_area 0.0
 foreach inst [concat $quads $payload [list $log_sram]] {

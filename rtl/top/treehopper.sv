@@ -80,6 +80,7 @@ module treehopper (
   logic [15:0]             align_timeout;
   logic [2:0]              align_error_clear;
   logic [15:0]             rx_enable;
+  logic [15:0]             rx_enable_relay;
   logic [2:0]              align_select;
   logic [3:0]              align_lane;
   logic [8:0]              align_rdata;
@@ -411,11 +412,19 @@ module treehopper (
   // Alignment and lane order
   // ---------------------------------------------------------------------------
 
+  // The receive enables cross from the register decode to the search
+  // through a relay of their own, as the register bus does
+  enable_relay u_enable_relay (
+    .clk        (clk),
+    .enable_in  (rx_enable),
+    .enable_out (rx_enable_relay)
+  );
+
   align_search u_align_search (
     .clk           (clk),
     .rst_n         (align_rst_n),
     .arm           (align_arm),
-    .rx_enable     (rx_enable),
+    .rx_enable     (rx_enable_relay),
     .align_timeout (align_timeout),
     .error_clear   (align_error_clear),
     .marker_seen   (port_aln_seen),
