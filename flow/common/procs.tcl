@@ -167,6 +167,16 @@ proc global_route_checked {report {allow 0} {draws 4}} {
 # (scan_en shifts), so that sign-off judges their slews in every mode. The
 # case is lifted while limits are checked and repaired, since the timer
 # gives a held net no edge to judge.
+# Repair after buffering once took out the reset ports' buffers and joined
+# the synchronizers straight to the ports. The data ports' nets are kept as
+# they are from here on, so every port keeps its buffer. Clock ports stay
+# free for their trees.
+proc keep_port_nets {} {
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set_dont_touch [get_nets [get_name $port]]
+  }
+}
+
 proc lift_case_analysis {} {
   global design lifted_cases
   if {[info exists lifted_cases($design)]} {

@@ -30,6 +30,7 @@ global_placement -timing_driven -incremental -density $place_density -random_see
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
 buffer_ports
+keep_port_nets
 repair_design
 
 # ---------------------------------------------------------------------------

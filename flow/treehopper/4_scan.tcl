@@ -12,7 +12,10 @@ set_layer_parasitics
 # ---------------------------------------------------------------------------
 # First placement
 # ---------------------------------------------------------------------------
-global_placement -density $place_density -random_seed 1
+# PLACE_SEED draws another placement of the same netlist, to judge how far
+# a path's slack depends on the draw
+set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
+global_placement -density $place_density -random_seed $place_seed
 
 # ---------------------------------------------------------------------------
 # Chains

@@ -20,23 +20,19 @@ check_constrained
 # the first pass. They are then lifted, and a second pass from those places
 # spreads the cells at their edges, where the global route ended a track
 # over on columns of gcell edges.
-global_placement -timing_driven -skip_initial_place -density $place_density -random_seed 1
+# PLACE_SEED draws another placement of the same netlist, to judge how far
+# a path's slack depends on the draw
+set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
+global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
 remove_regions
-global_placement -timing_driven -incremental -density $place_density -random_seed 1
+global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
 
 # ---------------------------------------------------------------------------
 # Ports and electrical repair
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
 buffer_ports
-
-# The tree stage's timing repair once took out the reset ports' buffers
-# and joined the synchronizers straight to rst_n and aresetn. The data
-# ports' nets are kept as they are from here on, so every port keeps its
-# buffer. The clock ports are left free for their trees.
-foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-  set_dont_touch [get_nets [get_name $port]]
-}
+keep_port_nets
 lift_case_analysis
 repair_design
 read_constraints $::env(SDC)
