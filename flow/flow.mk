@@ -19,18 +19,23 @@ PNR_BLOCKS_lane_quad  :=
 PNR_BLOCKS_treehopper := $(LANE_QUAD_PNR_VIEWS)/lane_quad.lef \
                          $(foreach view,$(PNR_VIEWS),$(LANE_QUAD_PNR_VIEWS)/lane_quad_$(view).lib)
 
-pnr_env = DESIGN=$(1) RUN_DIR=$(PNR_DIR)/$(1) NETLIST=$(NETLIST_$(1)) \
-          SDC=$(PNR_SDC_$(1)) PNR_THREADS=$(PNR_THREADS) BLOCK_VIEWS=$(LANE_QUAD_PNR_VIEWS)
+# A level runs in its own layout folder unless another is given, as for
+# the views of an ECO's layout. $(1) level, $(2) folder, $(3) partition views
+pnr_folder = $(PNR_DIR)/$(or $(2),$(1))
+pnr_env = DESIGN=$(1) RUN_DIR=$(call pnr_folder,$(1),$(2)) NETLIST=$(NETLIST_$(1)) \
+          SDC=$(PNR_SDC_$(1)) PNR_THREADS=$(PNR_THREADS) BLOCK_VIEWS=$(or $(3),$(LANE_QUAD_PNR_VIEWS))
 
 # A level's own script of a stage, else the one both levels share.
 stage_script = $(or $(wildcard flow/$(1)/$(2).tcl),flow/common/$(2).tcl)
 
 # Runs one script of a level into its log; the log's tail shows a failure.
-# $(1) level, $(2) script, $(3) log name, $(4) extra environment
+# $(1) level, $(2) script, $(3) log name, $(4) extra environment, $(5)
+# layout folder, $(6) partition views
 define pnr_run
-	mkdir -p $(PNR_DIR)/$(1)
-	$(call pnr_env,$(1)) $(4) $(PNR) $(call stage_script,$(1),$(2)) > $(PNR_DIR)/$(1)/$(3).log 2>&1 \
-	  || { tail -20 $(PNR_DIR)/$(1)/$(3).log; exit 1; }
+	mkdir -p $(call pnr_folder,$(1),$(5))
+	$(call pnr_env,$(1),$(5),$(6)) $(4) $(PNR) $(call stage_script,$(1),$(2)) \
+	  > $(call pnr_folder,$(1),$(5))/$(3).log 2>&1 \
+	  || { tail -20 $(call pnr_folder,$(1),$(5))/$(3).log; exit 1; }
 endef
 
 # ---------------------------------------------------------------------------
@@ -54,9 +59,9 @@ $(foreach level,lane_quad treehopper,\
     $(eval $(call pnr_stage_rule,$(level),$(word 1,$(call pnr_pair,$(pair))),$(filter-out -,$(word 2,$(call pnr_pair,$(pair))))))))
 
 # The last stage writes the final database, DEF and netlist beside its own.
-# The empty recipes have make take the DEF as remade with that stage.
-$(PNR_DIR)/lane_quad/final.def: $(PNR_DIR)/lane_quad/9_finish.odb ;
-$(PNR_DIR)/treehopper/final.def: $(PNR_DIR)/treehopper/9_finish.odb ;
+# The empty recipes have make take them as remade with that stage.
+$(foreach level,lane_quad treehopper,\
+  $(eval $(PNR_DIR)/$(level)/final.def $(PNR_DIR)/$(level)/final.odb: $(PNR_DIR)/$(level)/9_finish.odb ;))
 
 # ---------------------------------------------------------------------------
 # GDS
@@ -89,21 +94,44 @@ endef
 $(foreach level,lane_quad treehopper,$(eval $(call gds_rule,$(level))))
 
 # ---------------------------------------------------------------------------
-# Partition views
+# Views
 # ---------------------------------------------------------------------------
-# Both come from the routed design. Each timing view is written in a session
-# of its own corner.
-$(LANE_QUAD_PNR_VIEWS)/lane_quad.lef: flow/lane_quad/10_abstract.tcl $(PNR_DIR)/lane_quad/9_finish.odb $(PNR_COMMON)
-	$(call pnr_run,lane_quad,10_abstract,10_abstract)
+# Each level's abstract and timing views come from the final database of a
+# layout folder, into its views/ folder. The closed design's folders are
+# named by level, and an ECO's by level and a suffix (lane_quad_eco). The
+# top's views read the partition views of the same design. Each timing
+# view is written in a session of its own corner.
+VIEW_DESIGNS       := closed eco
+VIEW_SUFFIX_closed :=
+VIEW_SUFFIX_eco    := _eco
 
-$(LANE_QUAD_PNR_VIEWS)/lane_quad_%.lib: flow/lane_quad/11_timing_view.tcl $(PNR_DIR)/lane_quad/9_finish.odb $(PNR_SDC_lane_quad) $(PNR_COMMON)
-	$(call pnr_run,lane_quad,11_timing_view,11_timing_view_$*,VIEW=$*)
+# $(1) layout folder, $(2) level
+view_files = $(PNR_DIR)/$(1)/views/$(2).lef $(foreach view,$(PNR_VIEWS),$(PNR_DIR)/$(1)/views/$(2)_$(view).lib)
+
+# $(1) layout folder, $(2) level, $(3) partition's layout folder
+define view_rules
+$(PNR_DIR)/$(1)/views/$(2).lef: flow/$(2)/10_abstract.tcl $(PNR_DIR)/$(1)/final.odb $(PNR_COMMON) \
+                                $(if $(3),$(call view_files,$(3),lane_quad))
+	$$(call pnr_run,$(2),10_abstract,10_abstract,,$(1),$(if $(3),$(PNR_DIR)/$(3)/views))
+
+$(PNR_DIR)/$(1)/views/$(2)_%.lib: flow/$(2)/11_timing_view.tcl $(PNR_DIR)/$(1)/final.odb $(PNR_SDC_$(2)) \
+                                  $(PNR_COMMON) $(if $(3),$(call view_files,$(3),lane_quad))
+	$$(call pnr_run,$(2),11_timing_view,11_timing_view_$$*,VIEW=$$*,$(1),$(if $(3),$(PNR_DIR)/$(3)/views))
+
+.PHONY: pnr-views-$(1)
+pnr-views-$(1): $(call view_files,$(1),$(2))
+endef
+$(foreach design,$(VIEW_DESIGNS),\
+  $(eval $(call view_rules,lane_quad$(VIEW_SUFFIX_$(design)),lane_quad,))\
+  $(eval $(call view_rules,treehopper$(VIEW_SUFFIX_$(design)),treehopper,lane_quad$(VIEW_SUFFIX_$(design)))))
 
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
 # pnr-LEVEL: through placement; pnr-route-LEVEL: through routing to the
 # final DEF and GDS; pnr-views: the partition's abstract and timing views;
+# pnr-views-FOLDER: the views of one layout folder (lane_quad, treehopper,
+# lane_quad_eco, treehopper_eco);
 # pnr-check-LEVEL: floorplan and scan targets; pnr-early-LEVEL: the sign-off
 # command's early checks on the placed DEF; pnr-picture-LEVEL and
 # pnr-picture-final-LEVEL: pictures of the placed and the routed level;

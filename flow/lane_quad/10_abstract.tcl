@@ -5,7 +5,7 @@
 source flow/common/settings.tcl
 source flow/common/procs.tcl
 
-open_stage 9_finish
+open_stage final
 file mkdir $run_dir/views
 
 # The top routes only M7 over the partition, so every layer that the

@@ -9,7 +9,7 @@ source flow/common/procs.tcl
 # slow corner's clock-to-output and hides hold misses at the top.
 set view $::env(VIEW)
 set tags {slow SS typical TT fast FF}
-open_stage 9_finish [dict get $tags $view]
+open_stage final [dict get $tags $view]
 file mkdir $run_dir/views
 
 # The view is written from the constraints less set_driving_cell, since
