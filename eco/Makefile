@@ -1,7 +1,7 @@
 # ===========================================================================
 # Makefile : late change built and checked on a patched copy
 # ===========================================================================
-# Run from the repository's root: make -f eco/Makefile [all|bench|synth|cost|compare|spec]
+# Run from the repository's root: make -f eco/Makefile [all|designs|bench|synth|cost|compare|spec]
 
 SHELL    := /bin/bash
 ECO      := eco
@@ -22,9 +22,9 @@ PINNED   := $(shell taskset -cp $(ECO_CPUS) $$PPID > /dev/null && echo yes)
 $(if $(PINNED),,$(error cannot pin make to cores $(ECO_CPUS)))
 
 .DEFAULT_GOAL := all
-.PHONY: all src bench synth cost compare spec clean FORCE
+.PHONY: all src designs bench synth cost compare spec clean FORCE
 
-all: bench spec cost compare
+all: designs bench spec cost compare
 
 # ---------------------------------------------------------------------------
 # Sources
@@ -32,7 +32,10 @@ all: bench spec cost compare
 # The frozen sources come from the commit BASE rather than the work tree,
 # so edits in progress elsewhere never reach the copy. The patches must
 # apply without fuzz.
-design_files = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + (d["bench"]["files"] if sys.argv[2] == "bench" else [])))' designs/$(1).json $(2))
+# The file lists come from the design descriptions at BASE too, so that a
+# description being edited in the work tree never names a file the copy
+# lacks.
+design_files = $(shell git show $(BASE):designs/$(1).json | python3 -c 'import json, sys; d = json.load(sys.stdin); print(" ".join(d["files"] + (d["bench"]["files"] if sys.argv[1] == "bench" else [])))' $(2))
 
 # The copy is taken again whenever the trees of rtl/ and tb/ at BASE change
 BASE_TREES := $(shell git rev-parse $(BASE):rtl $(BASE):tb)
@@ -58,12 +61,30 @@ $(PATCHED)/src/.ready: $(ECO)/rtl.patch $(ECO)/tb.patch $(FROZEN)/src/.ready
 src: $(READY)
 
 # ---------------------------------------------------------------------------
+# Design descriptions of the patched copy
+# ---------------------------------------------------------------------------
+# The sign-off configurations of the ECO read these: the descriptions at
+# BASE with every source in the copy and the run eco added to the bench.
+DESIGNS := $(PATCHED)/designs
+
+designs: $(DESIGNS)/lane_quad_eco.json $(DESIGNS)/treehopper_eco.json
+
+$(DESIGNS)/%_eco.json: $(PATCHED)/src/.ready FORCE
+	mkdir -p $(@D)
+	git show $(BASE):designs/$*.json | python3 -c 'import json, sys; \
+	  d = json.load(sys.stdin); copy = lambda f: sys.argv[1] + "/" + f; \
+	  d["files"] = [copy(f) for f in d["files"]]; d["bench"]["files"] = [copy(f) for f in d["bench"]["files"]]; \
+	  d["model"] = copy(d["model"]); d["bench"]["plusargs"] += ["+test=eco"] * ("+test=eco" not in d["bench"]["plusargs"]); \
+	  json.dump(d, sys.stdout, indent=2); print()' $(PATCHED)/src > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ---------------------------------------------------------------------------
 # Testbench
 # ---------------------------------------------------------------------------
 # Every run of the design description, and the run eco
 BENCH_DIR   := $(BUILD)/bench
 BENCH_FILES := $(addprefix $(SRC)/,$(call design_files,treehopper,bench))
-BENCH_RUNS  := $(shell python3 -c 'import json; runs = [a.split("=", 1)[1] for a in json.load(open("designs/lane_quad.json"))["bench"]["plusargs"]]; print(" ".join(runs + ["eco"] * ("eco" not in runs)))')
+BENCH_RUNS  := $(shell git show $(BASE):designs/lane_quad.json | python3 -c 'import json, sys; runs = [a.split("=", 1)[1] for a in json.load(sys.stdin)["bench"]["plusargs"]]; print(" ".join(runs + ["eco"] * ("eco" not in runs)))')
 PERIOD_NS   := 0.889
 
 $(BENCH_DIR)/obj/treehopper_tb: $(READY)

@@ -4,7 +4,7 @@
 # Applied with patch -p1 to a copy of the frozen sources (eco/Makefile).
 
 diff --git a/tb/treehopper_model_pkg.sv b/tb/treehopper_model_pkg.sv
-index a7d6402..858b2f0 100644
+index 0b2fc9f..b2751c3 100644
 --- a/tb/treehopper_model_pkg.sv
 +++ b/tb/treehopper_model_pkg.sv
 @@ -19,6 +19,7 @@ package treehopper_model_pkg;
@@ -23,7 +23,7 @@ index a7d6402..858b2f0 100644
  
    // =========================================================================
    // Types
-@@ -472,6 +474,8 @@ package treehopper_model_pkg;
+@@ -479,6 +481,8 @@ package treehopper_model_pkg;
      bit          block_open;
      bit          in_stream;
      bit          last_eds;
@@ -32,7 +32,7 @@ index a7d6402..858b2f0 100644
      bit [22:0]   lfsr;
      bit [22:0]   alt_lfsr;
      int          data_blocks;
-@@ -512,6 +516,8 @@ package treehopper_model_pkg;
+@@ -519,6 +523,8 @@ package treehopper_model_pkg;
        block_open        = 0;
        in_stream         = 0;
        last_eds          = 0;
@@ -41,15 +41,15 @@ index a7d6402..858b2f0 100644
        lfsr              = '0;
        alt_lfsr          = '0;
        data_blocks       = 0;
-@@ -568,6 +574,7 @@ package treehopper_model_pkg;
-     endfunction
+@@ -575,6 +581,7 @@ package treehopper_model_pkg;
  
      function void open_block(longint cycle, lane_word_t w);
+       if (kind == BLK_SKP && block_open && skp_words > 6) skp_length_error(cycle);
 +      parity_due = (kind == BLK_DATA);
        word       = 0;
        block_open = 1;
        case (w.sync)
-@@ -589,6 +596,7 @@ package treehopper_model_pkg;
+@@ -596,6 +603,7 @@ package treehopper_model_pkg;
              kind        = BLK_SDS;
              in_stream   = 1;
              data_blocks = 0;
@@ -57,14 +57,14 @@ index a7d6402..858b2f0 100644
              skp_ordinal = 0;
            end else if (w.data == WORD_SKP) begin
              kind        = BLK_SKP;
-@@ -637,11 +645,14 @@ package treehopper_model_pkg;
+@@ -646,11 +654,14 @@ package treehopper_model_pkg;
            keep(cycle, w, skp_ordinal);
            skp_start.push_back(cycle);
            skp_ordinal++;
 -        end else if (w.data[7:0] == SYMBOL_SKP_END) begin
 +        end else if (w.data[7:0] == SYMBOL_SKP_END || w.data[7:0] == SYMBOL_SKP_CTL) begin
            add_event(cycle, EV_SKP);
-           if (skp_words > 6) add_event(cycle, EV_SKP_LENGTH, 16'(skp_words));
+           if (skp_words > 6) skp_length_error(cycle);
            received = skp_end_state(w.data);
 -          if (skp_check && received != skp_state) add_event(cycle, EV_SKP_LFSR, received[15:0]);
 +          if (w.data[7:0] == SYMBOL_SKP_END && skp_check && received != skp_state)
@@ -74,7 +74,7 @@ index a7d6402..858b2f0 100644
            keep(cycle, w, -1);
            block_open = 0;
          end else if (w.data != WORD_SKP) begin
-@@ -659,7 +670,8 @@ package treehopper_model_pkg;
+@@ -668,7 +679,8 @@ package treehopper_model_pkg;
  
        case (kind)
          BLK_DATA: begin
@@ -85,10 +85,10 @@ index a7d6402..858b2f0 100644
              data_cycle.push_back(cycle);
              data_word.push_back(plain);
 diff --git a/tb/treehopper_tb.sv b/tb/treehopper_tb.sv
-index e9a4c60..b6c957a 100644
+index 98f455f..bc7e3af 100644
 --- a/tb/treehopper_tb.sv
 +++ b/tb/treehopper_tb.sv
-@@ -929,6 +929,7 @@ module treehopper_tb;
+@@ -923,6 +923,7 @@ module treehopper_tb;
      log_book.offer(cycle_events);
      update_lane_order();
      check_aligned_stream();
@@ -96,7 +96,7 @@ index e9a4c60..b6c957a 100644
    endfunction
  
    always @(negedge clk) begin
-@@ -2128,6 +2129,189 @@ module treehopper_tb;
+@@ -2212,6 +2213,189 @@ module treehopper_tb;
      if (read_data != data) fail($sformatf("read beside a write of 0x%08h returned 0x%08h", data, read_data));
    endtask
  
@@ -286,7 +286,7 @@ index e9a4c60..b6c957a 100644
    // =========================================================================
    // Main
    // =========================================================================
-@@ -2179,6 +2363,7 @@ module treehopper_tb;
+@@ -2265,6 +2449,7 @@ module treehopper_tb;
        "errors":    run_errors();
        "reversal":  run_reversal();
        "registers": run_registers();
