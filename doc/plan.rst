@@ -433,6 +433,9 @@ database, with its outline and pins unchanged.
 11 Size
 =======
 
+11.1 Synthesis
+--------------
+
 The specification estimates 22,000 cells a partition and 15,000 at the top,
 about 103,000 placed. The first synthesis of the full RTL at the slow corner
 gave the following counts (buffers and ties included).
@@ -451,8 +454,44 @@ partition. No setting reaches the estimate, because the counters are not
 the main cost. About 5,000 of a partition's registers are in the deskew
 lanes, mostly the 256 x 3 sync and start flops of each lane with their
 256-to-1 read multiplexers, and 1,400 more are the four 10-word overflow
-queues. The placed total at 3 counters is about 4 x 27,000 + 15,000 =
-123,000 cells before the clock tree and repair, 19% over the estimate.
+queues. The frozen RTL synthesizes to 27,016 cells a partition and 15,365
+at the top (SRAMs not counted), 123,429 in all, 20% over the estimate.
+
+11.2 Placed size
+----------------
+
+The planned size is that of the release layouts: 30,413 cells a partition
+and 35,713 at the top, 157,365 placed cells in all, 53% over the
+specification's estimate. Taps, fillers, SRAMs and the partitions' own
+instances are not counted. Layout adds 33,936 cells to the synthesized
+netlists, as the following table gives by kind.
+
+=======================================  =============  ==============  ==========
+Kind                                     ``lane_quad``  ``treehopper``  Design
+=======================================  =============  ==============  ==========
+synthesized                              27,016         15,365          123,429
+synthesized, taken out by repair         -203           -39             -851
+port buffers                             690            1,783           4,543
+placement buffers                        923            10,012          13,704
+electrical repair at placement           0              1,069           1,069
+clock trees and leveling                 486            415             2,359
+setup repair, buffers and rebuilt gates  321            1,517           2,801
+hold cells                               618            4,451           6,923
+electrical repair on routed wires        0              1,131           1,131
+scan enable tree                         547            1               2,189
+chain end buffers, tie cells             15             8               68
+placed cells                             30,413         35,713          157,365
+=======================================  =============  ==============  ==========
+
+Most of the top's placement buffers lie on the receive reversal, whose wires
+cross the strip, and on the relay legs that carry the payload and register
+traffic to each partition. Its hold cells sit mostly on the PHY pins and
+the partitions' outputs, whose paths cross the partition's timing view
+against budgets counted from the mean clock arrival, and on its scan
+links. The routed repair, the scan enable trees and the top's scan links
+could give back about 3,500 cells, and the placement buffers more, but
+synthesis alone is 20% over the estimate. The derivation and the means of
+recovery are in the run record "Both levels: cells added by layout".
 
 12 RTL freeze
 =============
