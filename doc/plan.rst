@@ -373,33 +373,57 @@ north outputs          0.45           wire to the top flop beside the partition
 8 Floorplan
 ===========
 
-The outline is a strip about five times as long as it is high. The PHY row
-to the south and the trace engine to the north fix its height. The sizes
-below are derived from the first synthesis (section 11).
+The outline is a strip between the SerDes PHY row to the south and the
+trace engine to the north, which fix its height. The floorplan scripts
+derive its regions from the netlists of the frozen RTL (section 11), as the
+following table gives. Places are the lower left corners, in um from the
+die's.
 
-=====================  =============  ========================================
-Region                 Size (um)      Contents
-=====================  =============  ========================================
-West region            120 x 116      AXI4-Lite slave, registers, seed table,
-                                      event log, four ``fakeram_256x128``,
-                                      ``fakeram_256x64``
-Partitions             4 x 110 x 75   ``u_quad0`` to ``u_quad3`` west to
-                                      east, 10 um channels
-North band             480 x 40       reversal and north flops, payload and
-                                      register pipelines, ``align_search``
-=====================  =============  ========================================
+=================  ===================  ==================  ======================================
+Region             Size (um)            Place (um)          Contents
+=================  ===================  ==================  ======================================
+Die                793.584 x 114.75     0, 0                core 1.296 um inside the west and
+                                                            east edges, 1.08 um inside the north
+                                                            and south edges
+West region        132.712 x 112.59     1.296, 1.08         AXI4-Lite slave, registers, seed
+                                                            table, event log and its
+                                                            ``fakeram_256x64``, four
+                                                            ``fakeram_256x128`` in two pairs about
+                                                            a payload channel of 24.624 um
+Partitions         4 x 154.224 x 75.06  144.288, 2.70,      ``u_quad0`` to ``u_quad3`` west to
+                                        pitch 164.592       east, channels of 10.368 um
+Port buffer strip  648.0 x 1.62         144.288, 1.08       PHY port buffers, four rows and the
+                                                            rows' halo
+North band         648.0 x 35.91        144.288, 77.76      reversal and north flops, relays,
+                                                            port flops, ``align_search``
+Port regions       4 x 154.224 x 1.35   over each           ``u_port0`` to ``u_port3``
+                                        partition
+Relay regions      4 x 14.688 x 11.97   144.288 to          ``u_relay0`` to ``u_relay3``, halfway
+                                        391.392, 89.64      between the payload channel and
+                                                            their partition
+Search region      37.152 x 17.955      449.712, 86.67      ``u_align_search``, above the
+                                                            channel between ``u_quad1`` and
+                                                            ``u_quad2``
+=================  ===================  ==================  ======================================
 
-The sizes above are the plan's first estimates. The partition keeps the
-75.06 um height and takes its width from 54% starting utilization of the
-synthesized cells after the scan swap and its four SRAMs. At three counters
-that is 4,868 um2 of cells and 1,124 um2 of SRAMs in a core of 152.1 x 72.9
-um, a die of 154.224 x 75.06 um (11,576 um2). The strip is then 793.584 x
-114.75 um (91,064 um2, 6.9 to 1), with channels of 10.368 um between the
-partitions, a west region of 144.3 um and a north band of 37 um, sized for
-about 900 wires across its middle cut. The derivations and their scripts
-are in the layout flow's own document.
+The port, relay and search regions hold the band's pipeline stages in the
+first placement pass only. The north band is sized for about 900 wires
+across its middle cut.
 
-Inside a partition each lane has a column of 27.5 um in lane order. The
+The partition keeps the 75.06 um height that the strip gives it and takes
+its width from 54% starting utilization of the synthesized cells after the
+scan swap (4,868 um2) and its four SRAMs (1,124 um2). Its core is 152.064 x
+72.9 um and its die 154.224 x 75.06 um (11,576 um2). The strip is then
+793.584 x 114.75 um (91,064 um2), 6.9 to 1 where the specification expects
+a strip about five times as long as it is high. Its height is the
+partitions' 75.06 um with the port buffer strip below them, the north band
+above them and the core margins, since the neighbours leave no more. Its
+length is the west region and four partitions with their channels, and the
+partitions take the width of the netlist's real size (27,016 cells against
+the estimate of 22,000), 154.224 um where the first estimate was 110 um.
+The derivations and their scripts are in the layout flow's own document.
+
+Inside a partition each lane has a column of 38.016 um in lane order. The
 lane's ``fakeregfile_128x64`` (8.36 x 33.6 um, pins on its west edge) stands
 upright at the east side of its column with its pins facing the lane's
 logic. The PHY flops lie along the south edge and the north-port flops along

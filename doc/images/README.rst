@@ -1,0 +1,75 @@
+.. ===========================================================================
+.. README.rst : layout pictures and the layouts they show
+.. ===========================================================================
+
+===============
+Layout pictures
+===============
+
+1 Pictures
+==========
+
+Every picture shows a layout that release run r1 built from commit
+``4a06a18``, the partition's q12 and the top's t17, which r1 rebuilt line
+for line. The following table gives what each picture shows and the DEF it
+was drawn from.
+
+===========================  ==========  ================================================
+Picture                      DEF         Shows
+===========================  ==========  ================================================
+``lane_quad_placed.png``     q12,        the placed partition's outline and its four
+                             5_place     SRAMs, without cells
+``lane_quad_routed.png``     q12, final  the routed partition's M5 and M6 wires
+``treehopper_placed.png``    t17,        the top's outline, the partitions as blocks and
+                             5_place     the payload and log SRAMs, without cells
+``treehopper_routed.png``    t17, final  the routed top's M4 to M7 wires over the
+                                         partitions' blocks
+``treehopper_overview.png``  t17 and     the cells of both levels, the SRAMs of both and
+                             q12, final  the band's placement regions (section 2)
+===========================  ==========  ================================================
+
+The placed and routed pictures are drawn by ``flow/common/picture.tcl``
+through ``make pnr-picture-LEVEL`` and ``make pnr-picture-final-LEVEL``
+(layout flow's document, section 1).
+
+2 Overview
+==========
+
+The overview is 1,200 px wide, 1.51 px a micron, so a cell is drawn by the
+share of each pixel that it covers. The colours are the following.
+
+=============  ============================================================
+Colour         Cells
+=============  ============================================================
+blue           the partition's cells, from its own DEF, in each of the
+               four instances
+green          the top's cells that the synthesized netlist names
+orange         the top's cells that layout added, but hold cells (port
+               buffers, placement and repair buffers, clock trees)
+red            the top's hold cells
+grey           SRAMs of both levels, outlined in black with the partitions
+purple         the placement regions that held the band's relay, port and
+               search flops in the first placement pass
+=============  ============================================================
+
+A colour is at full strength where cells cover half the pixel or more,
+since the band is filled to about 15% and its cells would hardly show
+otherwise. Taps and fillers are left out. The picture shows the partitions'
+cells about their deskew SRAMs, the top's synthesized cells gathered in
+the band along the partitions' north edges and about the relay and search
+regions, the buffers that layout added spread along the whole band and the
+west region, and the PHY pins' hold cells in the strip under the
+partitions.
+
+``scripts/overview_picture.tcl`` draws it, reading the layouts alone and
+changing none of them:
+
+.. code-block:: text
+
+   DEF=build/pnr/treehopper/final.def \
+   BLOCK_DEF=build/pnr/lane_quad/final.def \
+   BLOCK_LEF=build/pnr/lane_quad/views/lane_quad.lef \
+   NETLIST=build/synth/treehopper/synth.v \
+   REGIONS_DEF=build/pnr/treehopper/1_floorplan.def \
+   IMAGE=doc/images/treehopper_overview.png \
+     openroad -exit scripts/overview_picture.tcl
