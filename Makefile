@@ -85,7 +85,7 @@ endef
 FORCE:
 
 $(foreach level,$(LEVELS),$(eval $(call content_rule,synth-$(level),\
-  tools/synth.tcl designs/$(level).json constraints/$(level)_func.sdc $(RTL_$(level)) $(MACRO_LIBS_$(level)))))
+  tools/synth.tcl constraints/$(level)_func.sdc $(RTL_$(level)) $(MACRO_LIBS_$(level)))))
 
 # ---------------------------------------------------------------------------
 # Tools, layout and own checks
@@ -123,23 +123,31 @@ signoff:
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
-# Hand-off views of both levels, from the sign-off runs' own outputs
-HANDOFF := $(BUILD)/handoff
-handoff:
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
-	cp $(PNR_DIR)/treehopper/final.gds $(HANDOFF)/gds/treehopper.gds
-	cp $(PNR_DIR)/lane_quad/final.gds $(HANDOFF)/gds/lane_quad.gds
-	cp $(LANE_QUAD_PNR_VIEWS)/lane_quad.lef $(HANDOFF)/lef/
-	cp $(LANE_QUAD_PNR_VIEWS)/lane_quad_*.lib $(HANDOFF)/lib/
-	for level in $(LEVELS); do \
-	  cp $(BUILD)/signoff/$$level/layout/final.v $(HANDOFF)/netlist/$$level.v || exit 1; \
-	  for spef in $(BUILD)/signoff/$$level/parasitics/*.spef; do \
-	    cp $$spef $(HANDOFF)/spef/$${level}_$$(basename $$spef) || exit 1; \
-	  done; \
-	done
-	cp constraints/*.sdc $(HANDOFF)/sdc/
-	find $(HANDOFF) -type f | sort
+# ---------------------------------------------------------------------------
+# Hand-off
+# ---------------------------------------------------------------------------
+# One folder a design under $(BUILD)/handoff: the closed design, and beside
+# it the ECO once either of its layout folders exists. HANDOFF_DESIGNS can
+# name them instead. The views are made from each final database, and every
+# other input must stand as the layout and sign-off runs left it, or the
+# hand-off fails.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_DESIGNS ?= closed $(if $(wildcard $(PNR_DIR)/lane_quad_eco $(PNR_DIR)/treehopper_eco),eco)
+HANDOFF_THREADS ?= 3
+
+handoff: $(addprefix handoff-,$(HANDOFF_DESIGNS))
+
+.PHONY: $(addprefix handoff-,$(VIEW_DESIGNS))
+$(addprefix handoff-,$(VIEW_DESIGNS)): handoff-%: \
+    $$(call view_files,lane_quad$$(VIEW_SUFFIX_$$*),lane_quad) \
+    $$(call view_files,treehopper$$(VIEW_SUFFIX_$$*),treehopper) \
+    $$(PNR_DIR)/lane_quad$$(VIEW_SUFFIX_$$*)/final.gds $$(PNR_DIR)/treehopper$$(VIEW_SUFFIX_$$*)/final.gds
+	OUTPUT=$(HANDOFF)/$* CHECK_THREADS=$(HANDOFF_THREADS) \
+	  PARTITION_LAYOUT=$(PNR_DIR)/lane_quad$(VIEW_SUFFIX_$*) TOP_LAYOUT=$(PNR_DIR)/treehopper$(VIEW_SUFFIX_$*) \
+	  PARTITION_SIGNOFF=$(HANDOFF_SIGNOFF)/lane_quad$(VIEW_SUFFIX_$*) \
+	  TOP_SIGNOFF=$(HANDOFF_SIGNOFF)/treehopper$(VIEW_SUFFIX_$*) \
+	  scripts/handoff.sh $*
 
 .PHONY: clean-synth
 clean-synth:

@@ -87,3 +87,17 @@ ir-sum:
 # Setup and hold across both levels with extracted parasitics
 flat-timing:
 	scripts/flat_timing.sh
+
+# ---------------------------------------------------------------------------
+# Analysis
+# ---------------------------------------------------------------------------
+# Setup slack of the receive enables' legs in a placed top (ENABLE_RUN: its
+# layout folder), for the placement record of the enable relay
+ENABLE_RUN ?= $(CHECK_PNR)/treehopper
+.PHONY: enable-paths
+enable-paths:
+	RUN_DIR=$(ENABLE_RUN) SDC=constraints/treehopper_func.sdc DESIGN=treehopper \
+	  BLOCK_VIEWS=$(CHECK_PNR)/lane_quad/views PNR_THREADS=1 \
+	  $(PNR) scripts/enable_paths.tcl > $(ENABLE_RUN)/enable_paths.log 2>&1 \
+	  || { tail -5 $(ENABLE_RUN)/enable_paths.log; exit 1; }
+	grep "^enable_paths:" $(ENABLE_RUN)/enable_paths.log

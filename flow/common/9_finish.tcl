@@ -28,8 +28,8 @@ report_corner_timing $run_dir/9_finish.before
 # limits, is repaired on the routed database: cells are sized and buffered,
 # placed legally, and their nets routed again.
 lift_case_analysis
-if {![timing_met] || ![limits_met]} {
-  repair_on_routes $routed_setup_margin $routed_hold_margin $platform_dir/rcx_patterns.rules $route_iterations
+if {![timing_met $routed_setup_margin($design)] || ![limits_met]} {
+  repair_on_routes $routed_setup_margin($design) $routed_hold_margin $platform_dir/rcx_patterns.rules $route_iterations
 }
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]

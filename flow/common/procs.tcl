@@ -191,10 +191,10 @@ proc limits_met {} {
   return [expr {[string trim $text] eq ""}]
 }
 
-proc timing_met {} {
+proc timing_met {{setup_margin 0}} {
   global session_corners
   foreach corner $session_corners {
-    if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} {
+    if {[worst_slack -max -corner $corner] < $setup_margin || [worst_slack -min -corner $corner] < 0} {
       return 0
     }
   }

@@ -212,9 +212,13 @@ set hold_margin(lane_quad)   10
 set hold_margin(treehopper)  5
 set hold_buffer_percent      20
 
-# On extracted wires the routed design is repaired to these margins.
-set routed_setup_margin 2
-set routed_hold_margin  5
+# On extracted wires the routed design is repaired to these margins. The
+# sign-off extraction read the top's worst path (a reversal input crossing
+# the strip) 6 ps worse than the router's own in layout t18, so the top
+# repairs setup up to 15 ps.
+set routed_setup_margin(lane_quad)  2
+set routed_setup_margin(treehopper) 15
+set routed_hold_margin              5
 
 # Hold repair may use the kit's delay cells, which the bar on weak cells
 # above keeps out. They take about a fifth less area than buffers.
