@@ -88,7 +88,26 @@ router had read at +3.3 ps:
        u_rx_reversal.trc_data[8]$_DFF_P_/D; 1 of 12477 endpoints miss
 
 The top's finish stage now repairs setup on the extracted wires up to a
-margin of 15 ps (2 ps before), which t19 takes. The partition keeps 2 ps.
+margin of 15 ps (2 ps before). The partition keeps 2 ps. Layout t19 is
+t18 with that margin: the router read setup +24.6 ps and hold +10.5 ps
+after its repair, and the same sign-off checks, with placement, routing
+and grid added, all passed (run ``so_t19``, 1,193 s):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   figures: ... setup_slack_ns=0.02035 hold_slack_ns=0.010339 timed_endpoints=27364
+
+=======  ====================  ====================  ===================
+Layout   Router setup (ps)     Sign-off setup (ps)   Sign-off hold (ps)
+=======  ====================  ====================  ===================
+t17      +34.6                 +52.6                 +10.1
+t18      +3.3                  -2.5                  not read
+t19      +24.6                 +20.4                 +10.3
+=======  ====================  ====================  ===================
+
+t17 is release run r1's top, on the netlist before the fix and the
+partitions of q12.
 
 5 Not checked
 =============
