@@ -6,73 +6,228 @@
 Treehopper-PCS integration notes
 ================================
 
-1 Hand-off views
+1 Block
+=======
+
+Treehopper-PCS is handed over as the hard block ``treehopper``, an outline
+of 793.584 x 114.75 um that places the hardened partition ``lane_quad``
+(154.224 x 75.06 um) four times as ``u_quad0`` to ``u_quad3``. The block
+routes on M1 to M7 and carries its supply on M9, so the chip routes over
+none of it. The PHY row abuts the south edge and the trace engine the north
+edge, and AXI4-Lite, reset and scan sit on the west edge.
+
+2 Hand-off views
 ================
 
-Treehopper-PCS is handed over as a hard block. The following views are collected
-by ``make handoff`` from the layout and sign-off runs, into
-``build/handoff``. The top's own abstract and timing views are not written
-yet.
+2.1 Files
+---------
 
-==================  =========================================================
-View                Contents
-==================  =========================================================
-GDS                 flat layout of ``treehopper`` with the four partitions
-LEF                 abstracts of ``treehopper`` and ``lane_quad``
-Liberty             timing views of both levels at SS, TT and FF
-Netlist             final Verilog netlists of both levels
-SPEF                extracted parasitics of both levels
-SDC                 constraints of both modes at both levels
-==================  =========================================================
+``make handoff`` writes one folder a design under ``build/handoff/``:
+``closed`` for the signed-off design and ``eco`` for the design after the
+late change. The ECO's folder is written beside the closed one as soon as
+either of its layout folders (``build/pnr/lane_quad_eco`` or
+``build/pnr/treehopper_eco``) exists, and every input of it must then be
+present. ``HANDOFF_DESIGNS`` names the designs instead
+(``make handoff HANDOFF_DESIGNS=closed``). Each folder contains the files
+in the following table, where ``LEVEL`` is ``lane_quad`` or ``treehopper``.
 
-The SRAM macros have only typical timing views in the kit, so every timing
-figure that depends on them is an estimate and is derated by 10%.
+==============================  ==========  =================  ===========================================
+File                            Level       Corner or mode     Made by
+==============================  ==========  =================  ===========================================
+``lef/LEVEL.lef``               each        none               the router, abstract of the final database
+                                                               (``flow/LEVEL/10_abstract.tcl``)
+``lib/LEVEL_slow.lib``          each        SS, 0.63 V, 100 C  the router, timing model on extracted wires
+                                                               (``flow/LEVEL/11_timing_view.tcl``)
+``lib/LEVEL_typical.lib``       each        TT, 0.70 V, 25 C   as above
+``lib/LEVEL_fast.lib``          each        FF, 0.77 V, 0 C    as above
+``netlist/LEVEL.v``             each        none               the sign-off command, from the final DEF
+``netlist/LEVEL.pg.v``          each        none               as above, with supply pins
+``spef/LEVEL_slow.spef``        each        SS                 the sign-off command's extraction
+``spef/LEVEL_typical.spef``     each        TT                 as above
+``spef/LEVEL_fast.spef``        each        FF                 as above
+``sdc/LEVEL_func.sdc``          each        functional         ``constraints/``
+``sdc/LEVEL_shift.sdc``         each        scan shift         ``constraints/``
+``gds/treehopper.gds``          top         none               KLayout, the final DEF with the routed
+                                                               partition's GDS merged
+``gds/treehopper_flat.gds.gz``  top, flat   none               KLayout, ``scripts/handoff_gds.py``,
+                                                               then gzip
+``gds.txt``                     top         none               as above, the checks of section 2.2
+``timing/MODE_CORNER.*``        both, flat  func and shift at  OpenSTA, ``scripts/flat_timing.sh``
+                                            SS and FF
+``timing.txt``                  both, flat  all four           as above, the verdict
+``MANIFEST``                    none        none               ``scripts/handoff.sh``, generated
+==============================  ==========  =================  ===========================================
 
-2 Clocks
+The netlists and SPEF files are the sign-off command's, so they and the
+flat timing reports describe the layout that was signed off. The kit's
+extraction rules have one RC corner, so the three SPEF files of a level
+hold the same parasitics. ``MANIFEST`` gives the SHA-256 of every other
+file in the folder, and ``sha256sum -c MANIFEST`` checks them there.
+
+2.2 Checks
+----------
+
+The hand-off makes the views from each level's final database with the
+flow's own rules. It then fails, and writes no ``MANIFEST``, on any of the
+following:
+
+* an input that is missing or empty;
+* a level whose sign-off run read a DEF other than its layout folder's
+  ``final.def``;
+* a timing view whose library is not written at its corner's supply;
+* a top GDS that does not place the partition as many times as the
+  netlist does, or whose partition cell differs from the partition's own
+  GDS in the number of shapes on any layer;
+* flat timing with negative setup or hold slack in either mode at SS or FF.
+
+2.3 Caveats
+-----------
+
+The kit has no layout of its SRAMs. Their cells are empty in
+``treehopper.gds``, where they are still placed, and they leave nothing in
+the flat GDS. The SRAMs also have typical timing views alone, so every
+timing figure through them is an estimate, judged with a 10% derate.
+
+The timing views model the functional mode, with ``scan_en`` and
+``test_mode`` at 0. They are written from the constraints less
+``set_driving_cell``, because a driving cell on the clock port would count
+into every arc. The router leaves exceptions with ``-to`` out of a model,
+so the top's view keeps the setup check on ``scan_out`` that the functional
+constraints drop. The view is tighter there, never looser. The area in a
+timing view is the cell area, and the outline is the LEF's.
+
+The constraints place the port budgets at the mean clock arrival of the
+routed tree through the sign-off command's SDC helper
+(``/opt/signoff/sdc.tcl``, ``at_mean_arrival``). A chip timer without the
+helper must count the budgets from the insertion delays of section 3.
+
+3 Clocks
 ========
 
-``clk`` (1.125 GHz) and ``aclk`` (562.5 MHz) must come from one source:
-``aclk`` is ``clk`` divided by two, and each rising edge of ``aclk`` falls on
-a rising edge of ``clk``. The register bridge between the two domains is
-timed as synchronous, with no synchronizer on its data, so the skew between
-the two clocks at the block's pins must stay within 20 ps in either
-direction. The block's constraints add these 20 ps to the uncertainty of
-every path between the two clocks, and the chip's clock tree must meet the
-same bound.
+The block has two clocks, which must come from one source. Their figures
+are given in the following table. The insertion delays are the clock tree
+paths of the closed design's top timing views, from the pin to the
+earliest and the latest register, at an input transition of 0 ps.
 
-``clk`` enters on the south edge in the channel between ``u_quad1`` and
-``u_quad2``, and ``aclk`` on the west edge. In the shift mode every clock
-runs at 100 MHz.
+========  =========  ==========  =============  =============  =============
+Clock     Frequency  Pin         Insertion, SS  Insertion, TT  Insertion, FF
+========  =========  ==========  =============  =============  =============
+``clk``   1.125 GHz  south edge  322 to 418 ps  249 to 317 ps  209 to 262 ps
+``aclk``  562.5 MHz  west edge   455 to 472 ps  338 to 350 ps  270 to 279 ps
+========  =========  ==========  =============  =============  =============
 
-3 Resets and modes
+``clk`` enters in the channel between ``u_quad1`` and ``u_quad2``. ``aclk``
+is ``clk`` divided by two at the clock source, and each rising edge of
+``aclk`` falls on a rising edge of ``clk``. The register bridge between the
+two domains is timed as synchronous, with no synchronizer on its data, so
+the skew between the two clocks at the block's pins must stay within 20 ps
+in either direction (Treehopper-PCS interface, section 9). The block's
+constraints add these 20 ps to the uncertainty of every path between the
+two clocks (47 ps for setup, 28 ps for hold), and the chip's clock tree
+must meet the same bound. Inside the block ``aclk`` is delayed until its
+registers' mean arrival meets that of the ``clk`` registers that exchange
+data with them, which is why its insertion is the longer. In the shift mode
+every clock runs at 100 MHz.
+
+4 Resets and modes
 ==================
 
 ``rst_n`` and ``aresetn`` are asynchronous, active low, and synchronized
 inside the block. Either may be asserted alone. In the functional mode
-``scan_en`` and ``test_mode`` must be held low. For scan shift both are high
-and the 21 chains run between ``scan_in`` and ``scan_out``: bits 0 to 15
-are the partitions' chains (four a partition, in partition order), bits 16
-to 19 the top's ``clk`` chains and bit 20 its ``aclk`` chain.
+``scan_en`` and ``test_mode`` must be held low. For scan shift both are
+high and the 21 chains run between ``scan_in`` and ``scan_out``. Bits 0 to
+15 are the partitions' chains (four a partition, in partition order), bits
+16 to 19 the top's ``clk`` chains and bit 20 its ``aclk`` chain.
 
-4 Port timing
+5 Port timing
 =============
 
-The block's ports are budgeted from the clock's mean arrival at its port
-registers as follows, with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load.
+The block's ports are budgeted as in the following table. A budget is the
+largest input or output delay that the chip may take outside the pin,
+counted from the clock's mean arrival at the block's port registers. Every
+minimum delay is 0, every input is driven by a ``BUFx4_ASAP7_75t_R`` and
+every output drives 4 fF.
 
-==================  =================  ==========================================
-Ports               Budget (ns)        Neighbour
-==================  =================  ==========================================
-``phy_*``           0.35               SerDes PHY row, abutting on the south edge
-``trc_*``           0.40               trace engine on the north edge
-``axi_*``           0.90 (``aclk``)    host bridge across the die
-==================  =================  ==========================================
+==================  ===========  ========  ==========================================
+Ports               Budget (ns)  Clock     Neighbour
+==================  ===========  ========  ==========================================
+``phy_*``           0.35         ``clk``   SerDes PHY row, abutting on the south edge
+``trc_*``           0.40         ``clk``   trace engine on the north edge
+``axi_*``           0.90         ``aclk``  host bridge across the die
+``scan_in[19:0]``,  0.90         ``clk``   tester, west edge
+``scan_out[19:0]``
+``scan_in[20]``,    0.90         ``aclk``  tester, west edge
+``scan_out[20]``
+==================  ===========  ========  ==========================================
 
-5 Power
+The partition's own budgets, which only the
+top's nets see, are 0.35 ns at its PHY ports and 0.45 ns at every other
+port, as one set for all four instances.
+
+6 Power
 =======
 
-The supply pins of ``treehopper`` are its M9 stripes. The static IR drop
-within the block is held to 2% of the supply at the top level and 1% inside
-each partition, fed from bump sites 50 um apart on each rail along the M9
-stripes. The chip's grid above M9 must keep its own share within the 3% per
-rail that the specification allows in total.
+The supply pins of ``treehopper`` are ``VDD`` and ``VSS`` on M9, stripes
+2 um wide that span the height of the block. Each rail has a column of
+three stripes 5 um apart every 50 um, and the two rails' columns are offset
+by 25 um. The IR analysis feeds every stripe under 16 um bump pads in two
+rows 50 um apart, centred at y = 32.4 um and y = 82.4 um, so the chip's
+bumps must stand at those sites. ``signoff/treehopper_bumps.toml`` lists
+them point by point.
+
+The static IR drop within the block is shared between the levels as in the
+following table, whose figures come from release run r1. Power and drop
+rest on the SRAMs' estimated power, so they are estimates. The block draws
+200.1 mW at TT in the workload run.
+
+======================  =====  =======  =======
+Level                   Limit  VDD, r1  VSS, r1
+======================  =====  =======  =======
+``lane_quad``, inside   1%     0.31%    0.35%
+``treehopper``, inside  2%     1.39%    1.61%
+summed                  3%     1.70%    1.96%
+======================  =====  =======  =======
+
+The drop of the chip's own grid and bumps up to these sites is not part of
+these figures.
+
+7 Results
+=========
+
+The closed design's hand-off was made from the build products of release
+run r1 (layouts q12 and t17, sign-off runs s5 and ts6), taken as built,
+with the views of both levels written again from their final databases.
+The partition's abstract and timing views came out as in r1, line for line
+but for the line that names the writing tool. Every check of section 2.2
+passed, and flat timing gave the figures in the following table.
+
+=====  ======  ===========  ==========
+Mode   Corner  Setup WNS    Hold WNS
+=====  ======  ===========  ==========
+func   SS      +48.2 ps     +27.2 ps
+func   FF      +252.5 ps    +9.9 ps
+shift  SS      +7,154.0 ps  +29.2 ps
+shift  FF      +8,153.7 ps  +8.5 ps
+=====  ======  ===========  ==========
+
+The folder holds 42 files in 1.7 GB. The whole target took 19 minutes on
+three threads, in the steps of the following table.
+
+=====================================  ========
+Step                                   Time
+=====================================  ========
+views of both levels, three corners    1.7 min
+copies and input checks                under 1 s
+GDS checks and flattening              2 min
+compression of the flat GDS            2 min
+flat timing, four sessions             13 min
+=====================================  ========
+
+Each check was also seen to fail on a bad input: a missing SPEF, a
+sign-off folder whose DEF is another layout's, a partition layout rebuilt
+after its sign-off run, a fast view written at the slow corner, a
+partition GDS one shape short on one layer, a count of three placements,
+and a truncated partition netlist, on which flat timing gave no result.
+The ECO's hand-off has not been run, since the top had no ECO layout yet.
+Asked for it without one, ``make handoff`` stops at the missing final
+database of ``build/pnr/treehopper_eco``.
