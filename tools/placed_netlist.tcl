@@ -36,10 +36,14 @@ write_verilog -remove_cells $physical $::env(NETLIST)
 # Copy for the equivalence check
 # ---------------------------------------------------------------------------
 # The scan outputs carry the chains that layout stitched, where the RTL ties
-# them low, so the copy loses those ports. Their drivers stay on wires.
+# them low, so the copy loses those ports. Their drivers stay on wires. The
+# layout keeps port nets from repair with dont_touch, which the copy lifts.
 set cut 0
 foreach bterm [$block getBTerms] {
   if {[string match $::env(CUT_PORTS) [$bterm getName]]} {
+    if {[$bterm getNet] ne "NULL"} {
+      [$bterm getNet] setDoNotTouch 0
+    }
     odb::dbBTerm_destroy $bterm
     incr cut
   }

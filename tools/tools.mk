@@ -33,6 +33,7 @@ EQUIV_RESET_treehopper        := rst_n: 0, aresetn: 0
 EQUIV_CONSTANTS_treehopper    := scan_en: 0, test_mode: 0
 EQUIV_CONTROL_RULE_treehopper := off
 EQUIV_BUDGET_S                := 900
+comma                         := ,
 EQUIV_THREADS                 := 4
 
 # Layout sizes and buffers with every flavour, so a placed netlist is read
@@ -48,14 +49,18 @@ EQUIV_PLACED_LIBS := $(foreach vt,RVT LVT SLVT,\
 # One job: the flat reference of the RTL, the netlist in in/netlist.v, the
 # synthesis stages as hints. $(1) level, $(2) job folder, $(3) further
 # reference options. The recipe before it leaves in/netlist.v and libs.txt.
+# A target may name other stages (EQUIV_STAGES) and a second set beside them
+# (EQUIV_MORE_STAGES), as an ECO does.
 define equiv_job
 	set -e; \
 	dir=$$(realpath $(BUILD)/equiv)/$(2); \
 	$(GATESYN) ref --top $(1) $$(sed 's/^/--lib /' $$dir/libs.txt) \
 	  $(addprefix --blackbox ,$(BLACK_BOXES_$(1))) $(3) --findings $$dir/in/findings.txt \
 	  -o $$dir/in/ref.v $(RTL_$(1)) > $$dir/ref.log 2>&1 || { tail -20 $$dir/ref.log; exit 1; }; \
-	cp -r $(BUILD)/synth/$(1)/stages $$dir/in/stages; \
+	cp -r $(or $(EQUIV_STAGES),$(BUILD)/synth/$(1)/stages) $$dir/in/stages; \
+	$(if $(EQUIV_MORE_STAGES),cp -r $(EQUIV_MORE_STAGES) $$dir/in/more_stages;) \
 	sed -e "s|@TOP@|$(1)|" \
+	    -e "s|@HINTS@|'in/stages'$(if $(EQUIV_MORE_STAGES),$(comma) 'in/more_stages')|" \
 	    -e "s|@LIBS@|$$(sed "s/.*/'&'/" $$dir/libs.txt | paste -sd, -)|" \
 	    -e "s|@CLOCKS@|$(EQUIV_CLOCKS_$(1))|" \
 	    -e "s|@RESET@|$(EQUIV_RESET_$(1))|" \
