@@ -2,6 +2,8 @@
 # eco.mk : late change laid out on the closed lane quad
 # ===========================================================================
 
+include tools/eco.mk
+
 ECO_CLOSED  := $(PNR_DIR)/lane_quad
 ECO_LAYOUT  := $(PNR_DIR)/lane_quad_eco
 ECO_THREADS ?= 4
@@ -48,6 +50,8 @@ $(eval $(call gds_rule,lane_quad_eco))
 # layout rules already give the views of every layout folder, theirs stand.
 ECO_VIEWS := $(ECO_LAYOUT)/views/lane_quad.lef $(foreach view,$(PNR_VIEWS),$(ECO_LAYOUT)/views/lane_quad_$(view).lib)
 
+$(ECO_VIEWS): PNR_THREADS := $(ECO_THREADS)
+
 ifeq ($(filter eco,$(VIEW_DESIGNS)),)
 $(ECO_LAYOUT)/views/lane_quad.lef: flow/lane_quad/10_abstract.tcl $(ECO_LAYOUT)/9_finish.odb $(PNR_COMMON)
 	$(call eco_run,flow/lane_quad/10_abstract.tcl,10_abstract)
@@ -62,7 +66,7 @@ endif
 # ---------------------------------------------------------------------------
 # The abstract must equal the closed one, since the top keeps its outline
 # and pins; only the lines that name the writing tool may differ.
-.PHONY: eco-lane_quad eco-abstract-lane_quad eco-placement-lane_quad eco-scan-shift-lane_quad
+.PHONY: eco-lane_quad eco-abstract-lane_quad eco-placement-lane_quad eco-placement-cases eco-scan-shift-lane_quad
 
 eco-abstract-lane_quad: $(ECO_LAYOUT)/views/lane_quad.lef | $(ECO_CLOSED)/views/lane_quad.lef
 	diff <(grep -v "generated-by" $(ECO_CLOSED)/views/lane_quad.lef) \
@@ -73,9 +77,102 @@ eco-abstract-lane_quad: $(ECO_LAYOUT)/views/lane_quad.lef | $(ECO_CLOSED)/views/
 eco-placement-lane_quad: $(ECO_LAYOUT)/final.def | $(ECO_CLOSED)/final.def
 	python3 scripts/placement_kept.py $(ECO_CLOSED)/final.def $(ECO_LAYOUT)/final.def $(ECO_KEPT_PCT)
 
+# The share must read 100% for a layout against itself and fail for one
+# with two of its twenty cells moved.
+eco-placement-cases:
+	python3 scripts/placement_kept.py tests/cases/placement_start.def tests/cases/placement_start.def $(ECO_KEPT_PCT)
+	! python3 scripts/placement_kept.py tests/cases/placement_start.def tests/cases/placement_moved.def $(ECO_KEPT_PCT)
+
 eco-scan-shift-lane_quad: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/scan_chains.txt
 	LAYOUT=$(ECO_LAYOUT)/final.def WORK=$(CHECK_DIR)/scan/lane_quad_eco \
 	  scripts/scan_shift.sh lane_quad $(call sim_netlist,$(CHECK_DIR)/scan/lane_quad_eco/files.f,scan_shift_tb)
 
 # eco-lane_quad: the ECO layout to GDS with its views, and the checks above
 eco-lane_quad: $(ECO_LAYOUT)/final.gds $(ECO_VIEWS) eco-abstract-lane_quad eco-placement-lane_quad
+
+# ---------------------------------------------------------------------------
+# Top
+# ---------------------------------------------------------------------------
+# The partition keeps its abstract, so the top keeps its closed layout. It
+# is timed again with the partition's new views, and its GDS is merged
+# again with the partition's new GDS.
+TOP_CLOSED := $(PNR_DIR)/treehopper
+TOP_ECO    := $(PNR_DIR)/treehopper_eco
+
+$(TOP_ECO)/final.def $(TOP_ECO)/final.odb $(TOP_ECO)/final.v: $(TOP_ECO)/%: $(TOP_CLOSED)/%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_ECO)/9_retime.pass: flow/treehopper_eco/9_retime.tcl $(TOP_CLOSED)/final.odb $(ECO_VIEWS) \
+                          $(PNR_SDC_treehopper) $(PNR_COMMON)
+	mkdir -p $(@D)
+	DESIGN=treehopper RUN_DIR=$(TOP_ECO) CLOSED_DIR=$(TOP_CLOSED) SDC=$(PNR_SDC_treehopper) \
+	  PNR_THREADS=$(ECO_THREADS) BLOCK_VIEWS=$(ECO_LAYOUT)/views \
+	  $(PNR) flow/treehopper_eco/9_retime.tcl > $(TOP_ECO)/9_retime.log 2>&1 \
+	  || { tail -20 $(TOP_ECO)/9_retime.log; exit 1; }
+	grep "^timing:\|^retime:" $(TOP_ECO)/9_retime.log
+	touch $@
+
+GDS_ALLOW_EMPTY_treehopper_eco := $(GDS_ALLOW_EMPTY_treehopper)
+GDS_LEFS_treehopper_eco        := $(filter-out $(LANE_QUAD_PNR_VIEWS)/lane_quad.lef,$(GDS_LEFS_treehopper)) \
+                                  $(ECO_LAYOUT)/views/lane_quad.lef
+GDS_BLOCKS_treehopper_eco      := $(ECO_LAYOUT)/final.gds
+$(eval $(call gds_rule,treehopper_eco))
+
+# ---------------------------------------------------------------------------
+# Whole ECO design
+# ---------------------------------------------------------------------------
+# eco-copy: the patched copy's sources, design descriptions and synthesis;
+# eco-treehopper: the top's GDS and timing; eco: both levels from the
+# closed databases, the sign-off command on each, and the project's own
+# checks on the ECO design. A miss fails the target once all have run.
+.PHONY: eco eco-copy eco-treehopper eco-checks signoff-lane_quad_eco signoff-treehopper_eco \
+        eco-scan-shift-treehopper eco-flat-timing eco-ir-sum eco-slvt eco-xcheck
+
+eco-copy:
+	$(MAKE) -f eco/Makefile designs synth
+
+eco-treehopper: $(TOP_ECO)/final.gds $(TOP_ECO)/9_retime.pass
+
+signoff-lane_quad_eco: eco-copy eco-lane_quad
+	$(SIGNOFF) run signoff/lane_quad_eco.toml $(SIGNOFF_FLAGS)
+
+signoff-treehopper_eco: eco-copy eco-treehopper
+	$(SIGNOFF) run signoff/treehopper_eco.toml $(SIGNOFF_FLAGS)
+
+eco-scan-shift-treehopper: $(TOP_ECO)/final.def $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/scan_chains.txt
+	LAYOUT=$(TOP_ECO)/final.def PARTITION_LAYOUT=$(ECO_LAYOUT)/final.def WORK=$(CHECK_DIR)/scan/treehopper_eco \
+	  scripts/scan_shift.sh treehopper $(call sim_netlist,$(CHECK_DIR)/scan/treehopper_eco/files.f,scan_shift_tb)
+
+eco-flat-timing:
+	TOP_DIR=$(BUILD)/signoff/treehopper_eco PARTITION_DIR=$(BUILD)/signoff/lane_quad_eco \
+	  WORK=$(CHECK_DIR)/flat_eco scripts/flat_timing.sh
+
+eco-ir-sum:
+	tclsh scripts/ir_drop_sum.tcl $(IR_DROP_LIMIT_PCT) \
+	  $(BUILD)/signoff/lane_quad_eco/report.json $(BUILD)/signoff/treehopper_eco/report.json
+
+eco-slvt: $(ECO_LAYOUT)/final.def $(TOP_ECO)/final.def
+	tclsh scripts/slvt_share.tcl lane_quad $(SLVT_LIMIT_PCT) $(ECO_LAYOUT)/final.def
+	tclsh scripts/slvt_share.tcl treehopper $(SLVT_LIMIT_PCT) $(TOP_ECO)/final.def $(ECO_LAYOUT)/final.def
+
+# Four-state reset on the patched RTL and on the top's netlist with the
+# patched partition's
+ECO_TOP_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                  build/eco/designs/treehopper_eco.json)
+
+eco-xcheck:
+	RTL_FILES="$(ECO_TOP_FILES)" scripts/xcheck.sh rtl $(CHECK_DIR)/xcheck/rtl_eco \
+	  $(call sim_rtl,$(CHECK_DIR)/xcheck/rtl_eco/files.f,xcheck_tb)
+	NETLISTS="$(BUILD)/synth/treehopper/synth.v build/eco/synth/lane_quad/synth.v" \
+	  scripts/xcheck.sh netlist $(CHECK_DIR)/xcheck/netlist_eco \
+	  $(call sim_netlist,$(CHECK_DIR)/xcheck/netlist_eco/files.f,xcheck_tb)
+
+eco-checks: eco-xcheck eco-placement-cases eco-scan-shift-lane_quad eco-scan-shift-treehopper eco-flat-timing eco-ir-sum eco-slvt
+
+eco:
+	status=0; \
+	$(MAKE) signoff-lane_quad_eco || status=1; \
+	$(MAKE) signoff-treehopper_eco || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
+	exit $$status

@@ -84,7 +84,7 @@ proc eco_connect {iterm net} {
 }
 
 # A new cell of the given base name (AND2x2) with its inputs joined; its
-# output drives a new net of the cell's name, which is returned.
+# output drives a new net of the cell's name and _out, which is returned.
 proc eco_cell {base name inputs} {
   global eco_new_insts eco_cell_count
   set master [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
@@ -99,7 +99,7 @@ proc eco_cell {base name inputs} {
     }
     eco_connect $iterm $net
   }
-  set out [odb::dbNet_create [block] $name]
+  set out [odb::dbNet_create [block] ${name}_out]
   eco_connect [eco_output_iterm $inst] $out
   lappend eco_new_insts $inst
   incr eco_cell_count
