@@ -692,7 +692,7 @@ proc eco_write_chains {file records} {
   puts $output "# chain scan_in scan_out clock position instance"
   set chain ""
   foreach record $records {
-    lassign $record name scan_in scan_out clock position instance
+    lassign $record name scan_in scan_out clock old_position instance
     if {$name ne $chain} {
       set chain $name
       set position 0
