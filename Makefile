@@ -100,7 +100,8 @@ include flow/lane_quad_eco/eco.mk
 # ---------------------------------------------------------------------------
 # ci: the continuous-integration steps. signoff: every level from the
 # netlist to GDS, then the sign-off command on each level and the project's
-# own checks; a miss fails the target once all have run.
+# own checks, and the late change's ECO on the new databases; a miss fails
+# the target once all have run.
 .PHONY: ci signoff signoff-lane_quad signoff-treehopper handoff
 
 ci:
@@ -121,6 +122,7 @@ signoff:
 	$(MAKE) signoff-lane_quad || status=1; \
 	$(MAKE) signoff-treehopper || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) eco || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
