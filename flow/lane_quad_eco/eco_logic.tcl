@@ -10,7 +10,6 @@
 set eco_new_insts {}
 set eco_touched_nets [dict create]
 set eco_removed_insts {}
-set eco_cell_count 0
 
 # ---------------------------------------------------------------------------
 # Netlist queries
@@ -86,7 +85,7 @@ proc eco_connect {iterm net} {
 # A new cell of the given base name (AND2x2) with its inputs joined; its
 # output drives a new net of the cell's name and _out, which is returned.
 proc eco_cell {base name inputs} {
-  global eco_new_insts eco_cell_count
+  global eco_new_insts
   set master [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
   if {$master eq "NULL"} {
     error "no cell $base"
@@ -102,7 +101,6 @@ proc eco_cell {base name inputs} {
   set out [odb::dbNet_create [block] ${name}_out]
   eco_connect [eco_output_iterm $inst] $out
   lappend eco_new_insts $inst
-  incr eco_cell_count
   return $out
 }
 
@@ -186,7 +184,7 @@ proc eco_reset_net {x y} {
 proc eco_receive_checker {lane} {
   set rx "g_lane\[$lane\].u_rx"
   set p eco_rx${lane}
-  foreach i {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31} {
+  for {set i 0} {$i < 32} {incr i} {
     set q($i) [eco_qn "$rx.word_data\[$i\]"]
   }
   set q_valid [eco_qn $rx.word_valid]
@@ -324,7 +322,6 @@ proc eco_receive_checker {lane} {
     eco_connect [$flop findITerm D] $d
     eco_connect [$flop findITerm QN] $qn
     lappend ::eco_new_insts $flop
-    incr ::eco_cell_count
     lappend flops $flop
   }
   return $flops
