@@ -15,6 +15,23 @@ lane_quad,setup_slack_ns,0.048193
 lane_quad,synth_cells,27016
 lane_quad,timed_endpoints,32710
 lane_quad,wire_length_um,218947
+lane_quad_eco,bench_align_load_cycles,3
+lane_quad_eco,bench_rx_block_gbps,576
+lane_quad_eco,bench_rx_latency_cycles,8
+lane_quad_eco,bench_tx_block_gbps,576
+lane_quad_eco,cell_area_um2,5277.1
+lane_quad_eco,cells_disturbed,4
+lane_quad_eco,core_area_um2,11085.5
+lane_quad_eco,die_area_um2,11576.1
+lane_quad_eco,excepted_endpoints,0
+lane_quad_eco,exceptions,2
+lane_quad_eco,hold_slack_ns,0.010096
+lane_quad_eco,period_ns,0.889
+lane_quad_eco,power_mw,39.0176
+lane_quad_eco,setup_slack_ns,0.012415
+lane_quad_eco,synth_cells,27112
+lane_quad_eco,timed_endpoints,32750
+lane_quad_eco,wire_length_um,223934
 treehopper,bench_align_load_cycles,3
 treehopper,bench_rx_block_gbps,576
 treehopper,bench_rx_latency_cycles,8
