@@ -523,8 +523,17 @@ recovery are in the run record "Both levels: cells added by layout".
 The RTL is frozen at commit ``4d6204b``, the seed fix that the reset run
 of the partition's third sign-off asked for. Both levels are laid out and
 judged by the sign-off command on it, and the outline of section 8 joins
-the limits as a goal.
-A later change to ``rtl/`` or ``designs/`` needs a reason from a report, a
-review finding or a failing test, which its commit names. The late change
-of section 10 is made as an ECO on the frozen design, with its RTL and
-testbench changes as patches.
+the limits as a goal. A later change to ``rtl/`` or ``designs/`` needs a
+reason from a report, a review finding or a failing test, which its commit
+names. The late change of section 10 is made as an ECO on the frozen
+design, with its RTL and testbench changes as patches.
+
+The following table lists the changes to ``rtl/`` since the freeze.
+
+==========  =====================================  ==========================
+Commit      Change                                 Reason
+==========  =====================================  ==========================
+``8279c85`` receive enables pass a relay stage     review finding R1 (section
+            (``enable_relay``) on their way to     5.6 broken by
+            the alignment search                   ``u_reg_core.rx_enable``)
+==========  =====================================  ==========================
