@@ -530,10 +530,10 @@ design, with its RTL and testbench changes as patches.
 
 The following table lists the changes to ``rtl/`` since the freeze.
 
-==========  =====================================  ==========================
-Commit      Change                                 Reason
-==========  =====================================  ==========================
-``8279c85`` receive enables pass a relay stage     review finding R1 (section
-            (``enable_relay``) on their way to     5.6 broken by
-            the alignment search                   ``u_reg_core.rx_enable``)
-==========  =====================================  ==========================
+============  ===================================  ===============================
+Commit        Change                               Reason
+============  ===================================  ===============================
+``8279c85``   receive enables pass a relay stage   review finding R1: the long-wire
+              (``enable_relay``) on their way to   rule of section 5.6 was broken
+              the alignment search                 by ``u_reg_core.rx_enable``
+============  ===================================  ===============================
