@@ -127,3 +127,28 @@ Bench runs are named by their plusargs (``test=NAME``) in the testbench.
        uncertainty of every path between the two clocks in the top's
        constraints.
      - sign-off ``slack`` and ``clocks`` on the top in release run r1
+
+The review of the first release's hand-off found one more case, in the
+layout of the top level.
+
+.. list-table:: Cases from the review of release r1
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``u_reg_core.rx_enable`` is written from the register decode in the
+       west region and read in the alignment search some 320 um east, in
+       one cycle. It set the top's worst placement path in four layouts
+       (-27.5 to -80 ps), which only repair after the tree closed.
+     - minor
+     - The enables pass a relay stage held to its own region halfway to the
+       search. A ``LANE_CTRL`` write reaches the search 3 cycles after the
+       register core executes it, before the write's response (interface
+       section 6.2).
+     - placement record ``treehopper_enable_relay`` (three seeds before and
+       after); ``test=registers`` and every run that aligns
