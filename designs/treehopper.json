@@ -69,7 +69,8 @@
       "+test=resets",
       "+test=errors",
       "+test=reversal",
-      "+test=registers"
+      "+test=registers",
+      "+test=host"
     ]
   },
   "spec": "doc/plan.rst",
