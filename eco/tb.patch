@@ -4,7 +4,7 @@
 # Applied with patch -p1 to a copy of the frozen sources (eco/Makefile).
 
 diff --git a/tb/treehopper_model_pkg.sv b/tb/treehopper_model_pkg.sv
-index 0b2fc9f..b2751c3 100644
+index 576bfee..8862b9e 100644
 --- a/tb/treehopper_model_pkg.sv
 +++ b/tb/treehopper_model_pkg.sv
 @@ -19,6 +19,7 @@ package treehopper_model_pkg;
@@ -23,7 +23,7 @@ index 0b2fc9f..b2751c3 100644
  
    // =========================================================================
    // Types
-@@ -479,6 +481,8 @@ package treehopper_model_pkg;
+@@ -501,6 +503,8 @@ package treehopper_model_pkg;
      bit          block_open;
      bit          in_stream;
      bit          last_eds;
@@ -32,7 +32,7 @@ index 0b2fc9f..b2751c3 100644
      bit [22:0]   lfsr;
      bit [22:0]   alt_lfsr;
      int          data_blocks;
-@@ -519,6 +523,8 @@ package treehopper_model_pkg;
+@@ -541,6 +545,8 @@ package treehopper_model_pkg;
        block_open        = 0;
        in_stream         = 0;
        last_eds          = 0;
@@ -41,7 +41,7 @@ index 0b2fc9f..b2751c3 100644
        lfsr              = '0;
        alt_lfsr          = '0;
        data_blocks       = 0;
-@@ -575,6 +581,7 @@ package treehopper_model_pkg;
+@@ -597,6 +603,7 @@ package treehopper_model_pkg;
  
      function void open_block(longint cycle, lane_word_t w);
        if (kind == BLK_SKP && block_open && skp_words > 6) skp_length_error(cycle);
@@ -49,7 +49,7 @@ index 0b2fc9f..b2751c3 100644
        word       = 0;
        block_open = 1;
        case (w.sync)
-@@ -596,6 +603,7 @@ package treehopper_model_pkg;
+@@ -618,6 +625,7 @@ package treehopper_model_pkg;
              kind        = BLK_SDS;
              in_stream   = 1;
              data_blocks = 0;
@@ -57,7 +57,7 @@ index 0b2fc9f..b2751c3 100644
              skp_ordinal = 0;
            end else if (w.data == WORD_SKP) begin
              kind        = BLK_SKP;
-@@ -646,11 +654,14 @@ package treehopper_model_pkg;
+@@ -668,11 +676,14 @@ package treehopper_model_pkg;
            keep(cycle, w, skp_ordinal);
            skp_start.push_back(cycle);
            skp_ordinal++;
@@ -74,7 +74,7 @@ index 0b2fc9f..b2751c3 100644
            keep(cycle, w, -1);
            block_open = 0;
          end else if (w.data != WORD_SKP) begin
-@@ -668,7 +679,8 @@ package treehopper_model_pkg;
+@@ -690,7 +701,8 @@ package treehopper_model_pkg;
  
        case (kind)
          BLK_DATA: begin
@@ -85,10 +85,10 @@ index 0b2fc9f..b2751c3 100644
              data_cycle.push_back(cycle);
              data_word.push_back(plain);
 diff --git a/tb/treehopper_tb.sv b/tb/treehopper_tb.sv
-index 98f455f..bc7e3af 100644
+index a977b59..ada3f19 100644
 --- a/tb/treehopper_tb.sv
 +++ b/tb/treehopper_tb.sv
-@@ -923,6 +923,7 @@ module treehopper_tb;
+@@ -1070,6 +1070,7 @@ module treehopper_tb;
      log_book.offer(cycle_events);
      update_lane_order();
      check_aligned_stream();
@@ -96,7 +96,7 @@ index 98f455f..bc7e3af 100644
    endfunction
  
    always @(negedge clk) begin
-@@ -2212,6 +2213,189 @@ module treehopper_tb;
+@@ -2744,6 +2745,189 @@ module treehopper_tb;
      if (read_data != data) fail($sformatf("read beside a write of 0x%08h returned 0x%08h", data, read_data));
    endtask
  
@@ -286,10 +286,10 @@ index 98f455f..bc7e3af 100644
    // =========================================================================
    // Main
    // =========================================================================
-@@ -2265,6 +2449,7 @@ module treehopper_tb;
-       "errors":    run_errors();
+@@ -2798,6 +2982,7 @@ module treehopper_tb;
        "reversal":  run_reversal();
        "registers": run_registers();
+       "host":      run_host();
 +      "eco":       run_eco();
        default:     fail($sformatf("unknown run '%s'", test));
      endcase
