@@ -25,8 +25,9 @@ endef
 # ---------------------------------------------------------------------------
 # The edits enter the closed database at global route, and the flow's own
 # finish stage repairs, fills and writes the final database.
+# The closed chain record comes with the closed database's scan stage.
 $(ECO_LAYOUT)/7_eco.odb: flow/lane_quad_eco/7_eco.tcl flow/lane_quad_eco/eco_logic.tcl \
-                         $(ECO_CLOSED)/9_finish.odb $(ECO_CLOSED)/scan_chains.txt $(PNR_COMMON)
+                         $(ECO_CLOSED)/9_finish.odb $(PNR_COMMON)
 	$(call eco_run,flow/lane_quad_eco/7_eco.tcl,7_eco)
 
 $(ECO_LAYOUT)/8_droute.odb: flow/lane_quad_eco/8_droute.tcl $(ECO_LAYOUT)/7_eco.odb $(PNR_COMMON)
@@ -99,9 +100,11 @@ eco-lane_quad: $(ECO_LAYOUT)/final.gds $(ECO_VIEWS) eco-abstract-lane_quad eco-p
 TOP_CLOSED := $(PNR_DIR)/treehopper
 TOP_ECO    := $(PNR_DIR)/treehopper_eco
 
-$(TOP_ECO)/final.def $(TOP_ECO)/final.odb $(TOP_ECO)/final.v: $(TOP_ECO)/%: $(TOP_CLOSED)/%
+# The closed top's finish stage writes these beside its database.
+$(TOP_ECO)/final.def $(TOP_ECO)/final.odb $(TOP_ECO)/final.v $(TOP_ECO)/scan_chains.txt: $(TOP_ECO)/%: \
+    $(TOP_CLOSED)/9_finish.odb
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(TOP_CLOSED)/$* $@
 
 $(TOP_ECO)/9_retime.pass: flow/treehopper_eco/9_retime.tcl $(TOP_CLOSED)/final.odb $(ECO_VIEWS) \
                           $(PNR_SDC_treehopper) $(PNR_COMMON)
@@ -123,9 +126,10 @@ $(eval $(call gds_rule,treehopper_eco))
 # Whole ECO design
 # ---------------------------------------------------------------------------
 # eco-copy: the patched copy's sources, design descriptions and synthesis;
-# eco-treehopper: the top's GDS and timing; eco: both levels from the
-# closed databases, the sign-off command on each, and the project's own
-# checks on the ECO design. A miss fails the target once all have run.
+# eco-treehopper: the top's GDS and timing; eco-checks: the equivalence
+# check and the project's own checks on the ECO design; eco: both levels
+# from the closed databases, the sign-off command on each, and eco-checks.
+# A miss fails the target once all have run.
 .PHONY: eco eco-copy eco-treehopper eco-checks signoff-lane_quad_eco signoff-treehopper_eco \
         eco-scan-shift-treehopper eco-flat-timing eco-ir-sum eco-slvt eco-xcheck
 
@@ -140,7 +144,8 @@ signoff-lane_quad_eco: eco-copy eco-lane_quad
 signoff-treehopper_eco: eco-copy eco-treehopper
 	$(SIGNOFF) run signoff/treehopper_eco.toml $(SIGNOFF_FLAGS)
 
-eco-scan-shift-treehopper: $(TOP_ECO)/final.def $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/scan_chains.txt
+eco-scan-shift-treehopper: $(TOP_ECO)/final.def $(TOP_ECO)/scan_chains.txt $(ECO_LAYOUT)/final.def \
+                           $(ECO_LAYOUT)/scan_chains.txt
 	LAYOUT=$(TOP_ECO)/final.def PARTITION_LAYOUT=$(ECO_LAYOUT)/final.def WORK=$(CHECK_DIR)/scan/treehopper_eco \
 	  scripts/scan_shift.sh treehopper $(call sim_netlist,$(CHECK_DIR)/scan/treehopper_eco/files.f,scan_shift_tb)
 
@@ -159,16 +164,19 @@ eco-slvt: $(ECO_LAYOUT)/final.def $(TOP_ECO)/final.def
 # Four-state reset on the patched RTL and on the top's netlist with the
 # patched partition's
 ECO_TOP_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-                  build/eco/designs/treehopper_eco.json)
+                  $(ECO_COPY)/designs/treehopper_eco.json)
 
-eco-xcheck:
+$(ECO_COPY)/designs/treehopper_eco.json:
+	$(MAKE) -f eco/Makefile designs
+
+eco-xcheck: $(ECO_COPY)/designs/treehopper_eco.json
 	RTL_FILES="$(ECO_TOP_FILES)" scripts/xcheck.sh rtl $(CHECK_DIR)/xcheck/rtl_eco \
 	  $(call sim_rtl,$(CHECK_DIR)/xcheck/rtl_eco/files.f,xcheck_tb)
-	NETLISTS="$(BUILD)/synth/treehopper/synth.v build/eco/synth/lane_quad/synth.v" \
+	NETLISTS="$(BUILD)/synth/treehopper/synth.v $(ECO_COPY)/synth/lane_quad/synth.v" \
 	  scripts/xcheck.sh netlist $(CHECK_DIR)/xcheck/netlist_eco \
 	  $(call sim_netlist,$(CHECK_DIR)/xcheck/netlist_eco/files.f,xcheck_tb)
 
-eco-checks: eco-xcheck eco-placement-cases eco-scan-shift-lane_quad eco-scan-shift-treehopper eco-flat-timing eco-ir-sum eco-slvt
+eco-checks: equiv-lane_quad_eco eco-xcheck eco-placement-cases eco-scan-shift-lane_quad eco-scan-shift-treehopper eco-flat-timing eco-ir-sum eco-slvt
 
 eco:
 	status=0; \
