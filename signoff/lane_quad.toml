@@ -119,3 +119,58 @@ reason = "layout swaps the flops for scan flops and stitches the four chains; th
 what   = "unread_input"
 names  = ["reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the widest lane register holds 23 bits (a seed), so the register slave keeps only reg_wdata[22:0]; the bus is 32 bits wide for the top's other targets"
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+# Each patch undoes one fix of the design review in the partition's RTL, and
+# the bench run named must fail on it.
+
+# Case S1, first-half copy of the deskew buffer
+[[fault]]
+name    = "deskew_copy_unused"
+patch   = "tests/faults/deskew_copy_unused.patch"
+fails   = "bench:run/test=gaps"
+release = true
+
+# Finding 6, overflow queue of 10 words
+[[fault]]
+name    = "overflow_queue_short"
+patch   = "tests/faults/overflow_queue_short.patch"
+fails   = "bench:run/test=limit"
+release = true
+
+# Finding 4, SKP stored as two words
+[[fault]]
+name    = "skp_stored_whole"
+patch   = "tests/faults/skp_stored_whole.patch"
+fails   = "bench:run/test=skp"
+release = true
+
+# Finding 4, block starts on dsk_start
+[[fault]]
+name    = "block_start_dropped"
+patch   = "tests/faults/block_start_dropped.patch"
+fails   = "bench:run/test=skp"
+release = true
+
+# Case S2, lane number through ALT_SEED
+[[fault]]
+name    = "lane_number_main_seed"
+patch   = "tests/faults/lane_number_main_seed.patch"
+fails   = "bench:run/test=reversal"
+release = true
+
+# Finding 5, EDS before every SKP
+[[fault]]
+name    = "skp_without_eds"
+patch   = "tests/faults/skp_without_eds.patch"
+fails   = "bench:run/test=workload"
+release = true
+
+# Finding 5, event 11 for a missing EDS
+[[fault]]
+name    = "framing_unchecked"
+patch   = "tests/faults/framing_unchecked.patch"
+fails   = "bench:run/test=errors"
+release = true
