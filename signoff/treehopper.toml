@@ -152,3 +152,99 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "layout swaps the flops for scan flops and stitches the chains; the RTL ties scan_out low"
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+# Each patch undoes one fix of the design review in the top's RTL, and the
+# bench run named must fail on it.
+
+# Finding 1, one top register on aln_go and aln_read
+[[fault]]
+name    = "read_second_register"
+patch   = "tests/faults/read_second_register.patch"
+fails   = "bench:run/test=workload"
+release = true
+
+# Finding 3, quiet window before the arm
+[[fault]]
+name    = "arm_without_quiet"
+patch   = "tests/faults/arm_without_quiet.patch"
+fails   = "bench:run/test=arm"
+release = true
+
+# Finding 3, SKP interval error
+[[fault]]
+name    = "interval_unchecked"
+patch   = "tests/faults/interval_unchecked.patch"
+fails   = "bench:run/test=limit"
+release = true
+
+# Case S3, arm cancelled by a SKP in the port round trip
+[[fault]]
+name    = "arm_not_cancelled"
+patch   = "tests/faults/arm_not_cancelled.patch"
+fails   = "bench:run/test=arm"
+release = true
+
+# Case S2, ALT_SEED from the mirror lane
+[[fault]]
+name    = "alt_seed_not_mirrored"
+patch   = "tests/faults/alt_seed_not_mirrored.patch"
+fails   = "bench:run/test=reversal"
+release = true
+
+# Finding 7, ready outputs low during a core reset
+[[fault]]
+name    = "ready_in_core_reset"
+patch   = "tests/faults/ready_in_core_reset.patch"
+fails   = "bench:run/test=resets"
+release = true
+
+# Finding 7, SLVERR for a transfer caught by a core reset
+[[fault]]
+name    = "core_reset_no_slverr"
+patch   = "tests/faults/core_reset_no_slverr.patch"
+fails   = "bench:run/test=resets"
+release = true
+
+# Finding 7, response dropped after an AXI4-Lite reset
+[[fault]]
+name    = "stale_response_kept"
+patch   = "tests/faults/stale_response_kept.patch"
+fails   = "bench:run/test=resets"
+release = true
+
+# Finding 7, request tag
+[[fault]]
+name    = "response_tag_ignored"
+patch   = "tests/faults/response_tag_ignored.patch"
+fails   = "bench:run/test=resets"
+release = true
+
+# Finding 7, each reset synchronized
+[[fault]]
+name    = "reset_sync_bypassed"
+patch   = "tests/faults/reset_sync_bypassed.patch"
+fails   = "bench:run/test=resets"
+release = true
+
+# Seeds kept over a reset of one domain
+[[fault]]
+name    = "seeds_reset_by_core"
+patch   = "tests/faults/seeds_reset_by_core.patch"
+fails   = "bench:run/test=resets"
+release = true
+
+# Equal stage counts to every partition
+[[fault]]
+name    = "payload_stage_skipped"
+patch   = "tests/faults/payload_stage_skipped.patch"
+fails   = "bench:run/test=workload"
+release = true
+
+[[fault]]
+name    = "reset_stage_skipped"
+patch   = "tests/faults/reset_stage_skipped.patch"
+fails   = "bench:run/test=resets"
+release = true
