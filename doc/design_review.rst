@@ -72,7 +72,7 @@ Bench runs are named by their plusargs (``test=NAME``) in the testbench.
      - Each reset is synchronized into the other domain, ready outputs stay
        low during either reset, SLVERR for a transfer caught by a core
        reset, and a request tag.
-     - ``test=resets``
+     - ``test=resets``, ``test=host`` (each reset with a response held)
    * - 8
      - One IR feed point a bump at 50 um gives about 2.5% in the top.
      - serious
@@ -118,7 +118,8 @@ Bench runs are named by their plusargs (``test=NAME``) in the testbench.
      - Every SKP start is reported. A report that reaches the search within
        the port-flop round trip after the arm cancels it, and the search
        waits for another quiet window.
-     - ``test=arm``
+     - ``test=arm``: SKPs that end gaps of 252 and 255 quiet cycles, with
+       a lane group at a skew of 257
    * - S4
      - Skew between ``clk`` and ``aclk`` at the pins has no budget, though
        the bridge is timed as synchronous.
@@ -151,4 +152,5 @@ layout of the top level.
        register core executes it, before the write's response (interface
        section 6.2).
      - placement record ``treehopper_enable_relay`` (three seeds before and
-       after); ``test=registers`` and every run that aligns
+       after); ``test=arm`` (``RX_EN`` set and cleared, ``CTRL.ARM`` in the
+       first ``aclk`` cycle after the response) and every run that aligns

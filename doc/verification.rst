@@ -35,6 +35,8 @@ The bench checks the following in every cycle of every run:
   cycle in which every enabled lane holds a word 8 cycles old
 * the choice of the marker SKP against the quiet window after the arm
 * no unknown bit on ``phy_tx_*``, ``trc_*`` or an AXI4-Lite response
+* every AXI4-Lite response that the host has not yet taken, which must
+  stay valid and unchanged until it is taken or ``aresetn`` drops it
 
 Registers, counters, signatures, skews and log records are read back over
 AXI4-Lite at the points named in section 2.
@@ -42,7 +44,7 @@ AXI4-Lite at the points named in section 2.
 2 Runs
 ======
 
-The bench has ten runs of 8,800 to 28,600 cycles each. The following
+The bench has eleven runs of 960 to 42,000 cycles each. The following
 table lists what each run drives and what it checks beyond the per-cycle
 checks of section 1.
 
@@ -60,8 +62,11 @@ checks of section 1.
        latest lane, read pointer load time, skews, counters, signatures,
        ``LOG_PTR``
    * - ``skew``
-     - loop-back with all 16 start delays different, 0 to 255 cycles
-     - skews, signatures, three event selections
+     - loop-back with all 16 start delays different, 0 to 255 cycles, then
+       a stop 30 cycles after the first lane started, which finds 13 lanes
+       in their start delays
+     - skews, signatures, three event selections, one stop cycle that
+       explains every lane, the lanes in their delays idle at once
    * - ``gaps``
      - link partner with ``valid`` gaps of 1 to 16 cycles between blocks,
        gaps inside data blocks and SKPs, SKPs of 4 to 6 words on the latest
@@ -78,15 +83,27 @@ checks of section 1.
      - each ``ALIGN_ERROR`` cause alone and its timing, overflow status,
        counts and records of the overflowing lanes alone, no loss at 260
    * - ``arm``
-     - arms at 20 points across the SKP interval, loop-back with skew
-     - marker choice and skews after every arm
+     - arms at 20 points across the SKP interval, loop-back with skew;
+       SKPs that end gaps of 252 and 255 quiet cycles, with a third lane
+       group at a skew of 257; lanes 35 cycles apart, which leave no quiet
+       window, with one lane's interval cut to 404 cycles after the arm;
+       lane 9's ``RX_EN`` set with the response just before one of its
+       SKPs and later cleared, each time with ``CTRL.ARM`` written in the
+       first ``aclk`` cycle after the response
+     - marker choice and skews after every arm; the arm withdrawn in the
+       gap (no marker left, search still waiting) and the alignment on the
+       SKP after the next quiet window; ``ALIGN_ERROR`` bit 2 alone while
+       waiting, not before the short interval ends; the newly enabled lane's
+       SKP counted in the quiet window; no wait for the disabled lane
    * - ``resets``
      - ``aresetn`` alone right after a read was taken and while a read waits
        in the core for the seed loader, ``rst_n`` alone during a read and
-       during a write, traffic in progress
+       during a write, traffic in progress; data blocks and SKPs from the
+       link partner after the core reset and before any EIEOS
      - ready outputs low during each reset, SLVERR for a transfer caught by
        a core reset, no stale response after an AXI4-Lite reset, first access
-       taken on the third ``aclk`` edge, reset values, seeds kept
+       taken on the third ``aclk`` edge, reset values, seeds kept,
+       signatures from the descramblers' all-zero state
    * - ``errors``
      - every event kind on every lane from the link partner: illegal sync
        headers, ordered sets one bit from a known kind, bad and long SKPs,
@@ -97,34 +114,52 @@ checks of section 1.
        records in the log as they are written and after the wrap,
        ``LOG_LOST``, ``LOG_DROPPED``, read-only log window
    * - ``reversal``
-     - training sets scrambled with neither seed or with a broken identifier,
-       a reversed partner, transmit reversal looped back, the override
-     - lane numbers, ``STATUS.REVERSED``, seeds and alternate seeds after
-       each change, stream and signatures with reversal
+     - a TS1 with the mirror lane's number cut short after 1 to 3 words by a
+       data block whose words 1 to 3 descramble to the identifier, training
+       sets scrambled with neither seed or with a broken identifier, a
+       reversed partner, transmit reversal looped back, the override
+     - lane numbers, none from a training set cut short,
+       ``STATUS.REVERSED``, seeds and alternate seeds after each change,
+       stream and signatures with reversal
    * - ``registers``
      - every read-write field, refused accesses, a write and a read in one
        cycle, payload writes while stopped and while running, reversal and
        arm during traffic
      - reset values, SLVERR cases, write first, payload read-modify-write,
        every counter cleared by its own write, ``TIME_LO`` and ``TIME_HI``
+   * - ``host``
+     - write and read responses held by the host for 60 and about 100 ``aclk``
+       cycles with a read, a write and a second read queued behind them; a
+       write and a read of one register offered together behind a held
+       write response; ``aresetn`` with both responses held; ``rst_n`` with
+       a write response held and with a read response held
+     - held responses unchanged until taken, order and values of the queued
+       requests, both responses dropped by the AXI4-Lite reset with the
+       write done, held responses kept through a core reset, a read or a
+       write in the first cycle after each reset taken on the third
+       ``aclk`` edge
 
 3 Results
 =========
 
 The figures below come from the sign-off command's function checks, run
-with ``--only`` on the bench of commit ``be8a15a``. The top level was run as
-``signoff run signoff/treehopper.toml --only bench,gatesim,coverage,mutants``
-into ``build/h12/final_top``, and the partition as
-``signoff run signoff/lane_quad.toml --only gatesim,coverage,mutants`` into
-``build/h12/final_lq``. Each folder holds its ``report.json``, the
-uncovered lines and ``mutants/mutants.csv``.
+with ``--only`` on the bench of commit ``7672904`` and the RTL of commit
+``8279c85``. Each level was run as
+``signoff run signoff/NAME.toml --only design,bench,coverage`` and as
+``signoff run signoff/NAME.toml --only mutants``, into
+``build/h_tb4/so_top_bench`` and ``build/h_tb4/so_top_mut`` for the top and
+``build/h_tb4/so_lq_bench`` and ``build/h_tb4/so_lq_mut`` for the
+partition. Each folder holds its ``report.json``, the uncovered lines and
+``mutants/mutants.csv``.
 
-3.1 Bench and gate-level runs
------------------------------
+3.1 Bench runs
+--------------
 
-Every run passes in RTL simulation (13.3 s of CPU for all ten) and, at
-both levels, on the synthesized and final netlists from three random start
-states and from all ones. The workload run gives the following figures.
+Every run passes in RTL simulation, in 21.5 s of CPU for all eleven. The
+netlist runs were not repeated with this bench. The last of them, in
+release run r1 on the bench of commit ``be8a15a``, passed at both levels
+on the synthesized and final netlists from three random start states and
+from all ones. The workload run gives the following figures.
 
 =============================  ==============  ==============
 Figure                         Measured        Target
@@ -138,15 +173,19 @@ Figure                         Measured        Target
 3.2 Coverage
 ------------
 
-All ten runs together reach the following line and branch coverage of the
-RTL, against the bar of 90% for each.
+All eleven runs together reach the following line and branch coverage of
+the RTL, against the bar of 90% for each.
 
-=============  ===========  ==============
-Level          Lines        Branches
-=============  ===========  ==============
-top            98.9%        97.7%
-partition      98.9%        97.1%
-=============  ===========  ==============
+=============  =======================  =======================
+Level          Lines                    Branches
+=============  =======================  =======================
+top            99.4% (1,262 of 1,270)   98.6% (557 of 565)
+partition      99.3% (544 of 548)       97.5% (237 of 243)
+=============  =======================  =======================
+
+The bench of commit ``be8a15a`` reached 98.9% of lines and 97.7% of
+branches at the top, and 98.9% and 97.1% in the partition, on the RTL
+before the receive-enable relay.
 
 3.3 Mutants
 -----------
@@ -154,21 +193,23 @@ partition      98.9%        97.1%
 The mutant check draws 30 mutants over all modules and 20 more in control
 logic at each level, from a fixed seed. At the partition level the mutants
 lie in ``u_quad0``, run in place in the top. The table gives the mutants
-caught before and after the present bench, against the bars of 26 of 30
-and 14 of 20.
+caught with the bench before and after the present runs, on the same
+draws, against the bars of 26 of 30 and 14 of 20.
 
 ===================  ==============  ==============
 Level                All modules     Control logic
 ===================  ==============  ==============
-top, before          27 of 30        17 of 20
-top, now             28 of 30        19 of 20
-partition, before    27 of 30        15 of 20
-partition, now       28 of 30        18 of 20
+top, before          28 of 30        19 of 20
+top, now             29 of 30        19 of 20
+partition, before    28 of 30        18 of 20
+partition, now       28 of 30        19 of 20
 ===================  ==============  ==============
 
-The "before" figures are those of the same draws with the bench of commit
-``a7394fa`` (runs into ``build/h12/mut_top`` and ``build/h12/mut_lq``), on the
-same RTL. The mutants caught by the new stimulus are listed below.
+The "before" figures are those of the bench of commit ``b53a684``, run the
+same way into ``build/h_tb4/old_top_mut`` and ``build/h_tb4/old_lq_mut``.
+A mutant that a proof shows to change no output is replaced by the check,
+one at the top and two in the partition. The mutants caught by the new
+stimulus are listed below.
 
 .. list-table:: Mutants caught by the present bench
    :header-rows: 1
@@ -178,27 +219,15 @@ same RTL. The mutants caught by the new stimulus are listed below.
      - Change
      - Run
      - Stimulus that shows it
-   * - top, 29
-     - bit 11 of a SKP LFSR error's detail stuck at 0 (lane 9)
-     - ``errors``
-     - SKP 0 with a set state, its records read back before the log wraps
-   * - top, 93
-     - the core side never drops a response after an AXI4-Lite reset
+   * - top, 25
+     - bit 6 of the reset value of lane 10's descrambler
      - ``resets``
-     - the reset while a read waits in the core, next request with the same
-       tag
-   * - top, 96
-     - overflow flagged with no word arriving at a full queue (lane 11)
-     - ``limit``
-     - skew of 260 with the early lanes' gaps where the reads stop
-   * - partition, 29
-     - bit 19 ignored in the SDS compare (lane 1)
-     - ``errors``
-     - second ordered set one bit from a known kind, bit 16 places on
-   * - partition, 100, 101, 103
-     - a counter's clear decode stuck at 0 (lanes 0 and 2)
-     - ``registers``
-     - every counter cleared after it has counted
+     - data blocks and SKPs after a core reset and before any EIEOS
+   * - partition, 96
+     - training-set identifier check running on blocks of every kind but SKP
+     - ``reversal``
+     - a TS1 cut short by a data block whose words 1 to 3 descramble to
+       the identifier
 
 4 Listed misses and weaknesses
 ==============================
@@ -207,10 +236,9 @@ same RTL. The mutants caught by the new stimulus are listed below.
 ---------------------
 
 The following mutants of the fixed draws survive the bench. Each changes
-nothing that a run of reasonable length can show at the pins, changes only
-behaviour that the interface document leaves open, or needs a stream that
-the link partner of the bench cannot yet send. The numbers are
-those of the mutant check at each level.
+nothing that a run of reasonable length can show at the pins, or only
+behaviour that the pins cannot reach. The numbers are those of the mutant
+check at each level.
 
 .. list-table:: Surviving mutants and their reasons
    :header-rows: 1
@@ -226,12 +254,6 @@ those of the mutant check at each level.
        difference only at an entry written in the same cycle, which the
        buffer does not allow (plan section 4.3), so a zero-delay simulation
        cannot show it. Timing sign-off judges the clock pin.
-   * - top, 24
-     - bit 6 of the reset value of lane 10's descrambler
-     - Until the present commit the interface gave the descrambler's load
-       after each EIEOS but not its state after reset. It now states the
-       all-zero state that the model assumes, but no run yet receives data
-       after a reset and before the first EIEOS.
    * - top, 99
      - ``TIME_HI`` sampled whenever the last global access was ``TIME_LO``
      - The sampled bits 39 to 32 change only every 2^32 cycles (3.8 s), so a
@@ -244,19 +266,14 @@ those of the mutant check at each level.
    * - partition, 31
      - read pointer loaded by ``aln_go`` on a lane without a marker
      - ``aln_go`` comes only when every enabled lane has its marker, so only
-       a disabled lane takes the extra load, and the first ``aln_go`` after
-       the next marker loads every pointer again before any read.
+       a disabled lane takes the extra load. Its pointer is never read
+       while it is disabled, and the fall of ``aln_arm`` at the next arm
+       clears the load before the lane, enabled again, can take a marker.
    * - partition, 95
      - overflow queue count not cleared by the reset itself
      - The reset also clears the marker, and the queue count follows one
        cycle later. The partition's reset lasts at least two cycles, because
        it leaves the top's synchronizer and two flop stages.
-   * - partition, 96
-     - training-set identifier check running on blocks of every kind but SKP
-     - A lane number is then reported for a training set cut short by a
-       block start, when the next block is not an SDS or EIEOS and its words
-       1 to 3 descramble to the identifier. The link partner of the bench
-       cannot cut a training set short, so this stream is not generated.
 
 4.2 Weaknesses
 --------------
@@ -267,25 +284,45 @@ more thinly than the rest.
 * Saturation of the event counters at ``FFFFFFFF``, of ``LOG_DROPPED`` and
   of the 16-bit ``LOG_LOST``, and the timestamp's wrap at 2^40, need more
   events or cycles than any run can give.
-* Thirteen branches stay unreached at the top (the coverage check's list
-  of uncovered lines). Five are saturations: the event counters,
-  ``LOG_LOST``, ``LOG_DROPPED``, the transmit block count, and the SKP
-  length count at 15 words, which a SKP of 16 words or more would reach.
-  Two are ``default`` arms that no state code reaches. The other six are
-  behaviour that no run produces: a transmit stop while a lane is still in
-  its start delay, an alignment error while the search waits for its
-  quiet window, a SKP that cancels the arm, ``aln_go`` in a cycle without
-  a read, and a write or read response held by a host that is not ready
-  (the bench always takes responses at once).
-* No run receives data after a reset and before the first EIEOS, so the
-  descrambler's all-zero state after a reset (mutant 24 of the top) is not
-  checked.
-* Until the present runs, every AXI4-Lite reset of ``test=resets`` came
-  before its request reached the core, so the dropped response of
-  interface section 7 was never produced. The run now resets the AXI4-Lite
-  domain while a read waits in the core for the seed loader, with both
-  parities of the request tag.
-* A training set cut short is not generated (mutant 96 of the partition).
+* Eight branches stay unreached at the top and six in the partition (the
+  coverage check's lists of uncovered lines). At the top five are
+  saturations: the event counters, ``LOG_LOST``, ``LOG_DROPPED``, the
+  transmit block count, and the SKP length count at 15 words, which a SKP
+  of 16 words or more would reach. The partition has the same but
+  ``LOG_DROPPED``. Two at the top are ``default`` arms that no state code
+  reaches, one of them in the partition. The last at each level is the
+  load of a read pointer by ``aln_go`` in a cycle without a read, which
+  the pins cannot produce.
+  The search raises ``aln_read`` in every cycle in which it raises
+  ``aln_go``, because the go cycle reads the latest lane's marker word
+  (plan section 3.2), and every enabled lane holds its marker word by
+  then. Only a bench of the partition alone could drive it, and mutant 31
+  of the partition rests on the same branch.
+* The interface document does not give the order of a write and a read of
+  one register that are offered in the same cycle while a write response
+  is held. Section 8.1 puts the write first when both wait, but does not
+  say whether a write that the slave cannot yet take is waiting. The
+  design takes the read first, so in ``test=host`` the read returns the
+  old value. The bench accepts either value and prints the one it got.
+* A withdrawn arm changes the markers only when a lane lies 257 cycles or
+  more behind the earliest. With skews of up to 256 cycles and SKP
+  intervals above 512, every lane takes the same SKP whether or not the
+  arm is withdrawn. ``test=arm`` therefore aligns a lane group at a skew
+  of 257, which the buffer holds but which lies beyond the skews for which
+  the interface promises one marker SKP. The withdrawal itself is also
+  checked at the marker flag of ``LANE_STATUS``, which does not depend on
+  the skew.
+* The check of the receive enables' latency shows a set ``RX_EN`` that
+  reaches the search late only if it comes after lane 9's SKP, one cycle
+  after the write's response. A cleared ``RX_EN`` that comes late shows
+  only as a missing alignment, because the partition itself stops
+  reporting a disabled lane's SKPs and words.
+* When ``RX_EN`` is set while a lane receives, the enable takes effect at
+  a free point close to the write. The model follows the lane from the
+  write on and its signature is set again after the traffic, so a lane's
+  signature across the change is not checked.
+* ``test=host`` runs without traffic. The resets in mid-traffic are those
+  of ``test=resets``.
 * The overflow queue at full is reached at one skew (260 cycles)
   with 2-word SKPs, and its behaviour with longer SKPs at that skew rests
   on the 261-cycle run alone.
