@@ -499,7 +499,10 @@ address not listed or not word aligned, completes with SLVERR and changes
 nothing. A write to a read-only register or to the log window completes with
 OKAY and changes nothing. Reads and
 writes are done one at a time. When a write and a read are both waiting in
-the same cycle, the write goes first.
+the same cycle, the write goes first. A write is taken only once the
+response of the write before it has been accepted, and a read likewise, so
+a write held back by an unaccepted write response is not waiting, and a
+read offered meanwhile goes first.
 
 ===============  ==============================================
 Address          Region
