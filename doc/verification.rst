@@ -99,20 +99,30 @@ checks of section 1.
      - ``aresetn`` alone right after a read was taken and while a read waits
        in the core for the seed loader, ``rst_n`` alone during a read and
        during a write, traffic in progress; data blocks and SKPs from the
-       link partner after the core reset and before any EIEOS
+       link partner after the core reset and before any EIEOS; four more
+       core resets, each released while every lane starts a block with sync
+       header ``00`` every fourth cycle in the same cycles, the blocks'
+       phase moved by one cycle from one release to the next
      - ready outputs low during each reset, SLVERR for a transfer caught by
        a core reset, no stale response after an AXI4-Lite reset, first access
        taken on the third ``aclk`` edge, reset values, seeds kept,
-       signatures from the descramblers' all-zero state
+       signatures from the descramblers' all-zero state; after each release
+       under traffic, ``COUNT[0]`` (event 6) the same on all 16 lanes and
+       ``LOG_LOST`` the same in every partition, ``LOG_PTR`` and
+       ``LOG_DROPPED`` as for one partition's records, and every record
+       naming lane 0
    * - ``errors``
      - every event kind on every lane from the link partner: illegal sync
        headers, ordered sets one bit from a known kind, bad and long SKPs,
-       SKP LFSR errors (one of them with a set state), missing EDS, interval
-       errors, gaps, a burst that wraps the log, counter and signature writes
-       racing events
+       SKP LFSR errors (one of them with a set state), no EDS before SKP 5,
+       interval errors, gaps, a burst that wraps the log, counter and
+       signature writes racing events; the run lasts until every lane has
+       received SKP 5
      - counters, signatures, one latency that explains every racing clear,
        records in the log as they are written and after the wrap,
-       ``LOG_LOST``, ``LOG_DROPPED``, read-only log window
+       ``LOG_LOST``, ``LOG_DROPPED``, read-only log window; event 11 once on
+       every lane, every counter that selects it at exactly 1, and every
+       record of event 11 in the log
    * - ``reversal``
      - a TS1 with the mirror lane's number cut short after 1 to 3 words by a
        data block whose words 1 to 3 descramble to the identifier, training
@@ -156,7 +166,11 @@ partition. Each folder holds its ``report.json``, the uncovered lines and
 --------------
 
 Every run passes in RTL simulation, in 21.5 s of CPU for all eleven. The
-netlist runs were not repeated with this bench. The last of them, in
+present bench, which adds the event 11 checks of ``test=errors`` and the
+releases under traffic of ``test=resets`` (commit ``5eb9541``), passes all
+eleven runs in RTL simulation as well. Its coverage and mutant figures
+have not been taken, so those below are the figures of commit
+``7672904``. The netlist runs were not repeated with this bench. The last of them, in
 release run r1 on the bench of commit ``be8a15a``, passed at both levels
 on the synthesized and final netlists from three random start states and
 from all ones. The workload run gives the following figures.
@@ -328,3 +342,67 @@ more thinly than the rest.
   on the 261-cycle run alone.
 * The fixed draws of 30 and 20 mutants at each level are the only ones
   judged. Other seeds have not been run.
+* The releases under traffic of ``test=resets`` compare the partitions
+  with each other and with partition 0's share of the log, not with the
+  model, which is not fed while they run. A change that moved all four
+  partitions' reset by the same cycle would pass them. They see only
+  event 6, the selection of counter 0 after reset, and read back the
+  first 8 records.
+* Event 11 is raised once a lane, at SKP 5 of ``test=errors``. Its record
+  is read back for the 14 lanes whose record reaches the log, and the
+  other two are counted in ``LOG_LOST`` and ``LOG_DROPPED``.
+
+4.3 Fault entries
+-----------------
+
+The sign-off configurations of both levels list fault entries for the
+release. Each one undoes one fix of the design review and names the bench
+run that must fail with it. Three entries passed every run of the bench
+of commit ``7672904``. Each of them was planted by hand in a copy of the
+RTL, and the named run was built and run with the simulator at a period
+of 0.889 ns. The table below gives the outcome with the present bench.
+
+.. list-table:: Fault entries that survived the bench of commit 7672904
+   :header-rows: 1
+   :widths: 22 10 10 58
+
+   * - Entry
+     - Level
+     - Run
+     - Present bench
+   * - ``framing_unchecked`` (event 11 never raised)
+     - partition
+     - ``errors``
+     - fails. The run used to stop at block 1,150 of lane 0, before SKP 5,
+       the only SKP without EDS before it. It now runs to block 1,400, and
+       the counters of event 11 on lanes 4, 5, 7, 8, 10, 11, 13 and 14 read
+       0 against 1, ``LOG_PTR`` reads ``1BF`` against ``1CD`` and the log
+       holds other records where those of event 11 are expected.
+   * - ``reset_stage_skipped`` (partition 3 leaves reset one cycle early)
+     - top
+     - ``resets``
+     - fails. On the fourth release under traffic a block starts in the
+       cycle in which partition 3 alone is out of reset. Lanes 12 to 15
+       count 7 sync header errors against 6, lanes 13 to 15 show 7 in
+       ``LOG_LOST`` against 6, ``LOG_PTR`` reads 7 against 6 and record 0
+       names lane 12.
+   * - ``response_tag_ignored`` (slave takes a response of any tag)
+     - top
+     - ``resets``
+     - passes every run. Unresolved, see below.
+
+The entry ``response_tag_ignored`` has no run that fails it, and no case
+was found that shows it at the pins. With the tag ignored, the AXI4-Lite
+slave would take a response left over from an earlier request, and three
+parts of the design remove every such response before the slave can hold
+a new request. In normal operation the core clears its response on the
+first ``clk`` edge after the slave drops the request, while the slave
+issues its next request on the following ``aclk`` edge at the earliest,
+one ``clk`` cycle later, because ``aclk`` is ``clk`` divided by two. An
+AXI4-Lite reset clears a response that the core holds, and the core's
+drop flag, set while an access is in progress during that reset, keeps
+the access's late response from being raised. A core reset clears the
+response itself. The tag check only matters if ``aclk`` ran faster than
+half of ``clk`` or the drop flag failed, neither of which the bench can
+produce. The entry stays listed for release and fails the faults check
+until it is given a run that shows it or is withdrawn.
