@@ -34,6 +34,7 @@ q9     GDS           +21.4     0         +9.9      0         0      6,790     ``
 q10    GDS           +42.9     0         +8.9      0         0      6,747     --
 q11    GDS           +18.4     0         +8.9      0         0      6,392     --
 q12    GDS           +40.4     0         +7.8      0         0      6,396     ``lane_quad_signoff_4``
+q13    GDS           +34.8     0         +7.9      0         0      6,400     ``release_2``
 =====  ============  ========  ========  ========  ========  =====  ========  ==========================
 
 q4 and q6 are timed at global route, q5 and q8 on extracted wires. q6 kept
@@ -41,7 +42,8 @@ no area figure, and q7 stopped before its repair at global route. q10 ran
 q9's scripts on the outline sized after the scan swap (162.864 um wide),
 and q11 the same on the netlist with three counters (27,020 cells, 154.224
 um wide). q12 is q11 with M5 stripes every 1.35 um over
-the SRAMs.
+the SRAMs. q13 keeps the port nets untouched after buffering, as the top
+does, and is the layout of release run r2.
 
 2 Top layout
 ============
@@ -74,6 +76,8 @@ t14    GDS           +10.6     0         +7.4      0         0      4,704     ``
 t15    GDS           +19.1     0         +8.0      0         0      4,829     ``treehopper_signoff_2``
 t16    GDS           +88.8     0         +5.4      0         0      4,623     ``treehopper_signoff_4``
 t17    GDS           +34.6     0         +10.3     0         0      4,780     ``treehopper_signoff_4``
+t18    GDS           +3.3      0         +10.5     0         0      --        ``treehopper_enable_relay``
+t19    GDS           +24.6     0         +10.5     0         0      4,936     ``treehopper_enable_relay``
 =====  ============  ========  ========  ========  ========  =====  ========  ==========================
 
 t1 placed the partitions of 147.312 um, t2 to t11 those of 162.864 um,
@@ -90,6 +94,9 @@ offset of ``treehopper_signoff_2``. t16 runs t15's scripts on the
 partitions of q12, and its placement read -0.2 ps. t17 keeps the data
 ports' nets untouched after buffering, as the record
 ``treehopper_signoff_4`` gives.
+t18 and t19 route the netlist with the receive-enable relay (15,382
+cells) with the partitions of q13. t19 repairs setup on the extracted wires
+to 15 ps, and is the top of release run r2.
 
 3 Lane quad sign-off
 ====================
@@ -107,6 +114,7 @@ s2     q9      FAIL      +26.0     +9.1      3          ``lane_quad_signoff_2``
 s3     q11     FAIL      +23.4     +6.9      5          --
 s4     q12     FAIL      +48.2     +8.1      2          ``lane_quad_signoff_4``
 s5     q12     PASS      +48.2     +8.1      0          ``release_1``
+s6     q13     PASS      +42.2     +8.3      0          ``release_2``
 =====  ======  ========  ========  ========  =========  ==========================
 
 s3 ran on the layout that the top's runs t12 to t14 read. Its failures
@@ -133,6 +141,7 @@ ts3    t15     FAIL      +57.5     +9.0      1          ``treehopper_signoff_3``
 ts4    t16     FAIL      +96.5     +7.6      2          ``treehopper_signoff_4``
 ts5    t17     OPEN      +52.6     +10.1     1          ``treehopper_signoff_4``
 ts6    t17     PASS      +52.6     +10.1     0          ``release_1``
+ts7    t19     PASS      +20.4     +10.3     0          ``release_2``
 =====  ======  ========  ========  ========  =========  ==========================
 
 Each of ts3 to ts5 left ``levels`` failing or open, since no partition run
@@ -152,5 +161,43 @@ in ``signoff.csv``.
 Run    Commit    Partition            Top                  Own checks   Record
 =====  ========  ===================  ===================  ===========  ==================
 r1     4a06a18   s5, SIGNOFF PASS     ts6, SIGNOFF PASS    all pass     ``release_1``
+r2     3e85203   s6, SIGNOFF PASS     ts7, SIGNOFF PASS    all pass     ``release_2``
 =====  ========  ===================  ===================  ===========  ==================
 
+
+6 ECO runs
+==========
+
+The late change is taken into the closed layouts by ``make eco``. Run e1
+edited layout q13 and kept the top's layout t19, timed again with the new
+partition views. The figures are as in sections 1 and 2, and the router's
+incremental global route reported no overflow figure.
+
+=====  ============  ========  ========  ========  ========  =====  ========  ==========================
+Run    Stage         WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area      Record
+                                         (ps)      (edges)          (um2)
+=====  ============  ========  ========  ========  ========  =====  ========  ==========================
+e1     GDS           +5.7      0         +9.8      --        0      6,459     ``lane_quad_eco_1``
+e2     GDS           +5.7      0         +9.8      --        0      6,459     ``release_2``
+te1    retimed       +24.6     0         +10.5     --        --     --        ``lane_quad_eco_1``
+=====  ============  ========  ========  ========  ========  =====  ========  ==========================
+
+e2 is e1 made again by ``make eco`` in a clone of release run r2's commit,
+line for line the same. The whole sign-off runs of the ECO are listed below
+in the same way as in sections 3 and 4. No whole run of the top ECO has
+given a verdict: tes1 failed ``frozen`` on a start that compared the
+layout with itself, a second run was stopped before its verdict, and the
+third, in release run r2's clone, had not ended when this table was
+written. Both ECO levels stay open on the sign-off command's
+``equiv`` of the partition, which leaves three untouched transmit parity
+registers undecided (``signoff/pending``).
+
+=====  ======  ========  ========  ========  =========  ==========================
+Run    Layout  Verdict   Setup     Hold      Failing    Record
+                         (ps)      (ps)      checks
+=====  ======  ========  ========  ========  =========  ==========================
+es1    e1      FAIL      +12.4     +10.1     2          ``lane_quad_eco_1``
+es2    e1      OPEN      +12.4     +10.1     0          ``lane_quad_eco_1``
+tes1   te1     FAIL      +20.3     +10.3     1          ``lane_quad_eco_1``
+es3    e2      OPEN      +12.4     +10.1     0          ``release_2``
+=====  ======  ========  ========  ========  =========  ==========================

@@ -3,18 +3,18 @@ lane_quad,bench_align_load_cycles,3
 lane_quad,bench_rx_block_gbps,576
 lane_quad,bench_rx_latency_cycles,8
 lane_quad,bench_tx_block_gbps,576
-lane_quad,cell_area_um2,5213.57
+lane_quad,cell_area_um2,5218.04
 lane_quad,core_area_um2,11085.5
 lane_quad,die_area_um2,11576.1
 lane_quad,excepted_endpoints,0
 lane_quad,exceptions,2
-lane_quad,hold_slack_ns,0.008076
+lane_quad,hold_slack_ns,0.008272
 lane_quad,period_ns,0.889
-lane_quad,power_mw,38.9483
-lane_quad,setup_slack_ns,0.048193
+lane_quad,power_mw,38.9578
+lane_quad,setup_slack_ns,0.042164
 lane_quad,synth_cells,27016
 lane_quad,timed_endpoints,32710
-lane_quad,wire_length_um,218947
+lane_quad,wire_length_um,218850
 lane_quad_eco,bench_align_load_cycles,3
 lane_quad_eco,bench_rx_block_gbps,576
 lane_quad_eco,bench_rx_latency_cycles,8
@@ -36,16 +36,16 @@ treehopper,bench_align_load_cycles,3
 treehopper,bench_rx_block_gbps,576
 treehopper,bench_rx_latency_cycles,8
 treehopper,bench_tx_block_gbps,576
-treehopper,cell_area_um2,4561.95
+treehopper,cell_area_um2,4719.08
 treehopper,core_area_um2,89057.8
 treehopper,die_area_um2,91063.8
 treehopper,excepted_endpoints,1188
 treehopper,exceptions,10
-treehopper,hold_slack_ns,0.010056
+treehopper,hold_slack_ns,0.010339
 treehopper,max_delays_ns,10.889
 treehopper,period_ns,0.889
-treehopper,power_mw,200.073
-treehopper,setup_slack_ns,0.052625
-treehopper,synth_cells,15365
-treehopper,timed_endpoints,27300
-treehopper,wire_length_um,749330
+treehopper,power_mw,200.17
+treehopper,setup_slack_ns,0.02035
+treehopper,synth_cells,15373
+treehopper,timed_endpoints,27364
+treehopper,wire_length_um,740120
