@@ -26,7 +26,8 @@ File                     Contents
 ``rtl.patch``            ``rx_lane``, ``deskew_lane``, ``treehopper_pkg``
 ``tb.patch``             reference model and the run ``eco``
 ``interface.rst.patch``  interface text of the change
-``Makefile``             copy, patch, bench, synthesis, cost, comparison
+``Makefile``             copy, patch, design descriptions, bench, synthesis,
+                         cost, comparison
 ``cost.sh``              cell and register difference of two netlists
 ``compare.tcl``          nets and registers of the RTL that the change touches
 =======================  ====================================================
@@ -177,16 +178,51 @@ Note that ``skp_end`` lies on the path to the SRAM write enable and the
 queue gates, so the ``78`` compare should be ORed in beside the ``E1``
 compare to add one gate level at most.
 
-6 Not done
+6 Layout
+========
+
+The change is taken into the closed partition layout by a script on its
+database, ``make eco-lane_quad``, which writes to
+``build/pnr/lane_quad_eco/``. The stages are described in section 9 of
+the layout notes (``flow/README.rst``), and the first run in
+``runs/lane_quad_eco_1.rst``. The frozen RTL and layout scripts stay as
+they are, so ``make`` still rebuilds the closed database, and the ECO is
+made again from it.
+
+The patched copy is the reference of every check of the ECO. Its
+synthesized netlist (``make -f eco/Makefile synth``) is the sign-off
+configuration's ``files.synth``, and its design descriptions
+(``make -f eco/Makefile designs``) give the sign-off command the patched
+RTL and the bench with the run ``eco``. The next table lists the targets
+of the main Makefile.
+
+==========================  ==================================================
+Target                      Work
+==========================  ==================================================
+``eco-lane_quad``           ECO layout to GDS, abstract and timing views; the
+                            abstract must equal the closed one and 95% of the
+                            cells must keep their place
+``eco-treehopper``          the closed top timed again with the ECO
+                            partition's views, and its GDS merged again
+``equiv-lane_quad_eco``     equivalence of the final netlist with the patched
+                            RTL
+``eco-checks``              the project's checks on the ECO design: scan
+                            shift, four-state reset, SLVT share, flat timing,
+                            summed IR drop
+``eco``                     all of the above from the closed databases, and
+                            the sign-off command on both levels
+                            (``signoff/lane_quad_eco.toml``,
+                            ``signoff/treehopper_eco.toml``)
+==========================  ==================================================
+
+7 Not done
 ==========
 
-* The ECO layout script, which reads the routed database and places the
-  new logic, is for the layout owner.
-* The patched netlist has had no equivalence check and no gate-level
-  simulation, and the ECO has no sign-off configuration yet. That
-  configuration must list the run ``eco`` (11 runs in all).
-* The figures above are at six event counters a lane. The run ``eco``
-  selects its codes in counters 0 to 2 and writes 12-bit ``EVENT_SEL``
-  values, so it holds at three counters, where it was run once on an
-  altered copy. The patches must be re-based when the counter count
-  changes, and the cost taken again.
+* ``tb.patch`` was re-based on the testbench of commit ``be8a15a``. The
+  testbench is being changed again, and the patch must be re-based once
+  those changes land, or the patched copy cannot be made.
+* The figures of sections 4 and 5 are at six event counters a lane. The
+  run ``eco`` selects its codes in counters 0 to 2 and writes 12-bit
+  ``EVENT_SEL`` values, so it holds at three counters, where it passes
+  with every other run. The patches must be re-based when the counter
+  count changes, and the cost taken again.
