@@ -20,9 +20,14 @@ the first release. Release run r2, `make signoff SIGNOFF_FLAGS=--record`
 in a fresh clone of commit `3e85203` beside the working checkout with an
 empty build folder, gave SIGNOFF PASS on `lane_quad` (28 checks, `lock` and
 `goals` judged) and on `treehopper` (29 checks, `levels` and `goals`
-judged), and every one of the project's own checks passed (flat timing run again in the same clone after a mistaken stop; see the record) ([runs/release_2.rst](runs/release_2.rst)). The
-layouts it rebuilt are q13 and t19, line for line those of the working
-machine.
+judged), and every one of the project's own checks passed
+([runs/release_2.rst](runs/release_2.rst); flat timing was run again in
+the same clone after a mistaken stop of the run). The layouts it rebuilt
+are q13 and t19, line for line those of the working machine. Every figure
+below comes from that commit. The commits after it add two fault tests to
+the bench (`5eb9541`), state the order of a read and a held write in
+interface section 8.1, and change documents and run records; the sign-off
+command has not run on them.
 
 The late change is taken as an ECO on the closed databases (`make eco`).
 In release run r2's second clone, the partition's ECO (run e2) kept 99.99%
