@@ -197,8 +197,8 @@ clock tree held.
    SIGNOFF FAIL treehopper_eco (not signed off): 28 passed; failed: frozen; open: levels; not applicable: antenna, rebuilt, faults, record
 
 No whole run of the top ECO has given a verdict since: the next was
-stopped before it ended, and the one in the clone of release run r2 had
-not ended when this record was written (record ``release_2``, section 5).
+stopped before it ended, and the one in the clone of release run r2 read SIGNOFF OPEN with 29
+checks passed, ``levels`` alone open (record ``release_2``, section 5).
 The top's ``levels`` check stays open while the partition's run is open:
 
 .. code-block:: text
@@ -233,4 +233,4 @@ summed IR drop              1.96% on VSS (0.35% + 1.62%), 1.70% on VDD
   all twelve runs pass on the patched copy of ``7672904``.
 * Release run r2 ran the ECO step in a second clone of its commit
   (record ``release_2``); its partition ECO read SIGNOFF OPEN as es2 did,
-  and its top ECO had not ended at the time of writing.
+  and its top ECO SIGNOFF OPEN on ``levels`` alone.

@@ -177,12 +177,16 @@ netlist against the patched RTL stands in (record ``lane_quad_eco_1``).
 
 The clone then laid the closed top out again (t19, line for line), timed
 it with the ECO partition's views and merged the ECO partition's GDS, and
-started the sign-off command on the top ECO. That run had not ended when
-this record was written; the checks it had passed by then were lock,
-size, design,
-structure, equiv, rtl, frozen, bench, coverage, gatesim, placement,
-crossings, grid and power. The ECO's own project checks (``make
-eco-checks``) were not reached in this clone.
+ran the sign-off command on the top ECO:
+
+.. code-block:: text
+
+   SIGNOFF OPEN treehopper_eco (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+
+Its setup was +20.3 ps and hold +10.3 ps at FF, and ``levels`` is open only
+because the partition ECO's run is open. The ECO's own project checks
+(``make eco-checks``) were not run in this clone; on the working build
+(run e1) they passed (record ``lane_quad_eco_1``).
 
 6 Not run
 =========

@@ -39,11 +39,10 @@ stands in `signoff/pending` as a `tool:` row, and the project's
 equivalence check of the placed ECO netlist against the patched RTL stands
 in for it ([runs/lane_quad_eco_1.rst](runs/lane_quad_eco_1.rst)). The top
 keeps its layout t19 and is timed again with the ECO partition's views.
-The top ECO's sign-off (`treehopper_eco`) of release run r2 had not
-finished when these figures were written, and no whole run of it has read
-PASS or OPEN yet: the ECO's own earlier run failed `frozen` on a start that
-compared the layout with itself (since corrected) and its next was stopped
-before a verdict. The top ECO is therefore not signed off.
+The top ECO's sign-off in the same clone read SIGNOFF OPEN: 29 checks
+passed (setup +20.3 ps, hold +10.3 ps at FF), and `levels` stays open only
+because the partition's run is open. Neither ECO level is therefore signed
+off.
 
 Release 1.0 is not declared. `signoff run --release` was not run on any
 configuration, and the ECO levels stay open on the sign-off command's
@@ -63,7 +62,7 @@ top, stands in the locked limits as a goal, which both levels meet.
 | Trial netlist and sizing (three event counters) | done |
 | Full pass of both levels, the project's own checks, `make signoff` | done: release run r2 at `3e85203` (r1 at `4a06a18` before it) |
 | RTL freeze | declared at `4d6204b`; one change since, for finding R1 |
-| Late change as an ECO on the routed partition | partition ECO done and signed off but for the tool row (SIGNOFF OPEN, run e2 of release run r2); top ECO timed again (router setup +24.6 ps, hold +10.5 ps) but not yet signed off |
+| Late change as an ECO on the routed partition | partition ECO done and signed off but for the tool row (SIGNOFF OPEN, run e2 of release run r2); top ECO SIGNOFF OPEN on `levels` alone (29 checks passed) |
 | Hand-off views (`make handoff`): LEF, Liberty a corner, netlists, SPEF, SDC by mode, flat GDS, flat timing | done for the closed design on release run r1's products; not run on r2 or on the ECO design |
 | Release 1.0 (`signoff run --release` on every configuration) | open |
 
@@ -77,8 +76,8 @@ their typical-only timing views, so those figures are estimates.
 |---|---|---|---|
 | Partition setup at SS, 5% OCV | WNS >= 0 at 0.889 ns | +42.2 ps (s6) | +12.4 ps (e2) |
 | Partition hold at SS, TT and FF | WNS >= 0 | +8.3 ps at FF (s6) | +10.1 ps at FF (e2) |
-| Top setup at SS, func and shift | WNS >= 0 | +20.4 ps (ts7) | not signed off; router +24.6 ps (te1) |
-| Top hold at SS, TT and FF | WNS >= 0 | +10.3 ps at FF (ts7) | not signed off; router +10.5 ps at FF (te1) |
+| Top setup at SS, func and shift | WNS >= 0 | +20.4 ps (ts7) | +20.3 ps (r2 clone, OPEN) |
+| Top hold at SS, TT and FF | WNS >= 0 | +10.3 ps at FF (ts7) | +10.3 ps at FF (r2 clone, OPEN) |
 | Flat timing across both levels, both modes | WNS >= 0 | setup +26.5 ps, hold +10.0 ps (`make flat-timing`) | setup +12.4 ps, hold +10.1 ps (e1, working build) |
 | Transmit and receive throughput | >= 576 Gb/s | 576.000 Gb/s each (bench `test=workload`) | same bench on the patched RTL |
 | Receive latency, latest lane | <= 10 cycles | 8 cycles | 8 cycles |
