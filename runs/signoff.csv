@@ -49,3 +49,20 @@ treehopper,setup_slack_ns,0.02035
 treehopper,synth_cells,15373
 treehopper,timed_endpoints,27364
 treehopper,wire_length_um,740120
+treehopper_eco,bench_align_load_cycles,3
+treehopper_eco,bench_rx_block_gbps,576
+treehopper_eco,bench_rx_latency_cycles,8
+treehopper_eco,bench_tx_block_gbps,576
+treehopper_eco,cell_area_um2,4719.08
+treehopper_eco,core_area_um2,89057.8
+treehopper_eco,die_area_um2,91063.8
+treehopper_eco,excepted_endpoints,1188
+treehopper_eco,exceptions,10
+treehopper_eco,hold_slack_ns,0.010339
+treehopper_eco,max_delays_ns,10.889
+treehopper_eco,period_ns,0.889
+treehopper_eco,power_mw,200.409
+treehopper_eco,setup_slack_ns,0.020291
+treehopper_eco,synth_cells,15373
+treehopper_eco,timed_endpoints,27364
+treehopper_eco,wire_length_um,740120
