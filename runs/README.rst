@@ -185,8 +185,10 @@ te2    retimed       +24.6     0         +10.5     --        --     --        ``
 
 e2 is e1 made again by ``make eco`` in a clone of release run r2's commit,
 line for line the same. The whole sign-off runs of the ECO are listed below
-in the same way as in sections 3 and 4. tes1 failed ``frozen`` on a start that compared the layout with itself,
-and a second run was stopped before its verdict. Both ECO levels stay open on the sign-off command's
+in the same way as in sections 3 and 4. tes1 failed ``frozen`` on a
+start that compared the layout with itself, and tes2 and tes4 were
+stopped by the machine's memory limit beside another top's sign-off. Both
+ECO levels stay open on the sign-off command's
 ``equiv`` of the partition, which leaves three untouched transmit parity
 registers undecided (``signoff/pending``).
 
@@ -198,5 +200,8 @@ es1    e1      FAIL      +12.4     +10.1     2          ``lane_quad_eco_1``
 es2    e1      OPEN      +12.4     +10.1     0          ``lane_quad_eco_1``
 tes1   te1     FAIL      +20.3     +10.3     1          ``lane_quad_eco_1``
 es3    e2      OPEN      +12.4     +10.1     0          ``release_2``
+tes2   te1     stopped   --        --        --         ``lane_quad_eco_1``
 tes3   te2     OPEN      +20.3     +10.3     0          ``release_2``
+tes4   te1     stopped   --        --        --         ``lane_quad_eco_1``
+tes5   te1     OPEN      +20.3     +10.3     0          ``lane_quad_eco_1``
 =====  ======  ========  ========  ========  =========  ==========================

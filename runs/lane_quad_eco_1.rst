@@ -196,10 +196,20 @@ clock tree held.
    SIGNOFF OPEN lane_quad_eco (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF FAIL treehopper_eco (not signed off): 28 passed; failed: frozen; open: levels; not applicable: antenna, rebuilt, faults, record
 
-No whole run of the top ECO has given a verdict since: the next was
-stopped before it ended, and the one in the clone of release run r2 read SIGNOFF OPEN with 29
-checks passed, ``levels`` alone open (record ``release_2``, section 5).
-The top's ``levels`` check stays open while the partition's run is open:
+Two runs of the top with the new start (tes2 and tes4) were stopped by
+the machine's memory limit (exit 137) while another top's sign-off ran
+beside them, after passing ``frozen`` and the function and timing checks.
+The top ECO in the clone of release run r2 (tes3, record ``release_2``,
+section 5) and the run here after the stopped ones (tes5) gave the same
+verdict:
+
+.. code-block:: text
+
+   SIGNOFF OPEN treehopper_eco (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+
+tes5 read setup +20.3 ps (func SS), hold +10.3 ps (func FF) and IR drop
+of 1.39% (VDD) and 1.62% (VSS), and recorded its figures. The top's
+``levels`` check stays open while the partition's run is open:
 
 .. code-block:: text
 
