@@ -102,8 +102,9 @@ their place (99.99%), and the 4 removed ties are the rest:
    PASS placement kept: 99.99% of 32427 cells (at least 95.0%)
 
 A copy of the ECO's final DEF with 2,000 flops and inverters moved one
-site east read 93.82% and FAIL, as did the case in ``tests/cases`` with two
-of its twenty cells moved (90.00%).
+site east read 93.82% and FAIL, as did the small case that
+``scripts/placement_cases.py`` writes, with two of its twenty cells moved
+(90.00%).
 
 4 Timing
 ========

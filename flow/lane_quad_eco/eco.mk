@@ -80,9 +80,11 @@ eco-placement-lane_quad: $(ECO_LAYOUT)/final.def | $(ECO_CLOSED)/final.def
 
 # The share must read 100% for a layout against itself and fail for one
 # with two of its twenty cells moved.
+PLACEMENT_CASES := $(BUILD)/eco_cases
 eco-placement-cases:
-	python3 scripts/placement_kept.py tests/cases/placement_start.def tests/cases/placement_start.def $(ECO_KEPT_PCT)
-	! python3 scripts/placement_kept.py tests/cases/placement_start.def tests/cases/placement_moved.def $(ECO_KEPT_PCT)
+	python3 scripts/placement_cases.py $(PLACEMENT_CASES)
+	python3 scripts/placement_kept.py $(PLACEMENT_CASES)/start.def $(PLACEMENT_CASES)/start.def $(ECO_KEPT_PCT)
+	! python3 scripts/placement_kept.py $(PLACEMENT_CASES)/start.def $(PLACEMENT_CASES)/moved.def $(ECO_KEPT_PCT)
 
 eco-scan-shift-lane_quad: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/scan_chains.txt
 	LAYOUT=$(ECO_LAYOUT)/final.def WORK=$(CHECK_DIR)/scan/lane_quad_eco \
