@@ -9,10 +9,11 @@ Layout pictures
 1 Pictures
 ==========
 
-Every picture shows a layout that release run r1 built from commit
-``4a06a18``, the partition's q12 and the top's t17, which r1 rebuilt line
-for line. The following table gives what each picture shows and the DEF it
-was drawn from.
+The overview picture shows the layouts that release run r2 built from
+commit ``3e85203``, the partition's q13 and the top's t19. The other
+pictures show those of release run r1 (commit ``4a06a18``), q12 and t17,
+which r1 rebuilt line for line. The following table gives what each
+picture shows and the DEF it was drawn from.
 
 ===========================  ==========  ================================================
 Picture                      DEF         Shows
@@ -24,8 +25,8 @@ Picture                      DEF         Shows
                              5_place     the payload and log SRAMs, without cells
 ``treehopper_routed.png``    t17, final  the routed top's M4 to M7 wires over the
                                          partitions' blocks
-``treehopper_overview.png``  t17 and     the cells of both levels, the SRAMs of both and
-                             q12, final  the band's placement regions (section 2)
+``treehopper_overview.png``  t19 and     the cells of both levels, the SRAMs of both and
+                             q13, final  the band's placement regions (section 2)
 ===========================  ==========  ================================================
 
 The placed and routed pictures are drawn by ``flow/common/picture.tcl``
