@@ -11,3 +11,7 @@ POPPY ?= poppy
 # without their timing.
 sim_rtl     = $(POPPY) sim -f $(1) --top $(2) --seed 1 --no-assert
 sim_netlist = $(POPPY) sim -f $(1) --top $(2) --seed 1 --no-assert -nospecify
+
+# Two-state run of a unit bench from its sources: $(1) files, $(2) top
+# module. The bench sets no time unit on the design's files.
+sim_unit    = $(POPPY) sim $(1) --top $(2) --seed 1 --timescale 1ns/1ps
