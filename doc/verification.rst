@@ -389,7 +389,8 @@ of 0.889 ns. The table below gives the outcome with the present bench.
    * - ``response_tag_ignored`` (slave takes a response of any tag)
      - top
      - ``resets``
-     - passes every run. Unresolved, see below.
+     - passes every run; the entry now names the slave's own bench
+       (``make check-axi-slave``), see below.
 
 The entry ``response_tag_ignored`` has no run that fails it, and no case
 was found that shows it at the pins. With the tag ignored, the AXI4-Lite
@@ -404,5 +405,14 @@ drop flag, set while an access is in progress during that reset, keeps
 the access's late response from being raised. A core reset clears the
 response itself. The tag check only matters if ``aclk`` ran faster than
 half of ``clk`` or the drop flag failed, neither of which the bench can
-produce. The entry stays listed for release and fails the faults check
-until it is given a run that shows it or is withdrawn.
+produce. That this holds in every state is reasoned, not proved.
+
+The entry therefore names a bench of the slave alone,
+``tests/cases/axi_slave_tb.sv`` (``make check-axi-slave``, run by the
+continuous integration too), in which the bench plays the core. It holds
+a response of the other tag for six cycles with a read, with a write and
+with a read after an AXI4-Lite reset in flight, checks that no request
+ends and no bus response comes, and then answers with the request's tag
+and checks the response and the read data: 53 checks, all passing on the
+design. With the fault's patch applied, 26 of the 53 miss and the run
+prints ``FAIL axi slave tags``, which the entry expects.

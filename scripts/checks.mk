@@ -88,6 +88,20 @@ ir-sum:
 flat-timing:
 	scripts/flat_timing.sh
 
+# The AXI4-Lite slave alone: responses of the wrong tag are ignored. At the
+# top's pins the core never leaves such a response (verification section
+# 4.3), so the fault entry that drops the tag check names this run.
+.PHONY: check-axi-slave
+check-axi-slave:
+	mkdir -p $(CHECK_DIR)/axi_slave
+	$(call sim_unit,rtl/top/axi_slave.sv tests/cases/axi_slave_tb.sv,axi_slave_tb) \
+	  > $(CHECK_DIR)/axi_slave/sim.log 2>&1; status=$$?; \
+	line=$$(grep -E "^(PASS|FAIL) axi slave tags" $(CHECK_DIR)/axi_slave/sim.log); \
+	if [ -z "$$line" ]; then tail -5 $(CHECK_DIR)/axi_slave/sim.log; \
+	  echo "FAIL axi slave tags: no result, exit $$status"; exit 1; fi; \
+	grep "^axi_slave_tb: miss" $(CHECK_DIR)/axi_slave/sim.log | head -5; \
+	echo "$$line"; [ $$status -eq 0 ] && [ "$${line%% *}" = PASS ]
+
 # ---------------------------------------------------------------------------
 # Analysis
 # ---------------------------------------------------------------------------

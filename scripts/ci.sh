@@ -40,6 +40,7 @@ step() {
 # Sources, bench, mutants and sign-off lock
 step bench_treehopper   make check-treehopper
 step bench_lane_quad    make check-lane_quad
+step axi_slave          make check-axi-slave
 
 # Partition through global placement
 step synth_lane_quad    make synth-lane_quad

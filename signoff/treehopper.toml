@@ -215,11 +215,14 @@ patch   = "tests/faults/stale_response_kept.patch"
 fails   = "bench:run/test=resets"
 release = true
 
-# Finding 7, request tag
+# Finding 7, request tag. At the pins the core never leaves a response of
+# the wrong tag (verification section 4.3), so the slave's own bench, which
+# plays the core, names it.
 [[fault]]
 name    = "response_tag_ignored"
 patch   = "tests/faults/response_tag_ignored.patch"
-fails   = "bench:run/test=resets"
+command = "make check-axi-slave"
+says    = "FAIL axi slave tags"
 release = true
 
 # Finding 7, each reset synchronized
