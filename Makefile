@@ -98,18 +98,27 @@ include flow/lane_quad_eco/eco.mk
 # ---------------------------------------------------------------------------
 # Whole runs
 # ---------------------------------------------------------------------------
-# ci: the continuous-integration steps. signoff: every level from the
-# netlist to GDS, then the sign-off command on each level and the project's
-# own checks, and the late change's ECO on the new databases; a miss fails
-# the target once all have run.
+# ci: the continuous-integration steps. signoff: both designs from the
+# netlist to GDS, the late change's ECO on the new databases, the sign-off
+# command on every configuration, the project's own checks on each design
+# and the hand-off of each. Its steps run under make -j: the sign-off runs
+# go one at a time, a partition's before its top's, since the top's levels
+# check reads it, while layouts, checks and hand-offs go beside them. Each
+# step leaves its exit status under $(SIGNOFF_STATUS); a miss fails the
+# target once all have run.
 .PHONY: ci signoff signoff-lane_quad signoff-treehopper handoff
 
 ci:
 	bash scripts/ci.sh
 
 # SIGNOFF_FLAGS=--record has a release run write its figures to
-# runs/signoff.csv, which later runs are held to.
+# runs/signoff.csv, which later runs are held to; --release applies the
+# release bars.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 3
+SIGNOFF_STATUS := $(BUILD)/signoff/status
+SIGNOFF_STEPS  := lane_quad treehopper checks lane_quad_eco treehopper_eco eco-checks \
+                  handoff-closed handoff-eco
 
 signoff-lane_quad: synth-lane_quad pnr-route-lane_quad pnr-views
 	$(SIGNOFF) run signoff/lane_quad.toml $(SIGNOFF_FLAGS)
@@ -118,12 +127,48 @@ signoff-treehopper: synth-treehopper pnr-route-treehopper
 	$(SIGNOFF) run signoff/treehopper.toml $(SIGNOFF_FLAGS)
 
 signoff:
+	rm -rf $(SIGNOFF_STATUS)
+	$(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target $(addprefix signoff-step-,$(SIGNOFF_STEPS)); \
 	status=0; \
-	$(MAKE) signoff-lane_quad || status=1; \
-	$(MAKE) signoff-treehopper || status=1; \
-	$(MAKE) -k checks || status=1; \
-	$(MAKE) eco || status=1; \
+	for step in $(SIGNOFF_STEPS); do \
+	  file=$(SIGNOFF_STATUS)/$$step; \
+	  if [ ! -f $$file ]; then echo "signoff step $$step: not run"; status=1; \
+	  elif [ "$$(cat $$file)" != 0 ]; then echo "signoff step $$step: failed, exit $$(cat $$file)"; status=1; \
+	  else echo "signoff step $$step: passed"; fi; \
+	done; \
 	exit $$status
+
+# Runs one step's command and keeps its exit status, so that the steps
+# after it still run: $(1) step, $(2) command
+define signoff_step
+	mkdir -p $(SIGNOFF_STATUS)
+	$(2); echo $$? > $(SIGNOFF_STATUS)/$(1)
+endef
+
+.PHONY: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+signoff-step-lane_quad: synth-lane_quad pnr-route-lane_quad pnr-views
+	$(call signoff_step,lane_quad,$(SIGNOFF) run signoff/lane_quad.toml $(SIGNOFF_FLAGS))
+
+signoff-step-treehopper: signoff-step-lane_quad synth-treehopper pnr-route-treehopper
+	$(call signoff_step,treehopper,$(SIGNOFF) run signoff/treehopper.toml $(SIGNOFF_FLAGS))
+
+signoff-step-checks: signoff-step-treehopper
+	$(call signoff_step,checks,$(MAKE) -k checks)
+
+signoff-step-lane_quad_eco: signoff-step-treehopper eco-copy eco-lane_quad
+	$(call signoff_step,lane_quad_eco,$(SIGNOFF) run signoff/lane_quad_eco.toml $(SIGNOFF_FLAGS))
+
+signoff-step-treehopper_eco: signoff-step-lane_quad_eco eco-treehopper
+	$(call signoff_step,treehopper_eco,$(SIGNOFF) run signoff/treehopper_eco.toml $(SIGNOFF_FLAGS))
+
+signoff-step-eco-checks: signoff-step-treehopper_eco
+	$(call signoff_step,eco-checks,$(MAKE) -k eco-checks)
+
+signoff-step-handoff-closed: signoff-step-treehopper
+	$(call signoff_step,handoff-closed,$(MAKE) handoff-closed)
+
+signoff-step-handoff-eco: signoff-step-treehopper_eco
+	$(call signoff_step,handoff-eco,$(MAKE) handoff-eco)
 
 # ---------------------------------------------------------------------------
 # Hand-off
