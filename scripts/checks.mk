@@ -105,6 +105,15 @@ check-axi-slave:
 # ---------------------------------------------------------------------------
 # Analysis
 # ---------------------------------------------------------------------------
+# Flat timing of the closed and the ECO design, path by path, from the two
+# hand-offs' timing reports, for the ECO's run record
+FLAT_BEFORE ?= $(BUILD)/handoff/closed/timing
+FLAT_AFTER  ?= $(BUILD)/handoff/eco/timing
+.PHONY: flat-timing-compare
+flat-timing-compare:
+	python3 scripts/compare_flat_timing.py $(FLAT_BEFORE) $(FLAT_AFTER) | tee $(BUILD)/handoff/flat_timing_compare.txt; \
+	exit $${PIPESTATUS[0]}
+
 # Setup slack of the receive enables' legs in a placed top (ENABLE_RUN: its
 # layout folder), for the placement record of the enable relay
 ENABLE_RUN ?= $(CHECK_PNR)/treehopper
