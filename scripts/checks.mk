@@ -111,6 +111,7 @@ FLAT_BEFORE ?= $(BUILD)/handoff/closed/timing
 FLAT_AFTER  ?= $(BUILD)/handoff/eco/timing
 .PHONY: flat-timing-compare
 flat-timing-compare:
+	mkdir -p $(BUILD)/handoff
 	python3 scripts/compare_flat_timing.py $(FLAT_BEFORE) $(FLAT_AFTER) | tee $(BUILD)/handoff/flat_timing_compare.txt; \
 	exit $${PIPESTATUS[0]}
 
