@@ -189,7 +189,8 @@ handoff: $(addprefix handoff-,$(HANDOFF_DESIGNS))
 $(addprefix handoff-,$(VIEW_DESIGNS)): handoff-%: \
     $$(call view_files,lane_quad$$(VIEW_SUFFIX_$$*),lane_quad) \
     $$(call view_files,treehopper$$(VIEW_SUFFIX_$$*),treehopper) \
-    $$(PNR_DIR)/lane_quad$$(VIEW_SUFFIX_$$*)/final.gds $$(PNR_DIR)/treehopper$$(VIEW_SUFFIX_$$*)/final.gds
+    $$(PNR_DIR)/lane_quad$$(VIEW_SUFFIX_$$*)/final.gds $$(PNR_DIR)/treehopper$$(VIEW_SUFFIX_$$*)/final.gds \
+    $$(PNR_DIR)/lane_quad$$(VIEW_SUFFIX_$$*)/final.odb $$(PNR_DIR)/treehopper$$(VIEW_SUFFIX_$$*)/final.odb
 	OUTPUT=$(HANDOFF)/$* CHECK_THREADS=$(HANDOFF_THREADS) \
 	  PARTITION_LAYOUT=$(PNR_DIR)/lane_quad$(VIEW_SUFFIX_$*) TOP_LAYOUT=$(PNR_DIR)/treehopper$(VIEW_SUFFIX_$*) \
 	  PARTITION_SIGNOFF=$(HANDOFF_SIGNOFF)/lane_quad$(VIEW_SUFFIX_$*) \

@@ -47,6 +47,10 @@ File                            Level       Corner or mode     Made by
 ``spef/LEVEL_fast.spef``        each        FF                 as above
 ``sdc/LEVEL_func.sdc``          each        functional         ``constraints/``
 ``sdc/LEVEL_shift.sdc``         each        scan shift         ``constraints/``
+``db/LEVEL.odb``                each        none               the router, the final database
+``db/LEVEL.def``                each        none               as above, written as DEF
+``signoff/LEVEL.report.json``   each        all                the sign-off command, the record of the run
+                                                               that judged the level (verdict, figures, items)
 ``gds/treehopper.gds``          top         none               KLayout, the final DEF with the routed
                                                                partition's GDS merged
 ``gds/treehopper_flat.gds.gz``  top, flat   none               KLayout, ``scripts/handoff_gds.py``,

@@ -34,7 +34,8 @@ for level in $partition $top; do
     inputs+=("${layout[$level]}/views/${level}_$view.lib" "${signoff[$level]}/parasitics/${corner[$view]}.spef")
   done
   inputs+=("${signoff[$level]}/layout/final.def" "${signoff[$level]}/layout/final.v"
-           "${signoff[$level]}/layout/final.pg.v")
+           "${signoff[$level]}/layout/final.pg.v" "${signoff[$level]}/report.json"
+           "${layout[$level]}/final.odb")
   inputs+=("constraints/${level}_func.sdc" "constraints/${level}_shift.sdc")
 done
 for file in "${inputs[@]}"; do
@@ -68,7 +69,7 @@ copy() {
 }
 
 rm -rf "$output"
-mkdir -p "$output"/{lef,lib,netlist,spef,sdc,gds} || fail "cannot write $output"
+mkdir -p "$output"/{lef,lib,netlist,spef,sdc,gds,db,signoff} || fail "cannot write $output"
 
 for level in $partition $top; do
   copy "${layout[$level]}/views/$level.lef" "$output/lef/$level.lef"
@@ -81,6 +82,10 @@ for level in $partition $top; do
   for mode in func shift; do
     copy "constraints/${level}_$mode.sdc" "$output/sdc/${level}_$mode.sdc"
   done
+  # The final database and the sign-off record of the run that judged it
+  copy "${layout[$level]}/final.odb" "$output/db/$level.odb"
+  copy "${layout[$level]}/final.def" "$output/db/$level.def"
+  copy "${signoff[$level]}/report.json" "$output/signoff/$level.report.json"
 done
 
 # ---------------------------------------------------------------------------
