@@ -111,9 +111,10 @@ include flow/lane_quad_eco/eco.mk
 ci:
 	bash scripts/ci.sh
 
-# SIGNOFF_FLAGS=--record has a release run write its figures to
-# runs/signoff.csv, which later runs are held to; --release applies the
-# release bars.
+# SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv,
+# which later runs are held to; --release applies the release bars and
+# compares the figures with that record, so the two go in runs of their
+# own.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 3
 SIGNOFF_STATUS := $(BUILD)/signoff/status
