@@ -90,6 +90,11 @@ eco-scan-shift-lane_quad: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/scan_chains.txt
 	LAYOUT=$(ECO_LAYOUT)/final.def WORK=$(CHECK_DIR)/scan/lane_quad_eco \
 	  scripts/scan_shift.sh lane_quad $(call sim_netlist,$(CHECK_DIR)/scan/lane_quad_eco/files.f,scan_shift_tb)
 
+# The ECO partition's picture: kept, resized, added and removed cells
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT)/final.def | $(ECO_CLOSED)/final.def
+	python3 scripts/eco_picture.py $(ECO_CLOSED)/final.def $(ECO_LAYOUT)/final.def doc/images/lane_quad_eco.png
+
 # eco-lane_quad: the ECO layout to GDS with its views, and the checks above
 eco-lane_quad: $(ECO_LAYOUT)/final.gds $(ECO_VIEWS) eco-abstract-lane_quad eco-placement-lane_quad
 
