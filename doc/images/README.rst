@@ -10,7 +10,9 @@ Layout pictures
 ==========
 
 The overview picture shows the layouts that release run r2 built from
-commit ``3e85203``, the partition's q13 and the top's t19. The other
+commit ``3e85203``, the partition's q13 and the top's t19, which release
+run r3 built again line for line; the ECO picture is drawn from r3's
+layouts. The other
 pictures show those of release run r1 (commit ``4a06a18``), q12 and t17,
 which r1 rebuilt line for line. The following table gives what each
 picture shows and the DEF it was drawn from.
@@ -27,6 +29,8 @@ Picture                      DEF         Shows
                                          partitions' blocks
 ``treehopper_overview.png``  t19 and     the cells of both levels, the SRAMs of both and
                              q13, final  the band's placement regions (section 2)
+``lane_quad_eco.png``        e2 against  the ECO partition's cells by what the ECO did to
+                             q13, final  them (section 3)
 ===========================  ==========  ================================================
 
 The placed and routed pictures are drawn by ``flow/common/picture.tcl``
@@ -74,3 +78,39 @@ changing none of them:
    REGIONS_DEF=build/pnr/treehopper/1_floorplan.def \
    IMAGE=doc/images/treehopper_overview.png \
      openroad -exit scripts/overview_picture.tcl
+
+3 ECO partition
+===============
+
+``lane_quad_eco.png`` is drawn from the final DEFs that release run r3
+built from commit ``718398e``: the closed partition q13 and its ECO
+layout, which came out line for line as e2 of release run r2. It is 1,600
+px wide, 10.37 px a micron. Every cell of the ECO layout is drawn at its
+place and coloured by what the ECO did to it.
+
+=============  ============================================================
+Colour         Cells
+=============  ============================================================
+grey           kept: the closed layout's cell, at its place, with its
+               master (32,393 cells)
+dark grey      the four deskew SRAMs
+orange         resized by the finish stage's repair, in place (26)
+red            added by the ECO (511)
+blue           removed: drawn at the closed place (4 tie cells)
+=============  ============================================================
+
+A pixel takes the colour of the changed cells that touch it before that
+of kept cells, so a single added cell shows among kept ones, and a pixel
+that cells cover less than a fifth of stays white. The four red patches
+under the SRAMs are the rooms that the scan stage keeps at the centre of
+each receive checker, which hold the parity tree, the SDS compare and the
+two new flops of each lane (the 32-bit XOR trees alone are 124 of the
+cells there). The smaller groups beside the SRAMs, at the height of the
+SRAMs, are the gates at the D pins of the receive checkers' record and
+event registers (125 cells) and the deskew patch (28 cells). The finish
+stage's 31 hold buffers lie in the rooms, beside the SRAMs and along the
+north edge, where the resized cells are too. The cell names that the
+ECO script gives, read from the ECO DEF, sort the groups.
+No cell of the closed layout moved. ``scripts/eco_picture.py`` draws it,
+reading the two layouts and the kit's LEF sizes and changing nothing
+(``make eco-picture``).
