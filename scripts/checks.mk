@@ -90,11 +90,13 @@ flat-timing:
 
 # The AXI4-Lite slave alone: responses of the wrong tag are ignored. At the
 # top's pins the core never leaves such a response (verification section
-# 4.3), so the fault entry that drops the tag check names this run.
+# 4.3), so the fault entry that drops the tag check names this run. The
+# recipe is not echoed, since the fault check looks for its verdict line
+# in the output and the recipe's text holds that line's words.
 .PHONY: check-axi-slave
 check-axi-slave:
-	mkdir -p $(CHECK_DIR)/axi_slave
-	$(call sim_unit,rtl/top/axi_slave.sv tests/cases/axi_slave_tb.sv,axi_slave_tb) \
+	@mkdir -p $(CHECK_DIR)/axi_slave
+	@$(call sim_unit,rtl/top/axi_slave.sv tests/cases/axi_slave_tb.sv,axi_slave_tb) \
 	  > $(CHECK_DIR)/axi_slave/sim.log 2>&1; status=$$?; \
 	line=$$(grep -E "^(PASS|FAIL) axi slave tags" $(CHECK_DIR)/axi_slave/sim.log); \
 	if [ -z "$$line" ]; then tail -5 $(CHECK_DIR)/axi_slave/sim.log; \
