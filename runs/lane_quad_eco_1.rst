@@ -181,6 +181,18 @@ needed the stages of both syntheses as hints (with either set alone its
 search ran out of 900 and 1,800 s), and it fails on the closed netlist,
 which lacks the change (NOT-EQUIVALENT at lane 1's SRAM write enable).
 
+The row was tried again with version 1.6d of the sign-off command
+(``--only equiv`` on the products of release run r2's ECO clone): the
+same three registers stay undecided, in 97 s. A second try gave the
+command a resynthesis of the patched copy told to build every operator as
+the closed synthesis had (32 of 32 operators followed, by synthesis's own
+count; synthesis script and closed netlist otherwise unchanged, the closed
+netlist byte for byte the same). The three registers stayed undecided
+(81 s), so the parity trees are built otherwise even then, and that
+resynthesis was not taken into the flow. Compared with the closed
+synthesis instead, the ECO netlist's three transmit parity registers are
+proved, which shows that the final netlist keeps the closed cones.
+
 7 Sign-off and own checks
 =========================
 
