@@ -110,14 +110,17 @@ helper must count the budgets from the insertion delays of section 3.
 
 The block has two clocks, which must come from one source. Their figures
 are given in the following table. The insertion delays are the clock tree
-paths of the closed design's top timing views, from the pin to the
-earliest and the latest register, at an input transition of 0 ps.
+paths of the top's timing views (``lib/treehopper_CORNER.lib``, rising
+edge) from the pin to the earliest and the latest register, at an input
+transition of 0 ps, as release run r3 wrote them for the closed design.
+The ECO design's views give the same figures but for the latest ``clk``
+register, which arrives 0.03 to 0.07 ps later.
 
 ========  =========  ==========  =============  =============  =============
 Clock     Frequency  Pin         Insertion, SS  Insertion, TT  Insertion, FF
 ========  =========  ==========  =============  =============  =============
-``clk``   1.125 GHz  south edge  322 to 418 ps  249 to 317 ps  209 to 262 ps
-``aclk``  562.5 MHz  west edge   455 to 472 ps  338 to 350 ps  270 to 279 ps
+``clk``   1.125 GHz  south edge  358 to 465 ps  274 to 348 ps  227 to 284 ps
+``aclk``  562.5 MHz  west edge   488 to 499 ps  360 to 370 ps  285 to 293 ps
 ========  =========  ==========  =============  =============  =============
 
 ``clk`` enters in the channel between ``u_quad1`` and ``u_quad2``. ``aclk``
@@ -180,17 +183,19 @@ bumps must stand at those sites. ``signoff/treehopper_bumps.toml`` lists
 them point by point.
 
 The static IR drop within the block is shared between the levels as in the
-following table, whose figures come from release run r1. Power and drop
-rest on the SRAMs' estimated power, so they are estimates. The block draws
-200.1 mW at TT in the workload run.
+following table, whose figures come from the sign-off runs of release run
+r3 (s9 and ts10 for the closed design, es4 and tes6 for the ECO design).
+Power and drop rest on the SRAMs' estimated power, so they are estimates.
+The block draws 200.2 mW at TT in the workload run, and 200.4 mW after the
+ECO.
 
-======================  =====  =======  =======
-Level                   Limit  VDD, r1  VSS, r1
-======================  =====  =======  =======
-``lane_quad``, inside   1%     0.31%    0.35%
-``treehopper``, inside  2%     1.39%    1.61%
-summed                  3%     1.70%    1.96%
-======================  =====  =======  =======
+======================  =====  ==========  ==========  ==========  ==========
+Level                   Limit  VDD closed  VSS closed  VDD ECO     VSS ECO
+======================  =====  ==========  ==========  ==========  ==========
+``lane_quad``, inside   1%     0.31%       0.35%       0.31%       0.35%
+``treehopper``, inside  2%     1.39%       1.61%       1.39%       1.62%
+summed                  3%     1.70%       1.96%       1.70%       1.96%
+======================  =====  ==========  ==========  ==========  ==========
 
 The drop of the chip's own grid and bumps up to these sites is not part of
 these figures.
@@ -198,40 +203,32 @@ these figures.
 7 Results
 =========
 
-The closed design's hand-off was made from the build products of release
-run r1 (layouts q12 and t17, sign-off runs s5 and ts6), taken as built,
-with the views of both levels written again from their final databases.
-The partition's abstract and timing views came out as in r1, line for line
-but for the line that names the writing tool. Every check of section 2.2
-passed, and flat timing gave the figures in the following table.
+Both hand-offs were made by release run r3 (commit ``c76532a``), as steps
+of ``make signoff``: the closed design's from layouts q13 and t19 after
+sign-off runs s9 and ts10, the ECO design's from layouts e3 and te3 after
+runs es4 and tes6. Every check of section 2.2 passed on both, each folder
+holds 48 files and its ``MANIFEST`` in 2.3 GB, and ``sha256sum -c
+MANIFEST`` passed in each afterwards. Flat timing gave the figures of the
+following table.
 
-=====  ======  ===========  ==========
-Mode   Corner  Setup WNS    Hold WNS
-=====  ======  ===========  ==========
-func   SS      +48.2 ps     +27.2 ps
-func   FF      +252.5 ps    +9.9 ps
-shift  SS      +7,154.0 ps  +29.2 ps
-shift  FF      +8,153.7 ps  +8.5 ps
-=====  ======  ===========  ==========
+=====  ======  ==================  ==================  ==============  ==============
+Mode   Corner  Setup WNS, closed   Setup WNS, ECO      Hold, closed    Hold, ECO
+=====  ======  ==================  ==================  ==============  ==============
+func   SS      +26.5 ps            +12.4 ps            +27.7 ps        +28.0 ps
+func   FF      +274.2 ps           +274.1 ps           +10.0 ps        +10.1 ps
+shift  SS      +7,213.4 ps         +7,212.7 ps         +28.0 ps        +28.0 ps
+shift  FF      +8,179.5 ps         +8,180.0 ps         +10.0 ps        +10.1 ps
+=====  ======  ==================  ==================  ==============  ==============
 
-The folder holds 42 files in 1.7 GB. The whole target took 19 minutes on
-three threads, in the steps of the following table.
+The flat GDS of the closed design holds 89,176,368 shapes on 45 layers, and
+each of its four partition cells 11,640,928 shapes on 35 layers, as the
+partition's own GDS; after the ECO these are 89,260,896 and 11,662,060.
+``make flat-timing-compare`` lists the paths whose slack changed between
+the two designs (ECO record, section 7).
 
-=====================================  ========
-Step                                   Time
-=====================================  ========
-views of both levels, three corners    1.7 min
-copies and input checks                under 1 s
-GDS checks and flattening              2 min
-compression of the flat GDS            2 min
-flat timing, four sessions             13 min
-=====================================  ========
-
-Each check was also seen to fail on a bad input: a missing SPEF, a
-sign-off folder whose DEF is another layout's, a partition layout rebuilt
-after its sign-off run, a fast view written at the slow corner, a
-partition GDS one shape short on one layer, a count of three placements,
-and a truncated partition netlist, on which flat timing gave no result.
-The ECO's hand-off has not been run, since the top had no ECO layout yet.
-Asked for it without one, ``make handoff`` stops at the missing final
-database of ``build/pnr/treehopper_eco``.
+Each check was also seen to fail on a bad input, on the hand-off of
+release run r1's products: a missing SPEF, a sign-off folder whose DEF is
+another layout's, a partition layout rebuilt after its sign-off run, a
+fast view written at the slow corner, a partition GDS one shape short on
+one layer, a count of three placements, and a truncated partition netlist,
+on which flat timing gave no result.

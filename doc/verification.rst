@@ -168,12 +168,14 @@ partition. Each folder holds its ``report.json``, the uncovered lines and
 Every run passes in RTL simulation, in 21.5 s of CPU for all eleven. The
 present bench, which adds the event 11 checks of ``test=errors`` and the
 releases under traffic of ``test=resets`` (commit ``5eb9541``), passes all
-eleven runs in RTL simulation as well. Its coverage and mutant figures
-have not been taken, so those below are the figures of commit
-``7672904``. The netlist runs were not repeated with this bench. The last of them, in
-release run r1 on the bench of commit ``be8a15a``, passed at both levels
-on the synthesized and final netlists from three random start states and
-from all ones. The workload run gives the following figures.
+eleven runs in RTL simulation as well. Release run r3 (commit ``c76532a``)
+ran the present bench through the sign-off command at both levels: every
+run passed in RTL simulation and on the netlists (``gatesim`` 22 of 22
+items at each level), and its coverage and mutant figures are those of
+the tables below, the same as those of the bench of commit ``7672904``.
+On the patched copy of the ECO the same runs and the ``eco`` run passed
+(``gatesim`` 24 of 24 items at each ECO level). The workload run gives the
+following figures.
 
 =============================  ==============  ==============
 Figure                         Measured        Target
@@ -188,7 +190,9 @@ Figure                         Measured        Target
 ------------
 
 All eleven runs together reach the following line and branch coverage of
-the RTL, against the bar of 90% for each.
+the RTL, against the bar of 90% for each (release run r3, runs s9 and
+ts10). On the patched copy the partition reaches 99.3% and 97.6%, and the
+top 99.4% and 98.6% (runs es4 and tes6).
 
 =============  =======================  =======================
 Level          Lines                    Branches
@@ -219,7 +223,10 @@ partition, before    28 of 30        18 of 20
 partition, now       28 of 30        19 of 20
 ===================  ==============  ==============
 
-The "before" figures are those of the bench of commit ``b53a684``, run the
+The "now" figures are those of release run r3 (runs s9 and ts10); on the
+patched copy the partition catches 29 of 30 and 19 of 20 and the top 29 of
+30 and 19 of 20 (runs es4 and tes6). The "before" figures are those of the
+bench of commit ``b53a684``, run the
 same way into ``build/h_tb4/old_top_mut`` and ``build/h_tb4/old_lq_mut``.
 A mutant that a proof shows to change no output is replaced by the check,
 one at the top and two in the partition. The mutants caught by the new
@@ -416,3 +423,11 @@ ends and no bus response comes, and then answers with the request's tag
 and checks the response and the read data: 53 checks, all passing on the
 design. With the fault's patch applied, 26 of the 53 miss and the run
 prints ``FAIL axi slave tags``, which the entry expects.
+
+Release run r3 (commit ``c76532a``, run record ``release_3``) judged every
+fault entry with the sign-off command's ``--release``: all 7 entries of the
+partition and all 13 of the top made their named runs fail, and the runs
+passed without them (``faults`` 7 of 7 and 13 of 13). An earlier try at
+commit ``718398e`` failed the entry ``response_tag_ignored``, since the
+slave bench's verdict words stood in the recipe that make echoed, in the
+clean copy as well; since ``c76532a`` make does not echo that recipe.

@@ -115,6 +115,9 @@ s3     q11     FAIL      +23.4     +6.9      5          --
 s4     q12     FAIL      +48.2     +8.1      2          ``lane_quad_signoff_4``
 s5     q12     PASS      +48.2     +8.1      0          ``release_1``
 s6     q13     PASS      +42.2     +8.3      0          ``release_2``
+s7     q13     PASS      +42.2     +8.3      0          ``release_3``, section 6
+s8     q13     PASS      +42.2     +8.3      0          ``release_3``, section 6
+s9     q13     PASS      +42.2     +8.3      0          ``release_3``
 =====  ======  ========  ========  ========  =========  ==========================
 
 s3 ran on the layout that the top's runs t12 to t14 read. Its failures
@@ -123,7 +126,9 @@ IR drop of 1.004% against the partition's 1% share, and its figures
 against those recorded at six counters; the mutants stayed open. s4 passed
 every check. It failed only on the pending rows for its IR share and its
 record, under which nothing failed any more. s5 is the partition's part of
-the release run r1 (section 5).
+the release run r1 (section 5). s7 to s9 ran with ``--release``, which
+judges the fault entries too (7 of 7 passed in each); s7 and s8 were
+earlier tries of release run r3, whose logs were lost with their machine.
 
 4 Top sign-off
 ==============
@@ -142,27 +147,42 @@ ts4    t16     FAIL      +96.5     +7.6      2          ``treehopper_signoff_4``
 ts5    t17     OPEN      +52.6     +10.1     1          ``treehopper_signoff_4``
 ts6    t17     PASS      +52.6     +10.1     0          ``release_1``
 ts7    t19     PASS      +20.4     +10.3     0          ``release_2``
+ts8    t19     FAIL      +20.4     +10.3     1          ``release_3``, section 6
+ts9    t19     stopped   --        --        --         ``release_3``, section 6
+ts10   t19     PASS      +20.4     +10.3     0          ``release_3``
 =====  ======  ========  ========  ========  =========  ==========================
 
 Each of ts3 to ts5 left ``levels`` failing or open, since no partition run
 had yet read PASS on the same testbench. ts4 failed ``port_buffers`` as
 well, and ts5's power and IR figures are not valid (see its record). ts6
 is the top's part of the release run, after s5 on the same testbench.
+ts8 failed ``faults`` on one entry, whose unit bench's verdict words stood
+in the recipe that make echoed (record ``release_3``, section 6); ts9 was
+cut off when its machine was shut down; ts10 judged all 13 fault
+entries.
 
 5 Release runs
 ==============
 
-A release run is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone
-with an empty build folder: both levels from synthesis to GDS, the
-sign-off command on each, and the project's own checks. Its figures stand
-in ``signoff.csv``.
+A release run is ``make signoff`` in a fresh clone with an empty build
+folder: both levels from synthesis to GDS, the sign-off command on each,
+and the project's own checks; from r3 on also the ECO of both levels with
+its sign-off runs and checks, and the hand-off of both designs. r1 and r2
+ran with ``--record`` and their figures stand in ``signoff.csv``; r3 ran
+with ``--release``, which holds the figures to that record and judges the
+fault entries.
 
 =====  ========  ===================  ===================  ===========  ==================
 Run    Commit    Partition            Top                  Own checks   Record
 =====  ========  ===================  ===================  ===========  ==================
 r1     4a06a18   s5, SIGNOFF PASS     ts6, SIGNOFF PASS    all pass     ``release_1``
 r2     3e85203   s6, SIGNOFF PASS     ts7, SIGNOFF PASS    all pass     ``release_2``
+r3     c76532a   s9, SIGNOFF PASS     ts10, SIGNOFF PASS   all pass     ``release_3``
 =====  ========  ===================  ===================  ===========  ==================
+
+r3 is release 1.0. In the same run the ECO levels read SIGNOFF FAIL, es4
+on the ``tool:`` row of the partition's ``equiv`` alone and tes6 on
+``levels`` alone (section 6).
 
 
 6 ECO runs
@@ -179,8 +199,10 @@ Run    Stage         WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area      Re
 =====  ============  ========  ========  ========  ========  =====  ========  ==========================
 e1     GDS           +5.7      0         +9.8      --        0      6,459     ``lane_quad_eco_1``
 e2     GDS           +5.7      0         +9.8      --        0      6,459     ``release_2``
+e3     GDS           +5.7      0         +9.8      --        0      6,459     ``release_3``
 te1    retimed       +24.6     0         +10.5     --        --     --        ``lane_quad_eco_1``
 te2    retimed       +24.6     0         +10.5     --        --     --        ``release_2``
+te3    retimed       +24.6     0         +10.5     --        --     --        ``release_3``
 =====  ============  ========  ========  ========  ========  =====  ========  ==========================
 
 e2 is e1 made again by ``make eco`` in a clone of release run r2's commit,
@@ -204,4 +226,9 @@ tes2   te1     stopped   --        --        --         ``lane_quad_eco_1``
 tes3   te2     OPEN      +20.3     +10.3     0          ``release_2``
 tes4   te1     stopped   --        --        --         ``lane_quad_eco_1``
 tes5   te1     OPEN      +20.3     +10.3     0          ``lane_quad_eco_1``
+es4    e3      FAIL      +12.4     +10.1     1          ``release_3``
+tes6   te3     FAIL      +20.3     +10.3     1          ``release_3``
 =====  ======  ========  ========  ========  =========  ==========================
+
+es4 and tes6 ran with ``--release``, under which the pending ``tool:`` row
+fails instead of staying open; nothing else failed.

@@ -246,7 +246,50 @@ flat timing                 setup +12.4 ps (func SS), hold +10.1 ps (func FF)
 summed IR drop              1.96% on VSS (0.35% + 1.62%), 1.70% on VDD
 ==========================  =================================================
 
-8 Not run
+8 Flat timing before and after
+==============================
+
+Release run r3 (commit ``c76532a``, record ``release_3``) made the
+hand-off of the closed and of the ECO design, each with flat timing
+reports of both modes at SS and FF. ``make flat-timing-compare``
+(``scripts/compare_flat_timing.py``) then compared the eight reports, with
+1 ps as the smallest change that it lists:
+
+.. code-block:: text
+
+   func SS setup: worst 26.5 -> 12.4 ps
+   func SS hold: worst 27.7 -> 28.0 ps
+   func FF setup: worst 274.2 -> 274.1 ps
+   func FF hold: worst 10.0 -> 10.1 ps
+   shift SS setup: worst 7213.4 -> 7212.7 ps
+   shift SS hold: worst 28.0 -> 28.0 ps
+   shift FF setup: worst 8179.5 -> 8180.0 ps
+   shift FF hold: worst 10.0 -> 10.1 ps
+   COMPARED 8 reports: 74 listed paths changed
+
+The worst setup path moved into the partitions. In the closed design it
+was the top's receive reversal of lane 0 (``u_rx_reversal.trc_data[8]``
+from ``u_quad0/g_lane[0].u_deskew.dsk_word[8]``, +26.5 ps). After the ECO
+it is the deskew buffer's occupancy count of lane 3 in every instance:
+
+.. code-block:: text
+
+   changed clk: u_quad0/g_lane[3].u_deskew.occupancy[8]$_SDFFE_PP0P_ 46.4 -> 12.4 ps
+   new     clk: u_quad0/g_lane[3].u_deskew.occupancy[7]$_SDFFE_PP0P_ from u_quad0/rx_data[97]$_DFF_P_ 19.9 ps
+   new     clk: u_quad0/g_lane[2].u_deskew.occupancy[7]$_SDFFE_PP0P_ from u_quad0/rx_start[2]$_SDFF_PP0_ 21.5 ps
+
+These paths run from the lane's input flops to the occupancy adder, the
+path on which the ECO puts its gate behind the deskew buffer's SKP_END
+compare (sections 1 and 4); the first is the partition's own worst path of
+section 4 seen through the top. The transmit parity paths (+42.2 and +47.5 ps in the
+closed design) left the list of worst paths because the new paths rank
+ahead of them; the ECO does not touch them. The worst hold slack moved by
+0.3 ps at SS and 0.1 ps at FF. The hold paths listed as new or gone are
+paths that entered or left the reports' lists of worst paths, each within
+3 ps of its report's worst; their causes were not traced one by one. Every
+slack stays positive.
+
+9 Not run
 =========
 
 * The sign-off command's ``equiv`` does not decide three untouched
@@ -257,3 +300,8 @@ summed IR drop              1.96% on VSS (0.35% + 1.62%), 1.70% on VDD
 * Release run r2 ran the ECO step in a second clone of its commit
   (record ``release_2``); its partition ECO read SIGNOFF OPEN as es2 did,
   and its top ECO SIGNOFF OPEN on ``levels`` alone.
+* Release run r3 ran the ECO in the same clone as the closed design, with
+  ``--release`` (runs es4 and tes6, record ``release_3``): the partition
+  ECO read SIGNOFF FAIL on ``equiv`` alone, the same three registers
+  undecided, and the top ECO SIGNOFF FAIL on ``levels`` alone, since an
+  open row fails under the release bars.

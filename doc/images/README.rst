@@ -11,8 +11,8 @@ Layout pictures
 
 The overview picture shows the layouts that release run r2 built from
 commit ``3e85203``, the partition's q13 and the top's t19, which release
-run r3 built again line for line; the ECO picture is drawn from r3's
-layouts. The other
+run r3 built again with the same figures; the ECO picture is drawn from
+the layouts of a try of r3 (section 3). The other
 pictures show those of release run r1 (commit ``4a06a18``), q12 and t17,
 which r1 rebuilt line for line. The following table gives what each
 picture shows and the DEF it was drawn from.
@@ -82,9 +82,12 @@ changing none of them:
 3 ECO partition
 ===============
 
-``lane_quad_eco.png`` is drawn from the final DEFs that release run r3
-built from commit ``718398e``: the closed partition q13 and its ECO
-layout, which came out line for line as e2 of release run r2. It is 1,600
+``lane_quad_eco.png`` is drawn from the final DEFs that an earlier try of
+release run r3 built from commit ``718398e`` (run record ``release_3``,
+section 6): the closed partition q13 and its ECO layout, which came out
+line for line as e2 of release run r2. Drawn again from the final DEFs of
+release run r3 at commit ``c76532a`` (layout e3), it came out byte for
+byte the same. It is 1,600
 px wide, 10.37 px a micron. Every cell of the ECO layout is drawn at its
 place and coloured by what the ECO did to it.
 
