@@ -77,8 +77,9 @@ the same three as in every earlier run of this check. The change does not
 touch the transmitters, and the command's ``rtl`` check of the same final
 netlist against the patched RTL passed in this run (7 of 7 items). Under
 ``--release`` an open row counts as a failure, so the verdict is FAIL
-rather than OPEN. This run is the row's fourth try with version 1.6d of
-the command (record ``lane_quad_eco_1``, section 6). The project's
+rather than OPEN. This run tried the row again with version 1.6d of the
+command, after the two tries of the ECO record (``lane_quad_eco_1``,
+section 6). The project's
 equivalence check of the final ECO netlist against the patched RTL stands
 in for it (section 4).
 
@@ -106,17 +107,17 @@ Figure                     s9 (q13)        ts10 (t19)      es4 (e3)        tes6 
 =========================  ==============  ==============  ==============  ==============
 setup WNS                  +42.2 ps        +20.4 ps        +12.4 ps        +20.3 ps
 hold WNS                   +8.3 ps (FF)    +10.3 ps (FF)   +10.1 ps (FF)   +10.3 ps (FF)
-clock latency, skew        190 ps, 36 ps   501 ps, 31 ps   190 ps, 36 ps            501 ps, 31 ps
-port skew                  22.7 ps         13.5 ps         22.7 ps            13.5 ps
-placed cells               30,414          37,651          30,921            37,651
-cell area, utilisation     5,218 um2,      4,719 um2,      5,277 um2,      4,719 um2,
-                           57.7%           64.6%           58.3%           64.6%
-wire                       218,850 um      740,120 um      223,930 um      740,120 um
+clock latency, skew        190 ps, 36 ps   501 ps, 31 ps   190 ps, 36 ps   501 ps, 31 ps
+port skew                  22.7 ps         13.5 ps         22.7 ps         13.5 ps
+placed cells               30,414          37,651          30,921          37,651
+cell area                  5,218 um2       4,719 um2       5,277 um2       4,719 um2
+utilisation                57.7%           64.6%           58.3%           64.6%
+wire                       218,850 um      740,120 um      223,934 um      740,120 um
 power at TT                39.0 mW         200.2 mW        39.0 mW         200.4 mW
-IR drop, VDD and VSS       0.31%, 0.35%    1.39%, 1.61%    0.31%, 0.35%           1.39%, 1.62%
-lines, branches covered    99.3%, 97.5%    99.4%, 98.6%    99.3%, 97.6%          99.4%, 98.6%
-mutants caught             28 of 30,       29 of 30,       29 of 30,            29 of 30,
-                           19 of 20        19 of 20        19 of 20        19 of 20
+IR drop, VDD and VSS       0.31%, 0.35%    1.39%, 1.61%    0.31%, 0.35%    1.39%, 1.62%
+lines, branches covered    99.3%, 97.5%    99.4%, 98.6%    99.3%, 97.6%    99.4%, 98.6%
+mutants, all               28 of 30        29 of 30        29 of 30        29 of 30
+mutants, control           19 of 20        19 of 20        19 of 20        19 of 20
 router violations, DRC     0, clean        0, clean        0, clean        0, clean
 =========================  ==============  ==============  ==============  ==============
 
