@@ -163,6 +163,23 @@ $(addprefix pnr-check-,lane_quad treehopper): pnr-check-%: $(PNR_DIR)/%/5_place.
 	DESIGN=$* RUN_DIR=$(PNR_DIR)/$* NETLIST=$(NETLIST_$*) BLOCK_VIEWS=$(LANE_QUAD_PNR_VIEWS) \
 	  openroad -exit scripts/check_$*.tcl
 
+# pnr-check-rails-case: the row-rail check of pnr-check-lane_quad on a copy
+# of the placed DEF with its first M1 rail deleted, which must fail it and
+# no other check.
+RAILS_CASE := $(PNR_DIR)/rails_case
+.PHONY: pnr-check-rails-case
+pnr-check-rails-case: $(PNR_DIR)/lane_quad/5_place.odb
+	rm -rf $(RAILS_CASE)
+	mkdir -p $(RAILS_CASE)
+	sed '0,/NEW M1 [0-9]* + SHAPE FOLLOWPIN/{//d}' $(PNR_DIR)/lane_quad/5_place.def > $(RAILS_CASE)/no_rail.def
+	! cmp -s $(PNR_DIR)/lane_quad/5_place.def $(RAILS_CASE)/no_rail.def
+	DEF=$(RAILS_CASE)/no_rail.def DESIGN=lane_quad RUN_DIR=$(PNR_DIR)/lane_quad NETLIST=$(NETLIST_lane_quad) \
+	  BLOCK_VIEWS=$(LANE_QUAD_PNR_VIEWS) openroad -exit scripts/check_lane_quad.tcl > $(RAILS_CASE)/check.log 2>&1; \
+	  status=$$?; grep "^PASS \|^FAIL " $(RAILS_CASE)/check.log | grep -v "^PASS " ; \
+	  test $$status -ne 0 && grep -q "^FAIL supply:row_rails: " $(RAILS_CASE)/check.log \
+	  && ! grep "^FAIL " $(RAILS_CASE)/check.log | grep -qv "^FAIL supply:row_rails: " \
+	  && echo "PASS rails case: the row-rail check fails on a DEF with one M1 rail deleted, and no other check does"
+
 $(addprefix pnr-early-,lane_quad treehopper): pnr-early-%: $(PNR_DIR)/%/5_place.odb
 	$(SIGNOFF) run signoff/$*.toml --early $(PNR_DIR)/$*/5_place.def
 

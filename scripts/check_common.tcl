@@ -409,3 +409,82 @@ proc check_layers {signal_range top_layer supply_layer} {
   set supply [lsort -unique $supply]
   result layers:supply_pins [expr {$supply eq $supply_layer}] "supply pins on [join $supply {, }], expected $supply_layer"
 }
+
+# ---------------------------------------------------------------------------
+# Row rails
+# ---------------------------------------------------------------------------
+# Every row needs a supply rail along each of its two long edges on each of
+# the given layers (the followpins), each one net from the row's one end to
+# the other, and the two edges of a row on different nets. The supply's
+# connection check does not see a row whose rails are missing, since no net
+# is then left unconnected.
+proc check_row_rails {layers} {
+  set rails [dict create]
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} { continue }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} { continue }
+        set layer [[$sbox getTechLayer] getName]
+        if {$layer ni $layers || [$sbox getDX] <= [$sbox getDY]} { continue }
+        set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+        dict lappend rails "$layer,$y" [list [$net getName] [$sbox xMin] [$sbox xMax]]
+      }
+    }
+  }
+  set faults {}
+  set rows 0
+  foreach row [[block] getRows] {
+    incr rows
+    set box [$row getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set edge_nets {}
+    foreach y [list [$box yMin] [$box yMax]] {
+      set nets {}
+      foreach layer $layers {
+        set best {}
+        set best_cover 0
+        set by_net [dict create]
+        if {[dict exists $rails "$layer,$y"]} {
+          foreach shape [dict get $rails "$layer,$y"] {
+            lassign $shape name lo hi
+            dict lappend by_net $name [list $lo $hi]
+          }
+        }
+        dict for {name spans} $by_net {
+          # Covered length of the row's span by this net's shapes.
+          set cover 0
+          set reach $x0
+          foreach span [lsort -integer -index 0 $spans] {
+            lassign $span lo hi
+            set lo [expr {max($lo, $reach)}]
+            set hi [expr {min($hi, $x1)}]
+            if {$hi > $lo} {
+              incr cover [expr {$hi - $lo}]
+              set reach $hi
+            }
+          }
+          if {$cover > $best_cover} {
+            set best_cover $cover
+            set best $name
+          }
+        }
+        if {$best_cover < $x1 - $x0} {
+          lappend faults [format "%s: %s rail at y = %.3f covers %.3f of %.3f um" \
+            [$row getName] $layer [um $y] [um $best_cover] [um [expr {$x1 - $x0}]]]
+        }
+        lappend nets $best
+      }
+      if {[llength [lsort -unique $nets]] != 1} {
+        lappend faults [format "%s: rails at y = %.3f on nets %s" [$row getName] [um $y] [join $nets ,]]
+      }
+      lappend edge_nets [lindex $nets 0]
+    }
+    if {[lindex $edge_nets 0] eq [lindex $edge_nets 1]} {
+      lappend faults "[$row getName]: both edges on [lindex $edge_nets 0]"
+    }
+  }
+  result supply:row_rails [expr {$rows > 0 && [llength $faults] == 0}] \
+    [expr {[llength $faults] ? "[llength $faults] faults, [join [lrange $faults 0 3] {; }]" : "$rows rows, each with a [join $layers /] rail of one net along both edges, VDD and VSS apart"}]
+}

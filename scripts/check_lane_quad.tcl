@@ -20,6 +20,7 @@ proc lane_of_x {x} {
 check_utilization 0.54 0.01 0.70
 check_macro_legality M3 fakeregfile_128x64
 check_keepouts 1.08 0.54
+check_row_rails {M1 M2}
 
 # Room for the late change: a soft blockage in every lane column.
 set eco_lanes {}

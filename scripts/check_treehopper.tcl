@@ -16,6 +16,7 @@ set core [[block] getCoreArea]
 check_utilization 0 0 0.80
 check_macro_legality M3 {fakeram_256x128 fakeram_256x64}
 check_keepouts 1.08 0.54
+check_row_rails {M1 M2}
 
 # ---------------------------------------------------------------------------
 # Partitions

@@ -34,7 +34,13 @@ The closed design is signed off at both levels with the release bars:
 each of its twenty fault entries made its named bench run fail, and its
 figures matched the record of release run r2. Every figure below comes
 from release run r3 at `c76532a`. The commits after it change run
-records and documents only.
+records and documents, and add one check to the placement targets of both
+levels (`make pnr-check-LEVEL`): every row must have an M1 and an M2 rail
+of one net along both edges, VDD and VSS apart, which the placement
+targets did not check before. The release run did not run it;
+run afterwards on r3's placed layouts it passed on all 657 rows of the
+partition and 2,627 of the top, and it fails on a copy with one rail
+deleted (`make pnr-check-rails-case`, a CI step).
 
 The ECO design is **not signed off**. Its partition fails one check, the
 sign-off command's own equivalence proof of the ECO's final netlist against
@@ -97,10 +103,10 @@ both levels meet.
 - The request-tag fault of the AXI4-Lite slave is shown only by the
   slave's own bench, not at the block's pins; the order of a read and a
   held write of interface section 8.1 is not asserted by the bench; two
-  mutants of the top's draws and two of the partition's survive, with
-  their reasons (section 4 of the verification document).
-- The reset-release check compares the partitions with each other, and
-  the placement step does not catch a row without rails.
+  mutants of the top's draws (22, 99) and three of the partition's (1, 31,
+  95) survive, with their reasons (section 4 of the verification
+  document).
+- The reset-release check compares the partitions with each other.
 
 ### Targets
 
@@ -153,7 +159,7 @@ source of a sign-off verdict.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off's lock, design, bench, coverage and (top) mutant checks, the AXI4-Lite slave's own bench, synthesis and placement of the partition with its floorplan and scan targets, equivalence of the placed netlist, early sign-off of both levels |
+| `bash .ci/run` | the test command: sign-off's lock, design, bench, coverage and (top) mutant checks, the AXI4-Lite slave's own bench, synthesis and placement of the partition with its floorplan, rail and scan targets and the rail check's bad-input case, equivalence of the placed netlist, early sign-off of both levels |
 | `make synth` | synthesis of both levels |
 | `make pnr-route-lane_quad pnr-views` | partition layout to GDS, with its abstract and one timing view a corner |
 | `make pnr-route-treehopper` | top layout to GDS, with the routed partitions merged |
