@@ -154,8 +154,8 @@ listed in [doc/images/README.rst](doc/images/README.rst).
 
 The flow needs the machine's installed tools: the team tools of
 [tools/README.rst](tools/README.rst), OpenROAD, Verilator, Yosys, KLayout and
-the sign-off command `signoff`, which judges every level and is the only
-source of a sign-off verdict.
+the sign-off command `signoff` (version 1.6d in release run r3), which
+judges every level and is the only source of a sign-off verdict.
 
 | Command | What it does |
 |---|---|
