@@ -224,7 +224,7 @@ The flat GDS of the closed design holds 89,176,368 shapes on 45 layers, and
 each of its four partition cells 11,640,928 shapes on 35 layers, as the
 partition's own GDS; after the ECO these are 89,260,896 and 11,662,060.
 ``make flat-timing-compare`` lists the paths whose slack changed between
-the two designs (ECO record, section 7).
+the two designs (ECO record ``lane_quad_eco_1``, section 8).
 
 Each check was also seen to fail on a bad input, on the hand-off of
 release run r1's products: a missing SPEF, a sign-off folder whose DEF is

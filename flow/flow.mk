@@ -178,7 +178,8 @@ pnr-check-rails-case: $(PNR_DIR)/lane_quad/5_place.odb
 	  status=$$?; grep "^PASS \|^FAIL " $(RAILS_CASE)/check.log | grep -v "^PASS " ; \
 	  test $$status -ne 0 && grep -q "^FAIL supply:row_rails: " $(RAILS_CASE)/check.log \
 	  && ! grep "^FAIL " $(RAILS_CASE)/check.log | grep -qv "^FAIL supply:row_rails: " \
-	  && echo "PASS rails case: the row-rail check fails on a DEF with one M1 rail deleted, and no other check does"
+	  && echo "PASS rails case: the row-rail check fails on a DEF with one M1 rail deleted, and no other check does" \
+	  || { echo "FAIL rails case: the checks of a DEF with one M1 rail deleted did not fail on the row rails alone (exit $$status)"; exit 1; }
 
 $(addprefix pnr-early-,lane_quad treehopper): pnr-early-%: $(PNR_DIR)/%/5_place.odb
 	$(SIGNOFF) run signoff/$*.toml --early $(PNR_DIR)/$*/5_place.def

@@ -115,8 +115,8 @@ s3     q11     FAIL      +23.4     +6.9      5          --
 s4     q12     FAIL      +48.2     +8.1      2          ``lane_quad_signoff_4``
 s5     q12     PASS      +48.2     +8.1      0          ``release_1``
 s6     q13     PASS      +42.2     +8.3      0          ``release_2``
-s7     q13     PASS      +42.2     +8.3      0          ``release_3``, section 6
-s8     q13     PASS      +42.2     +8.3      0          ``release_3``, section 6
+s7     q13     PASS      --        --        0          ``release_3``, section 6
+s8     q13     PASS      --        --        0          ``release_3``, section 6
 s9     q13     PASS      +42.2     +8.3      0          ``release_3``
 =====  ======  ========  ========  ========  =========  ==========================
 
@@ -128,7 +128,9 @@ every check. It failed only on the pending rows for its IR share and its
 record, under which nothing failed any more. s5 is the partition's part of
 the release run r1 (section 5). s7 to s9 ran with ``--release``, which
 judges the fault entries too (7 of 7 passed in each); s7 and s8 were
-earlier tries of release run r3, whose logs were lost with their machine.
+earlier tries of release run r3, whose logs were lost with their machine
+before their slack was written down; their ``record`` check held their
+figures to r2's.
 
 4 Top sign-off
 ==============

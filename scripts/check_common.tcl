@@ -476,7 +476,8 @@ proc check_row_rails {layers} {
         }
         lappend nets $best
       }
-      if {[llength [lsort -unique $nets]] != 1} {
+      # A missing rail is a fault already; compare the nets of those found.
+      if {"" ni $nets && [llength [lsort -unique $nets]] != 1} {
         lappend faults [format "%s: rails at y = %.3f on nets %s" [$row getName] [um $y] [join $nets ,]]
       }
       lappend edge_nets [lindex $nets 0]

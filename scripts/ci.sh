@@ -46,7 +46,7 @@ step axi_slave          make check-axi-slave
 step synth_lane_quad    make synth-lane_quad
 step place_lane_quad    make pnr-lane_quad
 step targets_lane_quad  make pnr-check-lane_quad
-step rails_case        make pnr-check-rails-case
+step rails_case         make pnr-check-rails-case
 step equiv_lane_quad    make equiv-placed-lane_quad
 
 # Constraints of every level before routing
