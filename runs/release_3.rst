@@ -24,8 +24,10 @@ it.
 The layouts of this run were not compared with earlier ones file by file,
 because the earlier runs' products were lost with the machine that built
 them. Their figures are those of layouts q13, t19 and e2 to the last
-digit (section 3), and the ECO picture drawn again from this run's final
-DEFs is byte for byte the committed ``doc/images/lane_quad_eco.png``. The
+digit (section 3), and the overview and ECO pictures drawn again from
+this run's final DEFs are byte for byte the committed
+``doc/images/treehopper_overview.png`` and
+``doc/images/lane_quad_eco.png``. The
 final DEFs of this run have these MD5 sums, for later runs to compare:
 
 .. code-block:: text

@@ -11,8 +11,9 @@ Layout pictures
 
 The overview picture shows the layouts that release run r2 built from
 commit ``3e85203``, the partition's q13 and the top's t19, which release
-run r3 built again with the same figures; the ECO picture is drawn from
-the layouts of a try of r3 (section 3). The other
+run r3 built again: drawn again from r3's final DEFs, it comes out byte for
+byte the same. The ECO picture is drawn from the layouts of a try of r3,
+and came out the same from r3's own (section 3). The other
 pictures show those of release run r1 (commit ``4a06a18``), q12 and t17,
 which r1 rebuilt line for line. The following table gives what each
 picture shows and the DEF it was drawn from.
