@@ -20,3 +20,14 @@ proc repair_on_routes {setup_margin hold_margin rules_file iterations} {
 proc wiring_faults {} {
   return [check_wiring]
 }
+
+# ---------------------------------------------------------------------------
+# Noise cures
+# ---------------------------------------------------------------------------
+# Turns off the router's cures of nets that switching neighbours could
+# disturb (buffers that sharpen edges on nets into, over and among hardened
+# blocks). The sign-off timing has no crosstalk term and no limit asks for
+# them. The setting is kept in the database, so later stages keep it.
+proc leave_out_noise_cures {} {
+  set_signoff_parts -noise_cures 0
+}
