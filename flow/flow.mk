@@ -159,8 +159,11 @@ pnr-route-lane_quad: $(PNR_DIR)/lane_quad/final.gds
 pnr-route-treehopper: $(PNR_DIR)/treehopper/final.gds
 pnr-views: $(PNR_BLOCKS_treehopper)
 
+# The placed DEF holds the chains as the scan stage stitched them; the tree
+# stage stitches them again and writes scan_chains.txt anew.
 $(addprefix pnr-check-,lane_quad treehopper): pnr-check-%: $(PNR_DIR)/%/5_place.odb
 	DESIGN=$* RUN_DIR=$(PNR_DIR)/$* NETLIST=$(NETLIST_$*) BLOCK_VIEWS=$(LANE_QUAD_PNR_VIEWS) \
+	  CHAINS=$(PNR_DIR)/$*/4_scan.chains.txt \
 	  openroad -exit scripts/check_$*.tcl
 
 # pnr-check-rails-case: the row-rail check of pnr-check-lane_quad on a copy
@@ -173,7 +176,8 @@ pnr-check-rails-case: $(PNR_DIR)/lane_quad/5_place.odb
 	mkdir -p $(RAILS_CASE)
 	sed '0,/NEW M1 [0-9]* + SHAPE FOLLOWPIN/{//d}' $(PNR_DIR)/lane_quad/5_place.def > $(RAILS_CASE)/no_rail.def
 	! cmp -s $(PNR_DIR)/lane_quad/5_place.def $(RAILS_CASE)/no_rail.def
-	DEF=$(RAILS_CASE)/no_rail.def DESIGN=lane_quad RUN_DIR=$(PNR_DIR)/lane_quad NETLIST=$(NETLIST_lane_quad) \
+	DEF=$(RAILS_CASE)/no_rail.def CHAINS=$(PNR_DIR)/lane_quad/4_scan.chains.txt \
+	  DESIGN=lane_quad RUN_DIR=$(PNR_DIR)/lane_quad NETLIST=$(NETLIST_lane_quad) \
 	  BLOCK_VIEWS=$(LANE_QUAD_PNR_VIEWS) openroad -exit scripts/check_lane_quad.tcl > $(RAILS_CASE)/check.log 2>&1; \
 	  status=$$?; grep "^PASS \|^FAIL " $(RAILS_CASE)/check.log | grep -v "^PASS " ; \
 	  test $$status -ne 0 && grep -q "^FAIL supply:row_rails: " $(RAILS_CASE)/check.log \
@@ -206,6 +210,16 @@ $(addprefix pnr-picture-final-,lane_quad treehopper): pnr-picture-final-%: $(PNR
 	  LAYERS="$(PNR_FINAL_LAYERS_$*)" EXTRA_LEFS="$(PNR_EXTRA_LEFS_$*)" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/common/picture.tcl > $(PNR_DIR)/$*/picture_final.log 2>&1
 	convert $(PNR_DIR)/$*/routed.png -colors 16 PNG8:doc/images/$*_routed.png
+
+# pnr-insertion-FOLDER: the clock insertion delays of a top's timing views
+# (scripts/insertion_delay.py), with the latest clk register at SS held to
+# the release 1.1 target.
+INSERTION_TARGETS := clk=400
+.PHONY: $(addprefix pnr-insertion-,treehopper treehopper_eco)
+$(addprefix pnr-insertion-,treehopper treehopper_eco): pnr-insertion-%: $(call view_files,%,treehopper)
+	python3 scripts/insertion_delay.py $(PNR_DIR)/$*/views/treehopper_slow.lib $(INSERTION_TARGETS)
+	python3 scripts/insertion_delay.py $(PNR_DIR)/$*/views/treehopper_typical.lib
+	python3 scripts/insertion_delay.py $(PNR_DIR)/$*/views/treehopper_fast.lib
 
 .PHONY: clean-pnr
 clean-pnr:

@@ -174,3 +174,12 @@ name    = "framing_unchecked"
 patch   = "tests/faults/framing_unchecked.patch"
 fails   = "bench:run/test=errors"
 release = true
+
+# ---------------------------------------------------------------------------
+# Release 1.1 targets
+# ---------------------------------------------------------------------------
+# Placed cells of the partition, taps and fillers aside (release 1.0:
+# 30,414 in release run r3).
+[[goal]]
+figure = "placed_cells"
+max    = 30000

@@ -251,3 +251,17 @@ name    = "reset_stage_skipped"
 patch   = "tests/faults/reset_stage_skipped.patch"
 fails   = "bench:run/test=resets"
 release = true
+
+# ---------------------------------------------------------------------------
+# Release 1.1 targets
+# ---------------------------------------------------------------------------
+# Placed cells of the top, taps, fillers, partitions and SRAMs aside
+# (release 1.0: 37,651 in release run r3), and power at TT in the workload
+# run, no higher than release 1.0's 200.2 mW.
+[[goal]]
+figure = "placed_cells"
+max    = 30000
+
+[[goal]]
+figure = "power_mw"
+max    = 200.2

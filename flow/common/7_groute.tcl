@@ -47,7 +47,7 @@ if {$groute_repair_design($design)} {
   repair_design
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin($design) -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $groute_hold_margin($design) -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 

@@ -730,13 +730,11 @@ proc hang_clock_pins {detached tree_nets register_mean lead corner} {
   }
 }
 
-# Builds the register tree with the SRAMs' clock pins detached, then hangs
-# those pins back on it a lead ahead of the registers' mean arrival at SS,
-# which it returns. Clock wires are priced as M5, where the tree is routed,
-# rather than the platform's mean clock layer (51 ohm/um against 19).
-proc build_register_tree {srams sram_clock_pins report_pin} {
-  global clock_buffers clock_root_buffer clock_max_skew clock_max_slew \
-    clock_cluster_size sram_clock_lead
+# Builds the clock trees from the clocks' sources. Clock wires are priced
+# as M5, where the tree is routed, rather than the platform's mean clock
+# layer (51 ohm/um against 19).
+proc build_clock_trees {} {
+  global clock_buffers clock_root_buffer clock_max_skew clock_max_slew clock_cluster_size
   set_wire_rc -clock -layer M5
   clock_tree_synthesis \
     -buf_list  $clock_buffers \
@@ -744,9 +742,16 @@ proc build_register_tree {srams sram_clock_pins report_pin} {
     -max_skew  $clock_max_skew \
     -max_slew  $clock_max_slew \
     -sink_clustering_size $clock_cluster_size
-
   set ::clock_tree_built 1
   estimate_parasitics -placement
+}
+
+# Builds the register tree with the SRAMs' clock pins detached, then hangs
+# those pins back on it a lead ahead of the registers' mean arrival at SS,
+# which it returns.
+proc build_register_tree {srams sram_clock_pins report_pin} {
+  global sram_clock_lead
+  build_clock_trees
   set register_mean [mean_clock_arrival clk ss]
   hang_clock_pins $sram_clock_pins [clock_tree_nets] $register_mean $sram_clock_lead ss
   detailed_placement
@@ -1011,25 +1016,25 @@ proc order_chain {flops strip} {
 # the 5% derates on their separate clock paths, which at FF ate the flop's
 # whole clock-to-output time.
 proc gather_by_clock_gate {ordered} {
-  set keys {}
+  return [gather_runs $ordered [lmap inst $ordered {clock_gate_of $inst}]]
+}
+
+# Gathers the items of each key into one run at the mean rank of its
+# members, and leaves items without a key in the order given.
+proc gather_runs {ordered keys} {
   set sums [dict create]
   set index 0
-  foreach inst $ordered {
-    set gate [clock_gate_of $inst]
-    if {$gate eq ""} {
-      lappend keys [list $inst $index]
-    } else {
-      lappend keys [list $inst $gate]
-      dict lappend sums $gate $index
+  foreach key $keys {
+    if {$key ne ""} {
+      dict lappend sums $key $index
     }
     incr index
   }
   set placed {}
   set index 0
-  foreach item $keys {
-    lassign $item inst key
-    if {[string is integer -strict $key]} {
-      set rank $key
+  foreach inst $ordered key $keys {
+    if {$key eq ""} {
+      set rank $index
     } else {
       set members [dict get $sums $key]
       set rank [expr {double([tcl::mathop::+ {*}$members]) / [llength $members]}]
@@ -1215,9 +1220,10 @@ proc stitch_chain {flops scan_in scan_out} {
   return $buffer
 }
 
-# Buffers a high-fanout net as a tree by recursive bisection of its loads,
-# up to one root buffer at the driver. Levels above the leaves may take a
-# lower fanout, for the longer spans they drive.
+# Buffers a high-fanout net as a tree by recursive division of its loads,
+# up to one root buffer at the driver. Every group is filled to the fanout
+# but one, so the tree has as few leaves as the fanout allows. Levels above
+# the leaves may take a lower fanout, for the longer spans they drive.
 proc build_buffer_tree {net_name master fanout prefix {upper_fanout 0}} {
   set block [block]
   set net [$block findNet $net_name]
@@ -1264,8 +1270,12 @@ proc build_buffer_tree {net_name master fanout prefix {upper_fanout 0}} {
   return $buffers
 }
 
+# Divides the loads along the longer side of their box into groups of
+# fanout loads each, but for one group that takes the rest: each cut falls
+# at the multiple of the fanout nearest the middle.
 proc bisect {sinks fanout} {
-  if {[llength $sinks] <= $fanout} {
+  set count [llength $sinks]
+  if {$count <= $fanout} {
     return [list $sinks]
   }
   set xs [lmap sink $sinks {lindex $sink 1}]
@@ -1274,9 +1284,114 @@ proc bisect {sinks fanout} {
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $axis $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
-                 [bisect [lrange $sorted $half end] $fanout]]
+  set groups [expr {($count + $fanout - 1) / $fanout}]
+  set cut [expr {($groups / 2) * $fanout}]
+  return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $fanout] \
+                 [bisect [lrange $sorted $cut end] $fanout]]
+}
+
+# The clock tree leaf of a flop: the net that its clock pin hangs on, or
+# for a flop behind a clock gate, the net of the gate's clock input.
+proc clock_leaf_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set gate [clock_gate_of $inst]
+  if {$gate ne ""} {
+    set net [[[block] findInst $gate] findITerm CLK] getNet]
+  }
+  return [$net getName]
+}
+
+# Chains of a record: {name scan_in scan_out clock flops} each, in the
+# record's order.
+proc read_chain_record {file} {
+  set input [open $file]
+  set chains {}
+  set current ""
+  while {[gets $input line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} { continue }
+    lassign [split $line " "] name scan_in scan_out clock position inst_name
+    set inst [[block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "$file names $inst_name, which the layout lacks"
+    }
+    if {$name ne $current} {
+      lappend chains [list $name $scan_in $scan_out $clock {}]
+      set current $name
+    }
+    set chain [lindex $chains end]
+    lset chain 4 [concat [lindex $chain 4] [list $inst]]
+    lset chains end $chain
+  }
+  close $input
+  return $chains
+}
+
+# Stitches a chain again in a new order of the same flops, once its first
+# stitch has been placed and repaired: the new first flop takes the net
+# that fed the old first one (behind the scan_in port's buffer), each other
+# SI leaves its net for the QN net of the flop before it, and the chain's
+# end buffer takes the new last flop's QN. Buffers left driving nothing are
+# taken out.
+proc restitch_chain {old_flops flops scan_out} {
+  set buffer [[block] findInst [string map {[ _ ] {}} $scan_out]_buf]
+  if {$buffer eq "NULL"} {
+    error "no end buffer on $scan_out"
+  }
+  if {[lsort $old_flops] ne [lsort $flops]} {
+    error "the new order of the chain on $scan_out holds other flops"
+  }
+  set pins [concat [lmap inst $flops {$inst findITerm SI}] [list [$buffer findITerm A]]]
+  set old_nets [lmap iterm $pins {$iterm getNet}]
+  set previous [[[lindex $old_flops 0] findITerm SI] getNet]
+  set kept [$buffer isDoNotTouch]
+  $buffer setDoNotTouch 0
+  foreach iterm $pins inst [concat $flops [list ""]] {
+    $iterm disconnect
+    $iterm connect $previous
+    if {$inst ne ""} {
+      set previous [[$inst findITerm QN] getNet]
+    }
+  }
+  $buffer setDoNotTouch $kept
+  foreach net [lsort -unique $old_nets] {
+    drop_dead_net $net
+  }
+}
+
+# Takes out a net that drives no load and no port, with the buffers and
+# inverters that drove only it, back to a net that still has loads.
+proc drop_dead_net {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} { return }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { return }
+  }
+  set drivers [lmap iterm [$net getITerms] {$iterm getInst}]
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { continue }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    drop_dead_net $input
+  }
+}
+
+# Stitches every chain of the placement stage's record again in runs of
+# one clock tree leaf each (the leaf of a gated flop is its clock gate's),
+# at the mean place of the leaf's flops in the order by place, and writes
+# the new record. A scan link between flops on different leaves sees the
+# 5% derates on their separate clock paths, which at FF can take the whole
+# clock-to-output time.
+proc restitch_by_clock_leaf {record_in record_out} {
+  set chains {}
+  foreach chain [read_chain_record $record_in] {
+    lassign $chain name scan_in scan_out clock flops
+    set leaves [lmap inst $flops {clock_leaf_of $inst}]
+    set ordered [gather_runs $flops $leaves]
+    restitch_chain $flops $ordered $scan_out
+    lappend chains [list $name $scan_in $scan_out $clock $ordered]
+    puts "scan: $name on $clock, [llength $ordered] flops on [llength [lsort -unique $leaves]] leaves"
+  }
+  write_chain_record $record_out $chains
 }
 
 # Chain record for the scan shift simulation: one line a flop, in shift

@@ -127,7 +127,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # reserve there left one or two gcell edges over capacity. The top's band
 # holds few cell pins for its wires, and with 25% to 15% held back on M2 to
 # M4, 30 to 2 gcell edges stayed one track over.
-set route_adjustments(lane_quad)  {M2-M4 0.25 M5 0.10 M6 0.0}
+set route_adjustments(lane_quad)  {M2-M4 0.22 M5 0.10 M6 0.0}
 set route_adjustments(treehopper) {M2-M4 0.10 M5 0.10 M6 0.0 M7 0.10}
 
 # Electrical repair on the global routes. At the top it buffered 14,000
@@ -157,13 +157,21 @@ set macro_derate    0.10
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
-# LVT buffers, as the flops. Skew and slew in ps at the slow corner; the
-# typical corner's clock slew limit is 60 ps.
-set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer   BUFx16f_ASAP7_75t_L
+# LVT buffers, as the flops, in the partition; SLVT at the top, whose tree
+# spans the strip: there the builder's SLVT tree reached the registers at
+# 174 to 415 ps at SS, where LVT took 255 to 494 ps from the same scripts
+# (layouts t26 and t25). The top's leaves also take up to 32 registers
+# rather than 24, which no fanout limit forbids: on t26's placement the
+# latest register came 15 ps sooner, at 51 ps of slew at SS. Skew and slew
+# in ps at the slow corner; the typical corner's clock slew limit is 60 ps.
+set clock_vt(lane_quad)  L
+set clock_vt(treehopper) SL
+set clock_buffers       [lmap cell {BUFx4 BUFx8 BUFx12f} {string cat $cell _ASAP7_75t_ $clock_vt($design)}]
+set clock_root_buffer   BUFx16f_ASAP7_75t_$clock_vt($design)
 set clock_max_skew      30
 set clock_max_slew      60
-set clock_cluster_size  24
+set clock_cluster_sizes {lane_quad 24 treehopper 32}
+set clock_cluster_size  [dict get $clock_cluster_sizes $design]
 set sram_clock_buffer   BUFx12f_ASAP7_75t_L
 
 # Clocks whose tree is leveled with another clock's at the registers that
@@ -211,6 +219,15 @@ set setup_margin             5
 set hold_margin(lane_quad)   10
 set hold_margin(treehopper)  5
 set hold_buffer_percent      20
+
+# Hold margins on the global routes. The top repairs only what misses
+# there, and takes its margin on the extracted wires of the routed repair:
+# with 5 ps, its global route put 2,932 hold cells on ends whose misses
+# came to 55 ps in all at FF, most of them on ends that already met hold,
+# and with 0 the repair still padded 1,209 ends that met hold narrowly
+# (2,211 cells). A margin just under 0 leaves that padding out.
+set groute_hold_margin(lane_quad)  $hold_margin(lane_quad)
+set groute_hold_margin(treehopper) -1
 
 # On extracted wires the routed design is repaired to these margins. The
 # sign-off extraction read the top's worst path (a reversal input crossing

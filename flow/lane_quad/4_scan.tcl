@@ -110,6 +110,8 @@ foreach group [split_by_x $flops 4] {
   incr index
 }
 write_chain_record $run_dir/scan_chains.txt $chains
+# The tree stage stitches the chains again from this stage's order.
+file copy -force $run_dir/scan_chains.txt $run_dir/4_scan.chains.txt
 
 # ---------------------------------------------------------------------------
 # Scan enable

@@ -31,6 +31,15 @@ set sram_clock_pins [detach_clock_pins $srams {wclk rclk}]
 build_register_tree $srams $sram_clock_pins rclk
 
 # ---------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ---------------------------------------------------------------------------
+# The placement stage gathered each clock gate's flops; the free clock's
+# port flops and the gates themselves hang on leaves of their own, which
+# only the built tree gives. Release run r3 kept 318 hold cells on links.
+restitch_by_clock_leaf $run_dir/4_scan.chains.txt $run_dir/scan_chains.txt
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
 # Port budgets after the tree
 # ---------------------------------------------------------------------------
 # The port delays count from the registers' mean clock arrival, which only

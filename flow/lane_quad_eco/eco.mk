@@ -25,7 +25,7 @@ endef
 # ---------------------------------------------------------------------------
 # The edits enter the closed database at global route, and the flow's own
 # finish stage repairs, fills and writes the final database.
-# The closed chain record comes with the closed database's scan stage.
+# The closed chain record comes with the closed database's tree stage.
 $(ECO_LAYOUT)/7_eco.odb: flow/lane_quad_eco/7_eco.tcl flow/lane_quad_eco/eco_logic.tcl \
                          $(ECO_CLOSED)/9_finish.odb $(PNR_COMMON)
 	$(call eco_run,flow/lane_quad_eco/7_eco.tcl,7_eco)

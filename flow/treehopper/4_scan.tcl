@@ -1,5 +1,5 @@
 # ===========================================================================
-# 4_scan.tcl : top scan chains and scan enable tree
+# 4_scan.tcl : top scan chains
 # ===========================================================================
 
 source flow/common/settings.tcl
@@ -41,25 +41,17 @@ foreach group [split_by_x [dict get $by_clock clk] 4] {
 }
 lappend chains [list chain20 "scan_in\[20\]" "scan_out\[20\]" aclk [order_chain [dict get $by_clock aclk] 2.7]]
 
-# A chain's last flop can stand 800 um from the west edge, so the buffer
-# at its end is left to repair, which sizes it and buffers the wire.
+# A chain's last flop can stand 800 um from the west edge, so the wire of
+# the buffer at its end is left to repair. The buffer itself is kept, since
+# the tree stage stitches the chain again behind it.
 foreach chain $chains {
   lassign $chain name scan_in scan_out clock flops
-  stitch_chain $flops $scan_in $scan_out
+  set_dont_touch [[stitch_chain $flops $scan_in $scan_out] getName]
   puts "scan: $name on $clock, [llength $flops] flops"
 }
 write_chain_record $run_dir/scan_chains.txt $chains
-
-# ---------------------------------------------------------------------------
-# Scan enable
-# ---------------------------------------------------------------------------
-# The partitions' scan_en pins join the tree's leaves like any other load.
-# Above the leaves each buffer drives two, so that no level spans more than
-# half of what the one above it does; with 24 loads on every level the
-# root's wire spanned the strip, and its loads saw edges of 1 ns. The tree
-# is left to repair, since the placement that follows spreads some leaves'
-# loads apart (the north output flops' scan enables read 350 ps).
-build_buffer_tree scan_en BUFx4_ASAP7_75t_L 24 scan_en_tree 2
+# The tree stage stitches the chains again from this stage's order.
+file copy -force $run_dir/scan_chains.txt $run_dir/4_scan.chains.txt
 
 connect_supplies 0
 save_stage 4_scan

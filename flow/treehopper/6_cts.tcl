@@ -27,6 +27,14 @@ set sram_clock_pins [detach_clock_pins $srams clk]
 build_register_tree $srams $sram_clock_pins clk
 
 # ---------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ---------------------------------------------------------------------------
+# The top's links, stitched by place before the tree, took 1,685 hold
+# cells in release run r3.
+restitch_by_clock_leaf $run_dir/4_scan.chains.txt $run_dir/scan_chains.txt
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
 # Partitions against the top's registers
 # ---------------------------------------------------------------------------
 foreach corner {ss ff} {
