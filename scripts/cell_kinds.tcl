@@ -92,7 +92,6 @@ set kind_titles {
   placer_buffer     "buffers of the timing-driven placement"
   placed_repair     "electrical repair at placement"
   clock_tree        "clock tree buffers"
-  clock_trunk       "clock trunk, its runs and tap leveling"
   clock_leveling    "clock leveling, SRAM clock buffers"
   setup_repair      "setup repair buffers"
   rebuilt_logic     "gates of logic rebuilt by setup repair"
@@ -108,7 +107,6 @@ proc cell_kind {name master stage} {
   if {[regexp {^TIE(HI|LO)} $master]} { return tie }
   if {[regexp {^(input|output)[0-9]+$} $name]} { return port_buffer }
   if {[regexp {^clk(buf|load)_} $name]} { return clock_tree }
-  if {[regexp {^clk_trunk|_clk_run_[0-9]+} $name]} { return clock_trunk }
   if {[regexp {^aclk_delay[0-9]*$|_clk_delay[0-9]*$|_clk_buf[0-9]*$} $name]} { return clock_leveling }
   if {[regexp {^hold[0-9]+$} $name]} { return hold }
   if {[regexp {^scan_en_tree_} $name]} { return scan_enable }

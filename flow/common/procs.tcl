@@ -730,23 +730,18 @@ proc hang_clock_pins {detached tree_nets register_mean lead corner} {
   }
 }
 
-# Builds the clock trees, from the clocks' sources or, given nets, from
-# those nets (the taps of a trunk). Clock wires are priced as M5, where the
-# tree is routed, rather than the platform's mean clock layer (51 ohm/um
-# against 19).
-proc build_clock_trees {{clk_nets {}}} {
+# Builds the clock trees from the clocks' sources. Clock wires are priced
+# as M5, where the tree is routed, rather than the platform's mean clock
+# layer (51 ohm/um against 19).
+proc build_clock_trees {} {
   global clock_buffers clock_root_buffer clock_max_skew clock_max_slew clock_cluster_size
   set_wire_rc -clock -layer M5
-  set command [list clock_tree_synthesis \
+  clock_tree_synthesis \
     -buf_list  $clock_buffers \
     -root_buf  $clock_root_buffer \
     -max_skew  $clock_max_skew \
     -max_slew  $clock_max_slew \
-    -sink_clustering_size $clock_cluster_size]
-  if {[llength $clk_nets] > 0} {
-    lappend command -clk_nets $clk_nets
-  }
-  eval $command
+    -sink_clustering_size $clock_cluster_size
   set ::clock_tree_built 1
   estimate_parasitics -placement
 }

@@ -157,13 +157,21 @@ set macro_derate    0.10
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
-# LVT buffers, as the flops. Skew and slew in ps at the slow corner; the
-# typical corner's clock slew limit is 60 ps.
-set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer   BUFx16f_ASAP7_75t_L
+# LVT buffers, as the flops, in the partition; SLVT at the top, whose tree
+# spans the strip: there the builder's SLVT tree reached the registers at
+# 174 to 415 ps at SS, where LVT took 255 to 494 ps from the same scripts
+# (layouts t26 and t25). The top's leaves also take up to 32 registers
+# rather than 24, which no fanout limit forbids: on t26's placement the
+# latest register came 15 ps sooner, at 51 ps of slew at SS. Skew and slew
+# in ps at the slow corner; the typical corner's clock slew limit is 60 ps.
+set clock_vt(lane_quad)  L
+set clock_vt(treehopper) SL
+set clock_buffers       [lmap cell {BUFx4 BUFx8 BUFx12f} {string cat $cell _ASAP7_75t_ $clock_vt($design)}]
+set clock_root_buffer   BUFx16f_ASAP7_75t_$clock_vt($design)
 set clock_max_skew      30
 set clock_max_slew      60
-set clock_cluster_size  24
+set clock_cluster_sizes {lane_quad 24 treehopper 32}
+set clock_cluster_size  [dict get $clock_cluster_sizes $design]
 set sram_clock_buffer   BUFx12f_ASAP7_75t_L
 
 # Clocks whose tree is leveled with another clock's at the registers that
@@ -189,16 +197,6 @@ set sram_clock_lead              60
 set sram_clock_buffer_delay      25
 set sram_clock_reach(lane_quad)  20
 set sram_clock_reach(treehopper) 60
-
-# The top's clock trunk (flow/treehopper/trunk.tcl): its buffers, their
-# greatest spacing (um), the levels of its balanced tree along the band
-# (2^levels taps), the y of that tree (the band's middle) and of the root
-# buffer at the pin.
-set trunk_buffer_master BUFx16f_ASAP7_75t_L
-set trunk_span          100
-set trunk_levels        4
-set trunk_spine_y       96.0
-set trunk_root_y        3.0
 
 # ---------------------------------------------------------------------------
 # Repair

@@ -12,47 +12,19 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers(treehopper) -] -clock [join $clock_layers(treehopper) -]
 
 # ---------------------------------------------------------------------------
-# Clock trunk
+# SRAM clock pins
 # ---------------------------------------------------------------------------
-# The payload and log SRAMs and the partitions leave the clock net while
-# the trunk and the trees are built. The tree builder alone, from the pin,
-# built eleven levels and held every top register to the partitions'
-# insertion, 400 to 432 ps at SS wherever it stood, and 384 to 416 ps with
-# the partitions left out. The trunk (trunk.tcl) brings clk to 16 taps
-# along the band on M6 and M7, the builder builds each tap's tree (and
-# aclk's from its pin), and the taps are leveled with delay buffers.
-source flow/treehopper/trunk.tcl
+# The payload and log SRAMs leave the clock net while the tree is built, as
+# in the partition. The partitions stay on it as sinks: the builder takes
+# each one's insertion delay from its timing view (max_clock_tree_path),
+# so their registers come out level with the top's.
 set srams [concat [macro_insts fakeram_256x128] [macro_insts fakeram_256x64]]
 set sram_clock_pins [detach_clock_pins $srams clk]
-set quads [macro_insts lane_quad]
-set quad_clock_pins [detach_clock_pins $quads clk]
-lassign [build_trunk clk $quad_clock_pins] root_net entry taps
-detailed_placement
-estimate_parasitics -placement
-set gate_nets [lmap gate [clock_gate_insts] {[[$gate findITerm GCLK] getNet] getName}]
-build_clock_trees [concat [lmap tap $taps {[lindex $tap 0] getName}] $gate_nets [list aclk]]
-level_trunk_groups [trunk_groups $taps] ss
 
 # ---------------------------------------------------------------------------
-# SRAM and partition clock pins
+# Trees and SRAM clock pins
 # ---------------------------------------------------------------------------
-# The SRAMs hang on the tree a lead ahead of the registers' mean, as in the
-# partition. Each partition's run comes from the root buffer; the trunk is
-# delayed at its entry until no partition's registers come later than the
-# top's, and leveling then delays the partitions that come early.
-hang_clock_pins $sram_clock_pins [clock_tree_nets] [mean_clock_arrival clk ss] $sram_clock_lead ss
-estimate_parasitics -placement
-trunk_after_blocks $entry $quads clk ss
-foreach quad $quads {
-  level_block_clock $quad clk clk ss $clock_delay_buffer $clock_delay_step \
-    {estimate_parasitics -placement}
-}
-detailed_placement
-estimate_parasitics -placement
-foreach sram $srams {
-  puts [format "sram clock: %s at %.1f ps, registers' mean %.1f ps" [$sram getName] \
-    [clock_pin_arrival [$sram findITerm clk] ss] [mean_clock_arrival clk ss]]
-}
+build_register_tree $srams $sram_clock_pins clk
 
 # ---------------------------------------------------------------------------
 # Scan chains by clock leaf
