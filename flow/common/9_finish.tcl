@@ -31,6 +31,13 @@ lift_case_analysis
 if {![timing_met $routed_setup_margin($design)] || ![limits_met]} {
   repair_on_routes $routed_setup_margin($design) $routed_hold_margin $platform_dir/rcx_patterns.rules $route_iterations
 }
+# A slew, load or fanout limit still broken, in either mode, stops the
+# stage before it writes its database: sign-off judges them all.
+if {![limits_met]} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
+    > $run_dir/9_finish.repaired.limits.rpt
+  error "slew, load or fanout limits broken after the routed repair, see $run_dir/9_finish.repaired.limits.rpt"
+}
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 report_corner_timing $run_dir/9_finish.repaired
@@ -72,3 +79,4 @@ extract_parasitics -for_timing
 report_corner_timing $run_dir/9_finish
 lift_case_analysis
 report_clock_tree $run_dir/9_finish
+

@@ -177,6 +177,41 @@ proc keep_port_nets {} {
   }
 }
 
+# Takes out the placer's buffers (rebuffer*) on the ports' own nets, again
+# and again until none is left there but those that the command refuses
+# (a buffer between two ports, or one under constraints).
+proc remove_port_net_buffers {} {
+  set removed 0
+  set refused [dict create]
+  for {set round 0} {$round < 40} {incr round} {
+    set names {}
+    foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+      set net [[[block] findBTerm [get_name $port]] getNet]
+      if {$net eq "NULL"} { continue }
+      foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[string match rebuffer* $name] && ![dict exists $refused $name]} {
+          lappend names $name
+        }
+      }
+    }
+    set names [lsort -unique $names]
+    if {[llength $names] == 0} {
+      puts "ports: $removed placement buffers taken off the ports' nets, [dict size $refused] refused"
+      return
+    }
+    remove_buffers {*}$names
+    foreach name $names {
+      if {[[block] findInst $name] ne "NULL"} {
+        dict set refused $name 1
+      } else {
+        incr removed
+      }
+    }
+  }
+  error "placement buffers still on the ports' nets after 40 rounds"
+}
+
 proc lift_case_analysis {} {
   global design lifted_cases
   if {[info exists lifted_cases($design)]} {

@@ -36,7 +36,9 @@ set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
 # neither (layout t20), the repair at placement put 10,334 buffers into the
 # packed band, and the global route then read setup 190 ps short and
 # overflowed.
-# scan_en is left alone while the placer buffers, for the tree below.
+# scan_en is left alone while the placer buffers, for the tree below, and
+# the chains' end buffers, which the tree stage stitches behind, are kept
+# through placement.
 set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -skip_initial_place -keep_resize_below_overflow 0.2 \
   -density $place_density -random_seed $place_seed
@@ -44,6 +46,15 @@ remove_regions
 global_placement -timing_driven -incremental -keep_resize_below_overflow 0.2 \
   -density $place_density -random_seed $place_seed
 unset_dont_touch [get_nets scan_en]
+
+# The placer's buffers on the ports' own nets go again: port buffering
+# follows, the port nets are then kept as they are, and repair buffers the
+# rest. Kept (layout t27), scan_in[12] and scan_in[3] reached their first
+# buffers 300 to 370 um from their pins and read slews of 400 to 490 ps.
+# Kept from the placer's buffering instead (t28 and t29), the ports' nets
+# changed the placement, and the global route had 7.3% of the die above
+# capacity against 4.5%.
+remove_port_net_buffers
 
 # ---------------------------------------------------------------------------
 # Scan enable
@@ -64,6 +75,13 @@ foreach buffer $tree {
 }
 set box [[[block] findBTerm scan_en] getBBox]
 [lindex $tree end] setLocation [expr {[$box xMax] + round(2.0 * [dbu])}] [$box yMin]
+
+# The chains' end buffers may now be sized and their wires to the
+# scan_out pins buffered: kept as placed, one drove 500 um of wire to its
+# pin at a slew of 730 ps (t27).
+foreach buffer [get_cells scan_out_*_buf] {
+  unset_dont_touch $buffer
+}
 
 # ---------------------------------------------------------------------------
 # Ports and electrical repair
