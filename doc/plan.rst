@@ -441,9 +441,31 @@ are the supply pins. The 3% drop per rail is shared as 1% in the partition
 and 2% in the top. The IR analysis feeds the top at the bump sites, 50 um
 apart on each rail, along the M9 stripes under each 16 um pad.
 
-Clock gates with a test enable sit at the unit level. The top's tree is
-balanced to the partitions' insertion delay from their timing views, and
-``aclk``'s tree to ``clk``'s at the register bridge.
+Clock gates with a test enable sit at the unit level. Each level's
+``clk`` tree is built by the router's tree builder from the clock pin,
+with a skew aim of 30 ps and a slew aim of 60 ps at SS on the registers,
+and priced as M5 wires. In the partition it uses LVT buffers (``BUFx4``,
+``BUFx8``, ``BUFx12f``, a ``BUFx16f`` root) and up to 24 registers a
+leaf; its four SRAMs hang on it 60 ps ahead of the registers' mean, and
+its timing view puts the registers 223 ps after the pin at SS.
+
+The top's tree starts at the ``clk`` pin on the south edge, in the
+channel between ``u_quad1`` and ``u_quad2``, and reaches the band through
+that channel. It uses SLVT buffers of the same sizes and up to 48
+registers a leaf: 460 buffers, 358 of them leaves, in 3 to 11 levels, for
+5,128 sinks (layout t30). The four partitions are sinks at the insertion
+delay of their timing views, so that their registers come out level with
+the top's, and the global route levels their pins again with delay
+buffers; the five SRAMs hang on the tree ahead of the registers' mean.
+The latest registers are the west region's, 450 to 470 um from the pin,
+and the builder delays the rest of the band to them. The top's slow view
+puts its ``clk`` registers 294.7 to 392.4 ps after the pin (232.4 to 302.2
+ps at TT, 199.3 to 255.3 ps at FF). ``aclk``'s tree, two levels from its
+west pin, is delayed by a chain of ``BUFx4`` cells until its registers'
+mean arrival at SS meets that of the ``clk`` registers of the register
+bridge. A trunk of our own (a balanced tree of 16 taps along the band on
+M6 and M7) came out 130 ps slower than the builder's tree and was not
+kept (record ``cell_recovery``, section 4).
 
 10 Late change
 ==============
@@ -484,38 +506,37 @@ at the top (SRAMs not counted), 123,429 in all, 20% over the estimate.
 11.2 Placed size
 ----------------
 
-The planned size is that of the release layouts: 30,413 cells a partition
-and 35,713 at the top, 157,365 placed cells in all, 53% over the
-specification's estimate. Taps, fillers, SRAMs and the partitions' own
-instances are not counted. Layout adds 33,936 cells to the synthesized
-netlists, as the following table gives by kind.
+The planned size is that of release 1.1's layouts (q16 and t30): 29,836
+cells a partition and 25,672 at the top, 145,016 placed cells in all, 41%
+over the specification's estimate. Taps, fillers, SRAMs and the
+partitions' own instances are not counted. Layout adds 21,579 cells to the
+synthesized netlists, as the following table gives by kind; release 1.0
+(release run r3) had 159,307.
 
-=======================================  =============  ==============  ==========
-Kind                                     ``lane_quad``  ``treehopper``  Design
-=======================================  =============  ==============  ==========
-synthesized                              27,016         15,365          123,429
-synthesized, taken out by repair         -203           -39             -851
-port buffers                             690            1,783           4,543
-placement buffers                        923            10,012          13,704
-electrical repair at placement           0              1,069           1,069
-clock trees and leveling                 486            415             2,359
-setup repair, buffers and rebuilt gates  321            1,517           2,801
-hold cells                               618            4,451           6,923
-electrical repair on routed wires        0              1,131           1,131
-scan enable tree                         547            1               2,189
-chain end buffers, tie cells             15             8               68
-placed cells                             30,413         35,713          157,365
-=======================================  =============  ==============  ==========
+=======================================  =============  ==============  ==========  ===========
+Kind                                     ``lane_quad``  ``treehopper``  Design      Release 1.0
+=======================================  =============  ==============  ==========  ===========
+synthesized                              27,016         15,373          123,437     123,437
+synthesized, taken out by repair         -230           -882            -1,802      -829
+port buffers                             690            1,871           4,631       4,545
+placement buffers                        0              4,677           4,677       13,487
+electrical repair at placement           330            730             2,050       1,379
+clock trees and leveling                 471            493             2,377       2,404
+setup repair, buffers and rebuilt gates  716            1,799           4,663       3,478
+hold cells                               487            1,301           3,249       8,014
+electrical repair on routed wires        0              6               6           1,135
+scan enable tree                         341            297             1,661       2,189
+chain end buffers, tie cells             15             7               67          68
+placed cells                             29,836         25,672          145,016     159,307
+=======================================  =============  ==============  ==========  ===========
 
-Most of the top's placement buffers lie on the receive reversal, whose wires
-cross the strip, and on the relay legs that carry the payload and register
-traffic to each partition. Its hold cells sit mostly on the PHY pins and
-the partitions' outputs, whose paths cross the partition's timing view
-against budgets counted from the mean clock arrival, and on its scan
-links. The routed repair, the scan enable trees and the top's scan links
-could give back about 3,500 cells, and the placement buffers more, but
-synthesis alone is 20% over the estimate. The derivation and the means of
-recovery are in the run record "Both levels: cells added by layout".
+The top's remaining buffers lie mostly on the receive reversal, whose
+wires cross the strip, and on the relay legs that carry the payload and
+register traffic to each partition; its hold cells sit between its own
+registers, on the PHY pins and on the partitions' outputs. Synthesis alone
+is 20% over the estimate, for the causes of section 11.1. The derivation
+is in the run records "Both levels: cells added by layout" (release 1.0)
+and "Both levels: cells and clock recovered" (release 1.1).
 
 12 RTL freeze
 =============

@@ -35,6 +35,9 @@ q10    GDS           +42.9     0         +8.9      0         0      6,747     --
 q11    GDS           +18.4     0         +8.9      0         0      6,392     --
 q12    GDS           +40.4     0         +7.8      0         0      6,396     ``lane_quad_signoff_4``
 q13    GDS           +34.8     0         +7.9      0         0      6,400     ``release_2``
+q14    7_groute      +30.0     0         +5.4      2         --     --        ``cell_recovery``
+q15    GDS           +38.5     0         +6.0      0         0      --        ``cell_recovery``
+q16    GDS           +31.1     0         +4.8      0         0      6,366     ``cell_recovery``
 =====  ============  ========  ========  ========  ========  =====  ========  ==========================
 
 q4 and q6 are timed at global route, q5 and q8 on extracted wires. q6 kept
@@ -44,6 +47,12 @@ and q11 the same on the netlist with three counters (27,020 cells, 154.224
 um wide). q12 is q11 with M5 stripes every 1.35 um over
 the SRAMs. q13 keeps the port nets untouched after buffering, as the top
 does, and is the layout of release run r2.
+q14 to q16 are the release 1.1 flow's partition: no buffers kept from the
+timing-driven placement, the scan enable tree filled to 24 loads a leaf,
+22% of M2 to M4 held back from q15 on, and the chains stitched again by
+clock leaf behind the tree in q16, the partition of release 1.1. q14 is
+timed at global route before its repair, which stopped on two gcell
+edges over capacity.
 
 2 Top layout
 ============
@@ -78,6 +87,17 @@ t16    GDS           +88.8     0         +5.4      0         0      4,623     ``
 t17    GDS           +34.6     0         +10.3     0         0      4,780     ``treehopper_signoff_4``
 t18    GDS           +3.3      0         +10.5     0         0      --        ``treehopper_enable_relay``
 t19    GDS           +24.6     0         +10.5     0         0      4,936     ``treehopper_enable_relay``
+t20    7_groute      -190.7    -3,456    -33.0     5         --     --        ``cell_recovery``
+t21    7_groute      -16.2     -24       -9.0      0         --     --        ``cell_recovery``
+t22    7_groute      -41.8     -119      -9.6      0         --     --        ``cell_recovery``
+t23    GDS           +30.9     0         +11.8     0         0      --        ``cell_recovery``
+t24    GDS           +22.9     0         +11.7     0         0      --        ``cell_recovery``
+t25    7_groute      -7.2      -15       -16.9     1         --     --        ``cell_recovery``
+t26    GDS           +84.3     0         +12.8     0         0      --        ``cell_recovery``
+t27    GDS           +65.4     0         +11.6     0         0      --        ``cell_recovery``
+t28    GDS           +42.3     0         +8.0      0         0      --        ``cell_recovery``
+t29    7_groute      -129.9    -2,657    -23.1     1         --     --        ``cell_recovery``
+t30    GDS           +75.1     0         +10.7     0         0      3,849     ``cell_recovery``
 =====  ============  ========  ========  ========  ========  =====  ========  ==========================
 
 t1 placed the partitions of 147.312 um, t2 to t11 those of 162.864 um,
@@ -97,6 +117,12 @@ ports' nets untouched after buffering, as the record
 t18 and t19 route the netlist with the receive-enable relay (15,382
 cells) with the partitions of q13. t19 repairs setup on the extracted wires
 to 15 ps, and is the top of release run r2.
+t20 to t22 ran with the partitions of q13, t23 to t30 with those of q16.
+They recover the top's cells and clock for release 1.1 (no noise cures
+from t25 on, SLVT clock buffers from t26, leaves of 32 registers in t27
+and t28 and of 48 from t29); t30 is the top of release 1.1. The runs that
+stopped at global route are timed there before their repair, with the
+overflow of their last route. Area was not written down for t23 to t29.
 
 3 Lane quad sign-off
 ====================

@@ -15,6 +15,16 @@ AXI4-Lite registers.
 
 ## Status
 
+**Release 1.1 is in progress** (cell and clock recovery, no change of
+function). Its layout flow stands at commit `96dbcbf`: the router's own
+figures of its layouts q16 and t30 give 145,016 placed cells (29,836 a
+partition, 25,672 at the top, 1,301 hold cells there) and put the latest
+`clk` register of the top's slow view 392.4 ps after the pin
+([runs/cell_recovery.rst](runs/cell_recovery.rst)). Its record run
+(`make signoff SIGNOFF_FLAGS=--record`) and release run are not yet
+written down; until they are, every sign-off figure and verdict below is
+release 1.0's.
+
 **Release 1.0 is commit `c76532a`.** Its release run r3,
 `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit
 beside the working checkout with an empty build folder, rebuilt the closed
