@@ -61,7 +61,8 @@ write_verilog -remove_cells $physical $work_dir/$design.v
 # Tracing
 # ---------------------------------------------------------------------------
 # Walks back from a net through buffers and inverters to its source, which
-# is an input port, a scan flop or a partition pin. Returns the kind, the
+# is an input port, a scan flop or a partition pin. Repair may use the
+# kit's clock inverters (CKINVDC) as inverters on data nets too. Returns the kind, the
 # name and the number of inverters passed.
 proc source_of_net {net} {
   set inversions 0
@@ -83,7 +84,7 @@ proc source_of_net {net} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[string match INV* $master]} {
+    if {[regexp {^(INV|CKINVDC)} $master]} {
       incr inversions
       set net [[$inst findITerm A] getNet]
     } elseif {[regexp {^(BUF|HB)} $master]} {
