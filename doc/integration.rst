@@ -112,16 +112,20 @@ The block has two clocks, which must come from one source. Their figures
 are given in the following table. The insertion delays are the clock tree
 paths of the top's timing views (``lib/treehopper_CORNER.lib``, rising
 edge) from the pin to the earliest and the latest register, at an input
-transition of 0 ps, as release run r3 wrote them for the closed design.
-The ECO design's views give the same figures but for the latest ``clk``
-register, which arrives 0.03 to 0.07 ps later.
+transition of 0 ps, as record run r4 of release 1.1 wrote them for the
+closed design (``scripts/insertion_delay.py``; ``make
+pnr-insertion-treehopper``). Release 1.0's views gave 358 to 465 ps for
+``clk`` at SS; release 1.1's tree uses SLVT buffers and leaves of up to 48
+registers (plan, section 9).
 
-========  =========  ==========  =============  =============  =============
-Clock     Frequency  Pin         Insertion, SS  Insertion, TT  Insertion, FF
-========  =========  ==========  =============  =============  =============
-``clk``   1.125 GHz  south edge  358 to 465 ps  274 to 348 ps  227 to 284 ps
-``aclk``  562.5 MHz  west edge   488 to 499 ps  360 to 370 ps  285 to 293 ps
-========  =========  ==========  =============  =============  =============
+========  =========  ==========  ===============  ===============  ===============
+Clock     Frequency  Pin         Insertion, SS    Insertion, TT    Insertion, FF
+========  =========  ==========  ===============  ===============  ===============
+``clk``   1.125 GHz  south edge  294.7 to 392.4   232.4 to 302.2   199.3 to 255.3
+                                 ps               ps               ps
+``aclk``  562.5 MHz  west edge   418.5 to 430.0   310.8 to 320.7   247.6 to 256.5
+                                 ps               ps               ps
+========  =========  ==========  ===============  ===============  ===============
 
 ``clk`` enters in the channel between ``u_quad1`` and ``u_quad2``. ``aclk``
 is ``clk`` divided by two at the clock source, and each rising edge of
@@ -171,6 +175,13 @@ The partition's own budgets, which only the
 top's nets see, are 0.35 ns at its PHY ports and 0.45 ns at every other
 port, as one set for all four instances.
 
+The mean arrival from which the budgets count is the sign-off command's,
+on the routed tree. In record run r4 of release 1.1 the ``clk`` port
+registers' mean came 389.0 ps after the pin at SS, 301.9 ps at TT and
+255.8 ps at FF, within 16.8 ps of every one of them, and the ``aclk``
+port registers' at 429.8, 319.7 and 254.9 ps (the command's ``clocks``
+check, port skew items).
+
 6 Power
 =======
 
@@ -182,19 +193,45 @@ rows 50 um apart, centred at y = 32.4 um and y = 82.4 um, so the chip's
 bumps must stand at those sites. ``signoff/treehopper_bumps.toml`` lists
 them point by point.
 
+The block draws 199.8 mW at TT in the workload run of record run r4
+(release 1.1, closed design), against 200.2 mW in release 1.0, and 200.0
+mW after the ECO. The
+sign-off command's power report gives its make-up as follows: each
+partition counts with the power of its own run, and each SRAM with its
+kit model's own internal power, to which the configuration adds the
+specification's estimate for the instance (2.0 mW a deskew SRAM, 4.0 mW a
+payload SRAM, 3.0 mW the log SRAM).
+
+===============================================  ==========  ========
+Part                                             Power (mW)  Share
+===============================================  ==========  ========
+16 deskew SRAMs: kit models' own power           98.9        49.5%
+16 deskew SRAMs: the specification's estimate    32.0        16.0%
+5 top SRAMs: kit models' own power               16.2        8.1%
+5 top SRAMs: the specification's estimate        19.0        9.5%
+logic of the four partitions, clock included     24.7        12.4%
+logic of the top, clock included                 8.9         4.5%
+total                                            199.8       100%
+===============================================  ==========  ========
+
+The SRAMs thus come to 166.2 of the 199.8 mW, 83%, and the figure is
+mostly an SRAM estimate: the kit's SRAMs are models of the right size
+without a characterised power, and 51 mW of it is the specification's
+estimate alone. The logic of both levels draws 33.6 mW, of which the
+clock trees and clock pins take 10.6 mW (1.9 mW a partition, 2.9 mW at
+the top).
+
 The static IR drop within the block is shared between the levels as in the
-following table, whose figures come from the sign-off runs of release run
-r3 (s9 and ts10 for the closed design, es4 and tes6 for the ECO design).
+following table, whose figures come from the sign-off runs of record run
+r4 (s10 and ts11 for the closed design, es5 and tes7 for the ECO design).
 Power and drop rest on the SRAMs' estimated power, so they are estimates.
-The block draws 200.2 mW at TT in the workload run, and 200.4 mW after the
-ECO.
 
 ======================  =====  ==========  ==========  ==========  ==========
 Level                   Limit  VDD closed  VSS closed  VDD ECO     VSS ECO
 ======================  =====  ==========  ==========  ==========  ==========
-``lane_quad``, inside   1%     0.31%       0.35%       0.31%       0.35%
-``treehopper``, inside  2%     1.39%       1.61%       1.39%       1.62%
-summed                  3%     1.70%       1.96%       1.70%       1.96%
+``lane_quad``, inside   1%     0.32%       0.36%       0.32%       0.36%
+``treehopper``, inside  2%     1.39%       1.61%       1.39%       1.61%
+summed                  3%     1.71%       1.97%       1.71%       1.97%
 ======================  =====  ==========  ==========  ==========  ==========
 
 The drop of the chip's own grid and bumps up to these sites is not part of

@@ -9,29 +9,27 @@ Layout pictures
 1 Pictures
 ==========
 
-The overview picture shows the layouts that release run r2 built from
-commit ``3e85203``, the partition's q13 and the top's t19, which release
-run r3 built again: drawn again from r3's final DEFs, it comes out byte for
-byte the same. The ECO picture is drawn from the layouts of a try of r3,
-and came out the same from r3's own (section 3). The other
-pictures show those of release run r1 (commit ``4a06a18``), q12 and t17,
-which r1 rebuilt line for line. The following table gives what each
-picture shows and the DEF it was drawn from.
+The pictures show the layouts of release 1.1 as record run r4 built them
+from commit ``96dbcbf``: the partition's q16, the top's t30 and the
+partition ECO e4 (run record ``release_4``). The placed pictures, which
+draw outlines and macros alone, came out byte for byte as release 1.0's.
+The following table gives what each picture shows and the DEF it was drawn
+from.
 
 ===========================  ==========  ================================================
 Picture                      DEF         Shows
 ===========================  ==========  ================================================
-``lane_quad_placed.png``     q12,        the placed partition's outline and its four
+``lane_quad_placed.png``     q16,        the placed partition's outline and its four
                              5_place     SRAMs, without cells
-``lane_quad_routed.png``     q12, final  the routed partition's M5 and M6 wires
-``treehopper_placed.png``    t17,        the top's outline, the partitions as blocks and
+``lane_quad_routed.png``     q16, final  the routed partition's M5 and M6 wires
+``treehopper_placed.png``    t30,        the top's outline, the partitions as blocks and
                              5_place     the payload and log SRAMs, without cells
-``treehopper_routed.png``    t17, final  the routed top's M4 to M7 wires over the
+``treehopper_routed.png``    t30, final  the routed top's M4 to M7 wires over the
                                          partitions' blocks
-``treehopper_overview.png``  t19 and     the cells of both levels, the SRAMs of both and
-                             q13, final  the band's placement regions (section 2)
-``lane_quad_eco.png``        e2 against  the ECO partition's cells by what the ECO did to
-                             q13, final  them (section 3)
+``treehopper_overview.png``  t30 and     the cells of both levels, the SRAMs of both and
+                             q16, final  the band's placement regions (section 2)
+``lane_quad_eco.png``        e4 against  the ECO partition's cells by what the ECO did to
+                             q16, final  them (section 3)
 ===========================  ==========  ================================================
 
 The placed and routed pictures are drawn by ``flow/common/picture.tcl``
@@ -83,23 +81,19 @@ changing none of them:
 3 ECO partition
 ===============
 
-``lane_quad_eco.png`` is drawn from the final DEFs that an earlier try of
-release run r3 built from commit ``718398e`` (run record ``release_3``,
-section 6): the closed partition q13 and its ECO layout, which came out
-line for line as e2 of release run r2. Drawn again from the final DEFs of
-release run r3 at commit ``c76532a`` (layout e3), it came out byte for
-byte the same. It is 1,600
-px wide, 10.37 px a micron. Every cell of the ECO layout is drawn at its
-place and coloured by what the ECO did to it.
+``lane_quad_eco.png`` is drawn from the final DEFs of record run r4: the
+closed partition q16 and its ECO layout e4. It is 1,600 px wide, 10.37 px
+a micron. Every cell of the ECO layout is drawn at its place and coloured
+by what the ECO did to it.
 
 =============  ============================================================
 Colour         Cells
 =============  ============================================================
 grey           kept: the closed layout's cell, at its place, with its
-               master (32,393 cells)
+               master (31,829 cells)
 dark grey      the four deskew SRAMs
-orange         resized by the finish stage's repair, in place (26)
-red            added by the ECO (511)
+orange         resized by the finish stage's repair, in place (12)
+red            added by the ECO (492)
 blue           removed: drawn at the closed place (4 tie cells)
 =============  ============================================================
 
@@ -111,9 +105,11 @@ each receive checker, which hold the parity tree, the SDS compare and the
 two new flops of each lane (the 32-bit XOR trees alone are 124 of the
 cells there). The smaller groups beside the SRAMs, at the height of the
 SRAMs, are the gates at the D pins of the receive checkers' record and
-event registers (125 cells) and the deskew patch (28 cells). The finish
-stage's 31 hold buffers lie in the rooms, beside the SRAMs and along the
-north edge, where the resized cells are too. The cell names that the
+event registers (125 cells) and the deskew patch (28 cells), as in
+release 1.0's ECO, whose script added the same 480 cells. The finish
+stage's 12 hold buffers are single cells over the partition; of its 12
+resized cells, 8 are port buffers that became delay cells for hold, 7 of
+them on the north edge. The cell names that the
 ECO script gives, read from the ECO DEF, sort the groups.
 No cell of the closed layout moved. ``scripts/eco_picture.py`` draws it,
 reading the two layouts and the kit's LEF sizes and changing nothing
