@@ -144,6 +144,7 @@ s6     q13     PASS      +42.2     +8.3      0          ``release_2``
 s7     q13     PASS      --        --        0          ``release_3``, section 6
 s8     q13     PASS      --        --        0          ``release_3``, section 6
 s9     q13     PASS      +42.2     +8.3      0          ``release_3``
+s10    q16     PASS      +37.8     +4.9      0          ``release_4``
 =====  ======  ========  ========  ========  =========  ==========================
 
 s3 ran on the layout that the top's runs t12 to t14 read. Its failures
@@ -178,6 +179,7 @@ ts7    t19     PASS      +20.4     +10.3     0          ``release_2``
 ts8    t19     FAIL      +20.4     +10.3     1          ``release_3``, section 6
 ts9    t19     stopped   --        --        --         ``release_3``, section 6
 ts10   t19     PASS      +20.4     +10.3     0          ``release_3``
+ts11   t30     PASS      +91.2     +10.9     0          ``release_4``
 =====  ======  ========  ========  ========  =========  ==========================
 
 Each of ts3 to ts5 left ``levels`` failing or open, since no partition run
@@ -206,11 +208,21 @@ Run    Commit    Partition            Top                  Own checks   Record
 r1     4a06a18   s5, SIGNOFF PASS     ts6, SIGNOFF PASS    all pass     ``release_1``
 r2     3e85203   s6, SIGNOFF PASS     ts7, SIGNOFF PASS    all pass     ``release_2``
 r3     c76532a   s9, SIGNOFF PASS     ts10, SIGNOFF PASS   all pass     ``release_3``
+r4     96dbcbf   s10, SIGNOFF PASS    ts11, SIGNOFF PASS   top's scan   ``release_4``
+                                                           shift trace
 =====  ========  ===================  ===================  ===========  ==================
 
 r3 is release 1.0. In the same run the ECO levels read SIGNOFF FAIL, es4
 on the ``tool:`` row of the partition's ``equiv`` alone and tes6 on
 ``levels`` alone (section 6).
+
+r4 is the record run of release 1.1, with ``--record``: its figures stand
+in ``signoff.csv`` from commit ``68d1fc1``. Its ECO levels read OPEN, es5
+on the same pending row and tes7 on ``levels``. The top's scan shift
+failed in the chain trace of both designs, which stopped at two of the
+kit's clock inverters on scan feed-throughs; with the trace of commit
+``b9c165d`` it passed on r4's layouts (record ``release_4``, sections 4
+and 5).
 
 
 6 ECO runs
@@ -231,6 +243,8 @@ e3     GDS           +5.7      0         +9.8      --        0      6,459     ``
 te1    retimed       +24.6     0         +10.5     --        --     --        ``lane_quad_eco_1``
 te2    retimed       +24.6     0         +10.5     --        --     --        ``release_2``
 te3    retimed       +24.6     0         +10.5     --        --     --        ``release_3``
+e4     GDS           +3.6      0         +6.5      --        0      6,424     ``release_4``
+te4    retimed       +81.9     0         +8.9      --        --     --        ``release_4``
 =====  ============  ========  ========  ========  ========  =====  ========  ==========================
 
 e2 is e1 made again by ``make eco`` in a clone of release run r2's commit,
@@ -256,7 +270,11 @@ tes4   te1     stopped   --        --        --         ``lane_quad_eco_1``
 tes5   te1     OPEN      +20.3     +10.3     0          ``lane_quad_eco_1``
 es4    e3      FAIL      +12.4     +10.1     1          ``release_3``
 tes6   te3     FAIL      +20.3     +10.3     1          ``release_3``
+es5    e4      OPEN      +12.8     +6.4      0          ``release_4``
+tes7   te4     OPEN      +91.2     +10.9     0          ``release_4``
 =====  ======  ========  ========  ========  =========  ==========================
 
 es4 and tes6 ran with ``--release``, under which the pending ``tool:`` row
-fails instead of staying open; nothing else failed.
+fails instead of staying open; nothing else failed. e4 and te4 are the
+late change on release 1.1's closed layouts q16 and t30, in record run r4
+(ECO record ``lane_quad_eco_2``); es5 and tes7 ran with ``--record``.

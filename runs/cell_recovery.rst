@@ -312,8 +312,11 @@ between fewer, stronger stages to beat it.
 =========
 
 The targets of release 1.1 against release 1.0 (r3) and the layouts of
-the new flow (q16 and t30). The router's figures stand here; the sign-off
-figures are those of the release run's record.
+the new flow (q16 and t30). Record run r4 rebuilt q16 and t30 line for
+line, and the sign-off command counted the same placed cells there
+(29,836 and 25,672), measured 199.8 mW at TT in the workload run (200.2
+mW in r3), and read setup +37.8 and +91.2 ps and hold +4.9 and +10.9 ps
+(record ``release_4``).
 
 =======================================  ============  ============  ===========
 Figure                                   Release 1.0   q16 and t30   Target
@@ -330,7 +333,8 @@ slow view
 =============
 
 * Power, sign-off slack in both modes and flat timing of the new layouts
-  are not in this record; the release run measures them.
+  are in the records of the release runs (``release_4`` and after), not
+  here.
 * Runs t20 to t23 and the clock attempts were not kept beyond their logs
   and counts, and their cells by kind were not counted, but for t24; the
   cell counts of t21 to t23 and of the stopped runs come from the DEF of
