@@ -174,8 +174,11 @@ run passed in RTL simulation and on the netlists (``gatesim`` 22 of 22
 items at each level), and its coverage and mutant figures are those of
 the tables below, the same as those of the bench of commit ``7672904``.
 On the patched copy of the ECO the same runs and the ``eco`` run passed
-(``gatesim`` 24 of 24 items at each ECO level). The workload run gives the
-following figures.
+(``gatesim`` 24 of 24 items at each ECO level). Record run r4 of release
+1.1 (commit ``96dbcbf``), whose netlists come from the new layout flow,
+gave the same: every run passed in RTL simulation and on the netlists
+(``gatesim`` 22 of 22 at each level), with the coverage and mutant
+figures below. The workload run gives the following figures.
 
 =============================  ==============  ==============
 Figure                         Measured        Target
