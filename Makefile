@@ -71,14 +71,18 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/synth/%/synth.v
 # ---------------------------------------------------------------------------
 # A stamp is rewritten only when the hash of its files changes, so a rule
 # that depends on it reruns for new content, not for new dates (a fresh
-# checkout or a touched file). A missing file fails the stamp.
+# checkout or a touched file). A missing file fails the stamp. The hash is
+# compared in the shell, with no file beside the stamp: in release run r5
+# two makes of make signoff (the ECO design's hand-off and its checks)
+# judged one stamp at once, and one's temporary file was gone under the
+# other's move.
 STAMP_DIR := $(BUILD)/stamps
 
 define content_rule
 $(STAMP_DIR)/$(1).sha: FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@set -o pipefail; hash=$$$$(sha256sum $(2) | sha256sum) && \
+	  if [ "$$$$hash" != "$$$$(cat $$@ 2>/dev/null)" ]; then echo "$$$$hash" > $$@; fi
 endef
 
 .PHONY: FORCE
