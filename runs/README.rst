@@ -145,6 +145,7 @@ s7     q13     PASS      --        --        0          ``release_3``, section 6
 s8     q13     PASS      --        --        0          ``release_3``, section 6
 s9     q13     PASS      +42.2     +8.3      0          ``release_3``
 s10    q16     PASS      +37.8     +4.9      0          ``release_4``
+s11    q16     PASS      +37.8     +4.9      0          ``release_5``
 =====  ======  ========  ========  ========  =========  ==========================
 
 s3 ran on the layout that the top's runs t12 to t14 read. Its failures
@@ -180,6 +181,7 @@ ts8    t19     FAIL      +20.4     +10.3     1          ``release_3``, section 6
 ts9    t19     stopped   --        --        --         ``release_3``, section 6
 ts10   t19     PASS      +20.4     +10.3     0          ``release_3``
 ts11   t30     PASS      +91.2     +10.9     0          ``release_4``
+ts12   t30     PASS      +91.2     +10.9     0          ``release_5``
 =====  ======  ========  ========  ========  =========  ==========================
 
 Each of ts3 to ts5 left ``levels`` failing or open, since no partition run
@@ -210,6 +212,8 @@ r2     3e85203   s6, SIGNOFF PASS     ts7, SIGNOFF PASS    all pass     ``releas
 r3     c76532a   s9, SIGNOFF PASS     ts10, SIGNOFF PASS   all pass     ``release_3``
 r4     96dbcbf   s10, SIGNOFF PASS    ts11, SIGNOFF PASS   top's scan   ``release_4``
                                                            shift trace
+r5     c91578e   s11, SIGNOFF PASS    ts12, SIGNOFF PASS   closed: all  ``release_5``
+                                                           pass
 =====  ========  ===================  ===================  ===========  ==================
 
 r3 is release 1.0. In the same run the ECO levels read SIGNOFF FAIL, es4
@@ -223,6 +227,13 @@ failed in the chain trace of both designs, which stopped at two of the
 kit's clock inverters on scan feed-throughs; with the trace of commit
 ``b9c165d`` it passed on r4's layouts (record ``release_4``, sections 4
 and 5).
+
+r5 is release 1.1, with ``--release``: the closed design read SIGNOFF
+PASS at both levels with every fault entry and the record judged, and
+every project check of the closed design passed. Its ECO levels read
+FAIL as in release 1.0 (es6 on the pending ``tool:`` row, tes8 on
+``levels``), and its ECO checks step failed on a race of two makes over a
+content stamp before four of its checks ran (record ``release_5``).
 
 
 6 ECO runs
@@ -245,6 +256,8 @@ te2    retimed       +24.6     0         +10.5     --        --     --        ``
 te3    retimed       +24.6     0         +10.5     --        --     --        ``release_3``
 e4     GDS           +3.6      0         +6.5      --        0      6,424     ``release_4``
 te4    retimed       +81.9     0         +8.9      --        --     --        ``release_4``
+e5     GDS           +3.6      0         +6.5      --        0      6,424     ``release_5``
+te5    retimed       +81.9     0         +8.9      --        --     --        ``release_5``
 =====  ============  ========  ========  ========  ========  =====  ========  ==========================
 
 e2 is e1 made again by ``make eco`` in a clone of release run r2's commit,
@@ -272,6 +285,8 @@ es4    e3      FAIL      +12.4     +10.1     1          ``release_3``
 tes6   te3     FAIL      +20.3     +10.3     1          ``release_3``
 es5    e4      OPEN      +12.8     +6.4      0          ``release_4``
 tes7   te4     OPEN      +91.2     +10.9     0          ``release_4``
+es6    e5      FAIL      +12.8     +6.4      1          ``release_5``
+tes8   te5     FAIL      +91.2     +10.9     1          ``release_5``
 =====  ======  ========  ========  ========  =========  ==========================
 
 es4 and tes6 ran with ``--release``, under which the pending ``tool:`` row

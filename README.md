@@ -15,38 +15,45 @@ AXI4-Lite registers.
 
 ## Status
 
-**Release 1.1** recovers cells and clock latency in the layout flow and
-changes no function: the RTL, the constraints, the locked limits, the
-testbench and the ECO patches are those of release 1.0. Its candidate is
-commit `c91578e`, whose release run r5 (`make signoff
-SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder) is
-running and not yet written down. Its record run r4, `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of the flow's commit `96dbcbf`
-with an empty build folder, rebuilt both designs to GDS and gave
-([runs/release_4.rst](runs/release_4.rst)):
+**Release 1.1 is commit `c91578e`.** It recovers cells and clock latency
+in the layout flow and changes no function: the RTL, the constraints, the
+locked limits, the testbench and the ECO patches are those of release
+1.0. Its release run r5, `make signoff SIGNOFF_FLAGS=--release` in a
+fresh clone of that commit beside the working checkout with an empty
+build folder, rebuilt the closed design and the ECO design from RTL to
+GDS, ran the sign-off command with the release bars on all four
+configurations, and ran the project's own checks and the hand-off of
+both designs ([runs/release_5.rst](runs/release_5.rst)). Its verdicts:
 
 ```
-SIGNOFF PASS lane_quad: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-SIGNOFF PASS treehopper: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-SIGNOFF OPEN lane_quad_eco (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
-SIGNOFF OPEN treehopper_eco (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+SIGNOFF PASS lane_quad: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+SIGNOFF PASS treehopper: 31 passed; not applicable: frozen, antenna, rebuilt
+SIGNOFF FAIL lane_quad_eco (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF FAIL treehopper_eco (not signed off): 30 passed; failed: levels; not applicable: antenna, rebuilt, faults
 ```
 
-Its figures stand in `runs/signoff.csv` (commit `68d1fc1`). Every project
-check passed in it but the top's scan shift, in both designs, whose chain
-trace stopped at two of the kit's clock inverters on scan feed-throughs;
-commit `b9c165d` reads them as inverters, and with it the top's scan shift
-passed on r4's layouts (0 of 44,499 bits wrong). The release run checks
-all of it again. Until r5 is written down, **release 1.0 stays the signed
-off release**: commit `c76532a`, release run r3
-([runs/release_3.rst](runs/release_3.rst)), SIGNOFF PASS on `lane_quad`
-and `treehopper` with the release bars, SIGNOFF FAIL on both ECO levels
-on the `tool:` row below alone.
+The closed design is signed off at both levels with the release bars:
+each of its twenty fault entries made its named bench run fail, its
+figures matched the record that record run r4 wrote (`runs/signoff.csv`,
+commit `68d1fc1`; [runs/release_4.rst](runs/release_4.rst)), and its goals
+passed, release 1.1's placed-cell and power targets among them. Every
+project check of the closed design passed in r5. The ECO design's checks
+step failed there on a race of make, not on a check: it ran beside the
+ECO hand-off, and two makes rewrote one content stamp at once, so its
+equivalence, scan shift and SLVT checks did not run (commit `39c953b`
+mends the stamp rule); they passed in record run r4 on the same layouts
+(the top's scan shift with the chain trace of `b9c165d`), and were run
+again alone in r5's clone afterwards. r5's layouts are r4's byte for
+byte, and every figure below comes from r5 at `c91578e` (r4's to the last
+digit) unless it names r4. The
+ECO design reads as in release 1.0: FAIL on the sign-off command's `tool:`
+row alone (below). Release 1.0 stays buildable and named: commit
+`c76532a`, release run r3 ([runs/release_3.rst](runs/release_3.rst)).
 
 The targets of release 1.1 against release 1.0's figures (release run r3,
-recounted at its layouts) and release 1.1's (record run r4):
+recounted at its layouts) and release 1.1's (release run r5):
 
-| Figure | Release 1.0 (r3) | Release 1.1 (r4) | Target |
+| Figure | Release 1.0 (r3) | Release 1.1 (r5) | Target |
 |---|---|---|---|
 | Placed cells, both levels (fillers and taps aside) | 159,307 | 145,016 | at most 150,000 |
 | Top placed cells | 37,651 | 25,672 | at most 30,000 |
@@ -58,7 +65,7 @@ recounted at its layouts) and release 1.1's (record run r4):
 | Hold, partition / top / flat (worst of both modes) | +8.3 / +10.3 / +10.0 ps | +4.9 / +10.9 / +8.8 ps | met |
 
 The placed-cell and power targets stand as goals in the closed
-configurations and passed in r4. How the flow reached them, run by run,
+configurations and passed in r4 and r5. How the flow reached them, run by run,
 with the cells by kind and the clock attempts, is in
 [runs/cell_recovery.rst](runs/cell_recovery.rst): no placement buffers
 kept in the partition and only the late pass's at the top, the router's
@@ -81,9 +88,10 @@ touch undecided (7,606 of 7,609 proved), as in every run since release
 1.0. The row stands in `signoff/pending` with a reason that starts with
 `tool:`; the project's equivalence check (`make equiv-lane_quad_eco`,
 [tools/](tools/README.rst)) proved the whole final ECO netlist equal to the
-patched RTL (EQUIVALENT, exit 0), and the command's `rtl` check of that
-netlist passed. The top ECO is open only on `levels`, which reads the
-partition ECO's verdict.
+patched RTL in record run r4 (EQUIVALENT, exit 0), and the command's `rtl`
+check of that netlist passed in r4 and r5. Under `--release` the open row
+fails, so both ECO levels read FAIL in r5, as in release 1.0: the top ECO
+only on `levels`, which reads the partition ECO's verdict.
 
 ![ECO partition: kept, resized and added cells against the closed layout](doc/images/lane_quad_eco.png)
 
@@ -100,18 +108,17 @@ both levels meet.
 | Work | State |
 |---|---|
 | Specification, interface, review findings and their tests | done |
-| Full pass of both levels, the project's own checks, `make signoff` | done: release run r3 at `c76532a` (release 1.0), record run r4 at `96dbcbf` (release 1.1) |
+| Full pass of both levels, the project's own checks, `make signoff` | done: release run r3 at `c76532a` (release 1.0), record run r4 at `96dbcbf` and release run r5 at `c91578e` (release 1.1) |
 | RTL freeze | declared at `4d6204b`; one change since, for finding R1 |
 | Late change as an ECO on the routed partition, all four instances | done on both releases; open only on the command's equivalence row (`tool:`) |
-| Hand-off views (`make handoff`) of the closed and the ECO design | done on record run r4's products, every check passed |
+| Hand-off views (`make handoff`) of the closed and the ECO design | done on release run r5's products, every check passed |
 | Release 1.0 (`signoff run --release` on every configuration) | run at `c76532a`: closed design PASS at both levels, ECO design FAIL on the `tool:` row alone |
-| Release 1.1 (cell and clock recovery) | record run r4 done; release run r5 at `c91578e` running |
+| Release 1.1 (`signoff run --release` on every configuration) | run at `c91578e`: closed design PASS at both levels, every target of release 1.1 met, ECO design FAIL on the `tool:` row alone |
 
 ### Open
 
-- Release run r5 of release 1.1 is not yet written down.
 - The ECO design is not signed off by the sign-off command, for the
-  `tool:` row above (`signoff/pending`), tried again in record run r4.
+  `tool:` row above (`signoff/pending`), tried again in runs r4 and r5.
 - The placed design is 41% over the specification's estimate of 103,000
   cells (145,016 closed, 146,968 after the ECO): synthesis alone is 20%
   over it, because of the deskew buffers' sync and start flops and
@@ -135,32 +142,31 @@ both levels meet.
 ### Targets
 
 The table gives each target of the specification against the figures of
-record run r4 at `96dbcbf` (release 1.1): sign-off runs s10 (partition)
-and ts11 (top) for the closed design, es5 and tes7 for the ECO design,
-and the project's checks of the same run, with the top's scan shift run
-again on its layouts with commit `b9c165d`'s chain trace. Release 1.0's
-figures are in [runs/release_3.rst](runs/release_3.rst).
+release run r5 at `c91578e` (release 1.1): sign-off runs s11 (partition)
+and ts12 (top) for the closed design, es6 and tes8 for the ECO design,
+and the project's checks of the same run. Record run r4 gave the same
+figures. Release 1.0's are in [runs/release_3.rst](runs/release_3.rst).
 
-| Target | Limit | Closed design (r4) | ECO design (r4) |
+| Target | Limit | Closed design (r5) | ECO design (r5) |
 |---|---|---|---|
-| Partition setup at SS, 5% OCV | WNS >= 0 at 0.889 ns | +37.8 ps (s10) | +12.8 ps (es5) |
-| Partition hold at SS, TT and FF | WNS >= 0 | +4.9 ps at FF (s10) | +6.4 ps at FF (es5) |
-| Top setup at SS, func and shift | WNS >= 0 | +91.2 ps (ts11) | +91.2 ps (tes7) |
-| Top hold at SS, TT and FF | WNS >= 0 | +10.9 ps at FF (ts11) | +10.9 ps at FF (tes7) |
+| Partition setup at SS, 5% OCV | WNS >= 0 at 0.889 ns | +37.8 ps (s11) | +12.8 ps (es6) |
+| Partition hold at SS, TT and FF | WNS >= 0 | +4.9 ps at FF (s11) | +6.4 ps at FF (es6) |
+| Top setup at SS, func and shift | WNS >= 0 | +91.2 ps (ts12) | +91.2 ps (tes8) |
+| Top hold at SS, TT and FF | WNS >= 0 | +10.9 ps at FF (ts12) | +10.9 ps at FF (tes8) |
 | Flat timing across both levels, both modes | WNS >= 0 | setup +37.8 ps, hold +8.8 ps | setup +12.8 ps, hold +10.9 ps |
 | Transmit and receive throughput | >= 576 Gb/s | 576 Gb/s each (bench `test=workload`) | 576 Gb/s each |
 | Receive latency, latest lane | <= 10 cycles | 8 cycles | 8 cycles |
 | Read pointers loaded after last marker | <= 7 cycles | 3 cycles | 3 cycles |
 | Line and branch coverage | >= 90% | 99.4% and 98.6% (top), 99.3% and 97.5% (partition) | 99.4% and 98.6% (top), 99.3% and 97.6% (partition) |
 | Mutants caught | >= 85% | 29 of 30 (top), 28 of 30 (partition); control 19 of 20 at each level | 29 of 30 at each level; control 19 of 20 |
-| Fault entries caught | all | judged by the release run (13 and 7 in release 1.0) | none listed for the ECO |
-| Scan shift through every chain | no bit wrong | 0 of 7,671 bits a partition, 0 of 44,499 at the top | 0 of 7,679 a partition, 0 of 44,551 at the top |
+| Fault entries caught | all | 13 of 13 (top), 7 of 7 (partition) | none listed for the ECO |
+| Scan shift through every chain | no bit wrong | 0 of 7,671 bits a partition, 0 of 44,499 at the top | 0 of 7,679 a partition, 0 of 44,551 at the top (r4, on the same layouts) |
 | Control outputs after reset, four-state | none unknown | 0 of 13, RTL and netlists | 0 of 13, patched RTL and netlists |
 | Partition starting utilization | 54% | 54.0% | unchanged |
 | Channels between partitions | <= 12 um | 10.368 um | unchanged |
-| SLVT share | <= 35% of cells | 4.3% partition, 4.4% both levels | 4.2% partition, 4.3% both levels |
-| Static IR drop, partition share | <= 1% | 0.32% VDD, 0.36% VSS (s10) | 0.32% VDD, 0.36% VSS (es5) |
-| Static IR drop, top share and sum | <= 2%, <= 3% | 1.39% VDD, 1.61% VSS (ts11); 1.97% summed | 1.39% VDD, 1.61% VSS (tes7); 1.97% summed |
+| SLVT share | <= 35% of cells | 4.3% partition, 4.4% both levels | 4.2% partition, 4.3% both levels (r4) |
+| Static IR drop, partition share | <= 1% | 0.32% VDD, 0.36% VSS (s11) | 0.32% VDD, 0.36% VSS (es6) |
+| Static IR drop, top share and sum | <= 2%, <= 3% | 1.39% VDD, 1.61% VSS (ts12); 1.97% summed | 1.39% VDD, 1.61% VSS (tes8); 1.97% summed |
 | Power at TT, workload run | estimate | 199.8 mW | 200.0 mW |
 | DRC and LVS | clean | clean at both levels | clean at both levels |
 | Partition cells kept in place by the ECO | >= 95% | -- | 99.99% of 31,849 (492 added, 4 removed, 12 resized, none moved) |
@@ -180,7 +186,7 @@ listed in [doc/images/README.rst](doc/images/README.rst).
 
 The flow needs the machine's installed tools: the team tools of
 [tools/README.rst](tools/README.rst), OpenROAD, Verilator, Yosys, KLayout and
-the sign-off command `signoff` (version 1.6d in release runs r3 and r4), which
+the sign-off command `signoff` (version 1.6d in release runs r3 to r5), which
 judges every level and is the only source of a sign-off verdict.
 
 | Command | What it does |
@@ -196,6 +202,6 @@ judges every level and is the only source of a sign-off verdict.
 | `make signoff` | the release's one command: both designs from a clean checkout to GDS, the ECO included, the sign-off command on all four configurations one at a time (`lane_quad`, `treehopper`, `lane_quad_eco`, `treehopper_eco`), with the project's checks of both designs and both hand-offs beside them; each step's exit status goes to `build/signoff/status/`, and the target fails if any step is missing or failed. `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`; the command takes the two only in runs of their own |
 
 A whole `make signoff` took about 2 h 16 min on this machine's 15 cores in
-release run r3, and 1 h 54 min in record run r4.
+release run r3, 1 h 54 min in record run r4 and 1 h 55 min in release run r5.
 
 Build products go to `build/`, which may be a link to a cache folder.
