@@ -117,8 +117,22 @@ netlists (0 of 13 unknown), the summed IR drop (1.71% VDD, 1.97% VSS) and
 flat timing (setup +12.8 ps at func SS, hold +10.9 ps at func FF). The
 equivalence check of the ECO partition, both scan shifts and the SLVT
 share of the ECO design did not run in it. ``make -k eco-checks`` was run
-again in the same clone after the run had ended, alone; its results are
-not yet written down here.
+again in the same clone after the run had ended, alone, on the same
+commit and build folder, and every step passed (exit 0):
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0)          (make equiv-lane_quad_eco)
+   PASS four-state reset (rtl): 0 of 13 control outputs unknown in 600 cycles from 16 cycles after reset
+   PASS four-state reset (netlist): 0 of 13 control outputs unknown in 600 cycles from 16 cycles after reset
+   PASS placement kept: 100.00% of 20 cells (at least 95.0%)
+   FAIL placement kept: 90.00% of 20 cells (at least 95.0%)      (the bad-input case, expected)
+   PASS scan shift lane_quad: 4 chains of 1902 to 1903 flops, 0 of 7679 bits wrong
+   PASS scan shift treehopper: 21 chains of 155 to 1903 flops, 0 of 44551 bits wrong
+   PASS flat timing treehopper: worst setup 12.8 ps (func SS), worst hold 10.9 ps (func FF), reports in build/checks/flat_eco
+   PASS summed IR drop: worst 1.97%, at most 3% (VDD 0.32% + 1.39% = 1.71%; VSS 0.36% + 1.61% = 1.97%)
+   PASS SLVT share lane_quad: 4.2% of 30324 cells are SLVT (1273), at most 35%
+   PASS SLVT share treehopper: 4.3% of 146968 cells are SLVT (6334), at most 35%
 
 4 Hand-off
 ==========

@@ -42,8 +42,9 @@ step failed there on a race of make, not on a check: it ran beside the
 ECO hand-off, and two makes rewrote one content stamp at once, so its
 equivalence, scan shift and SLVT checks did not run (commit `39c953b`
 mends the stamp rule); they passed in record run r4 on the same layouts
-(the top's scan shift with the chain trace of `b9c165d`), and were run
-again alone in r5's clone afterwards. r5's layouts are r4's byte for
+(the top's scan shift with the chain trace of `b9c165d`), and `make -k
+eco-checks` run again alone in r5's clone afterwards passed every one of
+them. r5's layouts are r4's byte for
 byte, and every figure below comes from r5 at `c91578e` (r4's to the last
 digit) unless it names r4. The
 ECO design reads as in release 1.0: FAIL on the sign-off command's `tool:`
@@ -88,7 +89,7 @@ touch undecided (7,606 of 7,609 proved), as in every run since release
 1.0. The row stands in `signoff/pending` with a reason that starts with
 `tool:`; the project's equivalence check (`make equiv-lane_quad_eco`,
 [tools/](tools/README.rst)) proved the whole final ECO netlist equal to the
-patched RTL in record run r4 (EQUIVALENT, exit 0), and the command's `rtl`
+patched RTL in r4 and in r5's checks run again (EQUIVALENT, exit 0), and the command's `rtl`
 check of that netlist passed in r4 and r5. Under `--release` the open row
 fails, so both ECO levels read FAIL in r5, as in release 1.0: the top ECO
 only on `levels`, which reads the partition ECO's verdict.
@@ -160,11 +161,11 @@ figures. Release 1.0's are in [runs/release_3.rst](runs/release_3.rst).
 | Line and branch coverage | >= 90% | 99.4% and 98.6% (top), 99.3% and 97.5% (partition) | 99.4% and 98.6% (top), 99.3% and 97.6% (partition) |
 | Mutants caught | >= 85% | 29 of 30 (top), 28 of 30 (partition); control 19 of 20 at each level | 29 of 30 at each level; control 19 of 20 |
 | Fault entries caught | all | 13 of 13 (top), 7 of 7 (partition) | none listed for the ECO |
-| Scan shift through every chain | no bit wrong | 0 of 7,671 bits a partition, 0 of 44,499 at the top | 0 of 7,679 a partition, 0 of 44,551 at the top (r4, on the same layouts) |
+| Scan shift through every chain | no bit wrong | 0 of 7,671 bits a partition, 0 of 44,499 at the top | 0 of 7,679 a partition, 0 of 44,551 at the top (r5's layouts, checks run again after the run) |
 | Control outputs after reset, four-state | none unknown | 0 of 13, RTL and netlists | 0 of 13, patched RTL and netlists |
 | Partition starting utilization | 54% | 54.0% | unchanged |
 | Channels between partitions | <= 12 um | 10.368 um | unchanged |
-| SLVT share | <= 35% of cells | 4.3% partition, 4.4% both levels | 4.2% partition, 4.3% both levels (r4) |
+| SLVT share | <= 35% of cells | 4.3% partition, 4.4% both levels | 4.2% partition, 4.3% both levels (idem) |
 | Static IR drop, partition share | <= 1% | 0.32% VDD, 0.36% VSS (s11) | 0.32% VDD, 0.36% VSS (es6) |
 | Static IR drop, top share and sum | <= 2%, <= 3% | 1.39% VDD, 1.61% VSS (ts12); 1.97% summed | 1.39% VDD, 1.61% VSS (tes8); 1.97% summed |
 | Power at TT, workload run | estimate | 199.8 mW | 200.0 mW |
