@@ -71,18 +71,21 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/synth/%/synth.v
 # ---------------------------------------------------------------------------
 # A stamp is rewritten only when the hash of its files changes, so a rule
 # that depends on it reruns for new content, not for new dates (a fresh
-# checkout or a touched file). A missing file fails the stamp. The hash is
-# compared in the shell, with no file beside the stamp: in release run r5
-# two makes of make signoff (the ECO design's hand-off and its checks)
-# judged one stamp at once, and one's temporary file was gone under the
-# other's move.
+# checkout or a touched file). A missing file fails the stamp. Each make
+# writes the new hash to a temporary file of its own and moves it over the
+# stamp only when it differs, so that a stamp is never read half written:
+# in release run r5 two makes of make signoff (the ECO design's hand-off
+# and its checks) judged one stamp at once, and with one temporary name
+# for both, one's file was gone under the other's move.
 STAMP_DIR := $(BUILD)/stamps
 
 define content_rule
 $(STAMP_DIR)/$(1).sha: FORCE
 	@mkdir -p $$(@D)
-	@set -o pipefail; hash=$$$$(sha256sum $(2) | sha256sum) && \
-	  if [ "$$$$hash" != "$$$$(cat $$@ 2>/dev/null)" ]; then echo "$$$$hash" > $$@; fi
+	@set -o pipefail; tmp=$$$$(mktemp $$@.XXXXXX) && \
+	  if sha256sum $(2) | sha256sum > $$$$tmp; then \
+	    if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; fi; \
+	  else rm -f $$$$tmp; exit 1; fi
 endef
 
 .PHONY: FORCE

@@ -112,9 +112,9 @@ The block has two clocks, which must come from one source. Their figures
 are given in the following table. The insertion delays are the clock tree
 paths of the top's timing views (``lib/treehopper_CORNER.lib``, rising
 edge) from the pin to the earliest and the latest register, at an input
-transition of 0 ps, as record run r4 of release 1.1 wrote them for the
-closed design (``scripts/insertion_delay.py``; ``make
-pnr-insertion-treehopper``). Release 1.0's views gave 358 to 465 ps for
+transition of 0 ps, as release run r5 of release 1.1 wrote them for the
+closed design, and record run r4 before it (``scripts/insertion_delay.py``;
+``make pnr-insertion-treehopper``). Release 1.0's views gave 358 to 465 ps for
 ``clk`` at SS; release 1.1's tree uses SLVT buffers and leaves of up to 48
 registers (plan, section 9).
 
@@ -176,7 +176,7 @@ top's nets see, are 0.35 ns at its PHY ports and 0.45 ns at every other
 port, as one set for all four instances.
 
 The mean arrival from which the budgets count is the sign-off command's,
-on the routed tree. In record run r4 of release 1.1 the ``clk`` port
+on the routed tree. In release run r5 of release 1.1 (as in r4) the ``clk`` port
 registers' mean came 389.0 ps after the pin at SS, 301.9 ps at TT and
 255.8 ps at FF, within 16.8 ps of every one of them, and the ``aclk``
 port registers' at 429.8, 319.7 and 254.9 ps (the command's ``clocks``
@@ -193,14 +193,16 @@ rows 50 um apart, centred at y = 32.4 um and y = 82.4 um, so the chip's
 bumps must stand at those sites. ``signoff/treehopper_bumps.toml`` lists
 them point by point.
 
-The block draws 199.8 mW at TT in the workload run of record run r4
-(release 1.1, closed design), against 200.2 mW in release 1.0, and 200.0
-mW after the ECO. The
-sign-off command's power report gives its make-up as follows: each
-partition counts with the power of its own run, and each SRAM with its
-kit model's own internal power, to which the configuration adds the
-specification's estimate for the instance (2.0 mW a deskew SRAM, 4.0 mW a
-payload SRAM, 3.0 mW the log SRAM).
+The block draws 199.8 mW at TT in the workload run of release run r5
+(release 1.1, closed design; r4 gave the same), against 200.2 mW in
+release 1.0, and 200.0 mW after the ECO. The make-up below is taken from
+the figures of the sign-off command's power reports of runs ts12 and
+s11: each partition counts with the power of its own run, and each SRAM
+with its kit model's own internal power, to which the configuration adds
+the specification's estimate for the instance (2.0 mW a deskew SRAM, 4.0
+mW a payload SRAM, 3.0 mW the log SRAM). The kit models' share is each
+level's macro power less those estimates, and the logic's is the sum of
+its clock, sequential and combinational power.
 
 ===============================================  ==========  ========
 Part                                             Power (mW)  Share
@@ -222,8 +224,9 @@ clock trees and clock pins take 10.6 mW (1.9 mW a partition, 2.9 mW at
 the top).
 
 The static IR drop within the block is shared between the levels as in the
-following table, whose figures come from the sign-off runs of record run
-r4 (s10 and ts11 for the closed design, es5 and tes7 for the ECO design).
+following table, whose figures come from the sign-off runs of release
+run r5 (s11 and ts12 for the closed design, es6 and tes8 for the ECO
+design), the same as record run r4's.
 Power and drop rest on the SRAMs' estimated power, so they are estimates.
 
 ======================  =====  ==========  ==========  ==========  ==========
@@ -240,28 +243,31 @@ these figures.
 7 Results
 =========
 
-Both hand-offs were made by release run r3 (commit ``c76532a``), as steps
-of ``make signoff``: the closed design's from layouts q13 and t19 after
-sign-off runs s9 and ts10, the ECO design's from layouts e3 and te3 after
-runs es4 and tes6. Every check of section 2.2 passed on both, each folder
-holds 48 files and its ``MANIFEST`` in 2.3 GB, and ``sha256sum -c
-MANIFEST`` passed in each afterwards. Flat timing gave the figures of the
-following table.
+Both hand-offs of release 1.1 were made by release run r5 (commit
+``c91578e``), as steps of ``make signoff``: the closed design's from
+layouts q16 and t30 after sign-off runs s11 and ts12, the ECO design's
+from layouts e5 and te5 after runs es6 and tes8. Every check of section
+2.2 passed on both, each folder holds 48 files and its ``MANIFEST`` in 2.3
+GB, and ``sha256sum -c MANIFEST`` passed in each afterwards. Flat timing
+gave the figures of the following table; record run r4's hand-offs gave
+the same.
 
 =====  ======  ==================  ==================  ==============  ==============
 Mode   Corner  Setup WNS, closed   Setup WNS, ECO      Hold, closed    Hold, ECO
 =====  ======  ==================  ==================  ==============  ==============
-func   SS      +26.5 ps            +12.4 ps            +27.7 ps        +28.0 ps
-func   FF      +274.2 ps           +274.1 ps           +10.0 ps        +10.1 ps
-shift  SS      +7,213.4 ps         +7,212.7 ps         +28.0 ps        +28.0 ps
-shift  FF      +8,179.5 ps         +8,180.0 ps         +10.0 ps        +10.1 ps
+func   SS      +37.8 ps            +12.8 ps            +27.8 ps        +29.9 ps
+func   FF      +248.4 ps           +248.4 ps           +8.8 ps         +10.9 ps
+shift  SS      +8,076.8 ps         +8,075.5 ps         +28.2 ps        +32.9 ps
+shift  FF      +8,547.9 ps         +8,547.4 ps         +8.8 ps         +10.9 ps
 =====  ======  ==================  ==================  ==============  ==============
 
-The flat GDS of the closed design holds 89,176,368 shapes on 45 layers, and
-each of its four partition cells 11,640,928 shapes on 35 layers, as the
-partition's own GDS; after the ECO these are 89,260,896 and 11,662,060.
+The flat GDS of the closed design holds 88,876,114 shapes on 45 layers, and
+each of its four partition cells 11,621,772 shapes on 35 layers, as the
+partition's own GDS; after the ECO these are 88,958,182 and 11,642,289.
 ``make flat-timing-compare`` lists the paths whose slack changed between
-the two designs (ECO record ``lane_quad_eco_1``, section 8).
+the two designs: 98 on r5's hand-offs, as on r4's (ECO record
+``lane_quad_eco_2``, section 6). Release 1.0's hand-offs (release run r3)
+gave setup +26.5 ps and hold +10.0 ps for the closed design.
 
 Each check was also seen to fail on a bad input, on the hand-off of
 release run r1's products: a missing SPEF, a sign-off folder whose DEF is

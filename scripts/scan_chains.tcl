@@ -62,8 +62,8 @@ write_verilog -remove_cells $physical $work_dir/$design.v
 # ---------------------------------------------------------------------------
 # Walks back from a net through buffers and inverters to its source, which
 # is an input port, a scan flop or a partition pin. Repair may use the
-# kit's clock inverters (CKINVDC) as inverters on data nets too. Returns the kind, the
-# name and the number of inverters passed.
+# kit's clock inverters (CKINVDC) as inverters on data nets too. Returns
+# the kind, the name and the number of inverters passed.
 proc source_of_net {net} {
   set inversions 0
   for {set depth 0} {$depth < 64} {incr depth} {

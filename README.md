@@ -165,7 +165,7 @@ figures. Release 1.0's are in [runs/release_3.rst](runs/release_3.rst).
 | Control outputs after reset, four-state | none unknown | 0 of 13, RTL and netlists | 0 of 13, patched RTL and netlists |
 | Partition starting utilization | 54% | 54.0% | unchanged |
 | Channels between partitions | <= 12 um | 10.368 um | unchanged |
-| SLVT share | <= 35% of cells | 4.3% partition, 4.4% both levels | 4.2% partition, 4.3% both levels (idem) |
+| SLVT share | <= 35% of cells | 4.3% partition, 4.4% both levels | 4.2% partition, 4.3% both levels (r5's layouts, checks run again after the run) |
 | Static IR drop, partition share | <= 1% | 0.32% VDD, 0.36% VSS (s11) | 0.32% VDD, 0.36% VSS (es6) |
 | Static IR drop, top share and sum | <= 2%, <= 3% | 1.39% VDD, 1.61% VSS (ts12); 1.97% summed | 1.39% VDD, 1.61% VSS (tes8); 1.97% summed |
 | Power at TT, workload run | estimate | 199.8 mW | 200.0 mW |
