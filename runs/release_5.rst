@@ -12,7 +12,8 @@ Release run r5
 ``make signoff SIGNOFF_FLAGS=--release`` was run in a fresh clone of
 commit ``c91578e`` beside the working checkout, with an empty build
 folder, started at 21:32 and ended at 23:27 (1 h 55 min), when make
-exited with status 2 on the two ECO sign-off steps and the ECO checks (section 3). It rebuilt both levels of the closed design from
+exited with status 2 on the two ECO sign-off steps and the ECO checks
+(section 3). It rebuilt both levels of the closed design from
 synthesis to GDS (layouts q16 and t30), ran the sign-off command on each
 (runs s11 and ts12), made the late change on the closed databases (e5 and
 te5) and ran the command on each ECO level (es6 and tes8), with the
@@ -29,7 +30,7 @@ The final DEFs are those of record run r4, byte for byte:
    93c5f6ae8a9bdbb6f5e98979d7d9eb39  build/pnr/treehopper/final.def
    a545d0ce395110c25242d208ce0a32b8  build/pnr/lane_quad_eco/final.def
 
-The sign-off figures of the closed levels are r4's to the last digit but
+The sign-off figures of all four levels are r4's to the last digit but
 the simulation time, so the figures of record ``release_4``, section 3,
 stand for this run too.
 
