@@ -221,6 +221,30 @@ $(addprefix pnr-insertion-,treehopper treehopper_eco): pnr-insertion-%: $(call v
 	python3 scripts/insertion_delay.py $(PNR_DIR)/$*/views/treehopper_typical.lib
 	python3 scripts/insertion_delay.py $(PNR_DIR)/$*/views/treehopper_fast.lib
 
+# ---------------------------------------------------------------------------
+# Noise cures counted
+# ---------------------------------------------------------------------------
+# pnr-cures-lane_quad: the partition again from its scan stage through the
+# routed repair with the router's noise cures kept (NOISE_CURES=1), in a
+# folder of its own, so that the closed flow's folders stay as they are.
+# The routed repair is entered whether or not timing and limits are met
+# (ROUTED_REPAIR=1), so that its count of added cells is always printed.
+# CURES_FROM names the layout folder whose scan stage it starts from.
+CURES_FROM ?= $(PNR_DIR)/lane_quad
+CURES_DIR  := lane_quad_cures
+
+.PHONY: pnr-cures-lane_quad
+pnr-cures-lane_quad: $(CURES_FROM)/4_scan.odb
+	rm -rf $(PNR_DIR)/$(CURES_DIR)
+	mkdir -p $(PNR_DIR)/$(CURES_DIR)
+	cp $(CURES_FROM)/4_scan.odb $(CURES_FROM)/4_scan.def $(CURES_FROM)/4_scan.chains.txt $(PNR_DIR)/$(CURES_DIR)/
+	$(call pnr_run,lane_quad,5_place,5_place,NOISE_CURES=1,$(CURES_DIR))
+	$(call pnr_run,lane_quad,6_cts,6_cts,NOISE_CURES=1,$(CURES_DIR))
+	$(call pnr_run,lane_quad,7_groute,7_groute,NOISE_CURES=1,$(CURES_DIR))
+	$(call pnr_run,lane_quad,8_droute,8_droute,NOISE_CURES=1,$(CURES_DIR))
+	$(call pnr_run,lane_quad,9_finish,9_finish,NOISE_CURES=1 ROUTED_REPAIR=1,$(CURES_DIR))
+	grep "^routed repair:" $(PNR_DIR)/$(CURES_DIR)/9_finish.log
+
 .PHONY: clean-pnr
 clean-pnr:
 	rm -rf $(PNR_DIR)

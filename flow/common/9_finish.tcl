@@ -27,9 +27,14 @@ report_corner_timing $run_dir/9_finish.before
 # What misses on extracted wires, in timing or in the slew, load and fanout
 # limits, is repaired on the routed database: cells are sized and buffered,
 # placed legally, and their nets routed again.
+# ROUTED_REPAIR=1 enters it with timing and limits met too, for a run that
+# counts what the repair adds of its own (pnr-cures-lane_quad).
 lift_case_analysis
-if {![timing_met $routed_setup_margin($design)] || ![limits_met]} {
+set forced_repair [expr {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR)}]
+if {$forced_repair || ![timing_met $routed_setup_margin($design)] || ![limits_met]} {
+  set cells_before [llength [get_cells *]]
   repair_on_routes $routed_setup_margin($design) $routed_hold_margin $platform_dir/rcx_patterns.rules $route_iterations
+  puts "routed repair: $cells_before cells before, [llength [get_cells *]] after"
 }
 # A slew, load or fanout limit still broken, in either mode, stops the
 # stage before it writes its database: sign-off judges them all.

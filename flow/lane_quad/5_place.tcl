@@ -16,8 +16,11 @@ check_constrained
 # The router's cures of nets that neighbours could disturb stay out from
 # here on (hooks file): sign-off's timing has no crosstalk term, and in
 # layout t24 they were 2,020 of the top's 2,098 buffers of the routed
-# repair, on band nets whose edges broke no limit.
-leave_out_noise_cures
+# repair, on band nets whose edges broke no limit. NOISE_CURES=1 keeps
+# them, for a run that counts them (pnr-cures-lane_quad).
+if {![info exists ::env(NOISE_CURES)] || !$::env(NOISE_CURES)} {
+  leave_out_noise_cures
+}
 
 # ---------------------------------------------------------------------------
 # Global placement
