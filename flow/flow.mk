@@ -221,6 +221,15 @@ $(addprefix pnr-insertion-,treehopper treehopper_eco): pnr-insertion-%: $(call v
 	python3 scripts/insertion_delay.py $(PNR_DIR)/$*/views/treehopper_typical.lib
 	python3 scripts/insertion_delay.py $(PNR_DIR)/$*/views/treehopper_fast.lib
 
+# pnr-parallel-runs: the longest runs of the top's strip buses beside each
+# other and beside other nets, from a routed DEF (the top's final one unless
+# PARALLEL_DEF names another). The DEF is not built here: a missing one
+# fails the script.
+PARALLEL_DEF ?= $(PNR_DIR)/treehopper/final.def
+.PHONY: pnr-parallel-runs
+pnr-parallel-runs:
+	python3 scripts/parallel_runs.py $(PARALLEL_DEF)
+
 # ---------------------------------------------------------------------------
 # Noise cures counted
 # ---------------------------------------------------------------------------
