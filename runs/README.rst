@@ -38,6 +38,7 @@ q13    GDS           +34.8     0         +7.9      0         0      6,400     ``
 q14    7_groute      +30.0     0         +5.4      2         --     --        ``cell_recovery``
 q15    GDS           +38.5     0         +6.0      0         0      --        ``cell_recovery``
 q16    GDS           +31.1     0         +4.8      0         0      6,366     ``cell_recovery``
+q17    9_finish      +31.1     0         +4.8      0         0      6,366     ``lane_quad_noise_cures``
 =====  ============  ========  ========  ========  ========  =====  ========  ==========================
 
 q4 and q6 are timed at global route, q5 and q8 on extracted wires. q6 kept
@@ -52,7 +53,9 @@ timing-driven placement, the scan enable tree filled to 24 loads a leaf,
 22% of M2 to M4 held back from q15 on, and the chains stitched again by
 clock leaf behind the tree in q16, the partition of release 1.1. q14 is
 timed at global route before its repair, which stopped on two gcell
-edges over capacity.
+edges over capacity. q17 is q16 again from release run r5's scan stage
+with the router's noise cures kept and the routed repair always entered.
+The cures added no cell, and its databases equal q16's.
 
 2 Top layout
 ============
