@@ -275,3 +275,70 @@ another layout's, a partition layout rebuilt after its sign-off run, a
 fast view written at the slow corner, a partition GDS one shape short on
 one layer, a count of three placements, and a truncated partition netlist,
 on which flat timing gave no result.
+
+8 Crosstalk
+===========
+
+The block is closed without crosstalk. The router's noise cures, which
+buffer nets that switching neighbours could disturb, are turned off from
+placement on at both levels, and the sign-off timing has no crosstalk
+term. It reads coupling capacitance as load alone, and no delta delay or
+glitch is analysed. The parasitics handed over still carry every coupling
+capacitance (1,080,280 of them in ``treehopper_slow.spef``), so a chip
+timer can add the term.
+
+The cures were counted with the following runs.
+
+=====  ===========  =====================  =====================================
+Run    Level        Noise cure cells       Note
+=====  ===========  =====================  =====================================
+t24    treehopper   2,020                  of the routed repair's 2,098 buffers,
+                                           on band nets between the partitions,
+                                           8 of them at partition pins
+q17    lane_quad    0                      release 1.1's partition with the
+                                           cures on and the routed repair
+                                           entered, equal to q16 cell for cell
+=====  ===========  =====================  =====================================
+
+t24 ran an earlier top flow, and the top of release 1.1 (t30) has not
+been laid out with the cures on. Run q17 is recorded in the run record
+"Lane quad: noise cures counted".
+
+The receive reversal (partition outputs ``dsk_*`` to the ``trc_*`` pins)
+and the transmit payload (payload SRAM outputs to the partition inputs
+``pay_*``) run the length of the strip along the band between the
+partitions. ``make pnr-parallel-runs`` traces each through its buffers and
+flops in release 1.1's routed top and finds the longest runs of two wires
+on one layer on adjacent tracks, given in the following table. The nets
+are named by the bus bit that they carry.
+
+=========  =====  =======  ================  ===============================================
+Bus        Layer  Run      At x, y (um)      Nets side by side
+=========  =====  =======  ================  ===============================================
+receive    M6     76.5 um  194.5, 102.5      ``u_quad0`` ``dsk_data[36]`` and ``dsk_data[4]``
+receive    M6     66.8 um  601.6, 107.3      ``u_quad3`` ``dsk_data[114]`` and ``trc_data[511]``
+receive    M6     63.1 um  255.9, 112.1      ``trc_data[73]`` and ``trc_data[8]``
+receive    M4     61.2 um  609.5, 102.0      ``u_quad3`` ``dsk_data[90]`` and ``dsk_data[95]``
+receive    M4     58.5 um  385.1, 98.4       ``u_quad0`` ``dsk_data[53]`` and a net of other logic
+receive    M6     45.4 um  608.9, 85.1       ``u_quad3`` ``dsk_data[0]`` and ``pay_data[97]``
+payload    M5     73.0 um  91.1, 16.3        payload SRAM 0 ``rd_out[31]`` and ``rd_out[38]``
+payload    M5     72.2 um  81.3, 16.9        SRAM 1 ``rd_out[51]`` and SRAM 0 ``rd_out[26]``
+payload    M5     71.5 um  122.5, 20.3       SRAM 3 ``rd_out[39]`` and ``rd_out[60]``
+payload    M4     45.5 um  454.5, 84.8       ``u_quad3`` ``pay_data[69]`` and a net of other logic
+=========  =====  =======  ================  ===============================================
+
+Runs of 20 um or more are frequent: 387 pairs within the receive bus and
+95 beside other nets, 217 pairs within the payload bus and 116 beside
+other nets. The payload's longest runs lie on M5 beside its SRAMs at the
+west end, the receive bus's on M4 and M6 along the band.
+
+Before tape-out the integrator should time the flat design with a
+crosstalk term on these parasitics, at SS for setup and FF for hold, and
+run a glitch analysis of the band. Their margins without the term are
++37.8 ps of setup and +8.8 ps of hold (section 7), and hold at FF is the
+nearer. Where a path fails, the cures can be turned on again at the top,
+at a cost near t24's 2,000 cells, or the failing bus nets given double
+spacing or shields. Inside the partition the router found nothing to
+cure, but its paths belong to the same flat analysis. The chip routes over
+none of the block, so the aggressors are the block's own nets, but for the
+wires at its pins.

@@ -139,6 +139,10 @@ both levels meet.
   95) survive, with their reasons (section 4 of the verification
   document).
 - The reset-release check compares the partitions with each other.
+- Crosstalk is not analysed: the router's noise cures are off at both
+  levels and the sign-off timing has no crosstalk term. The strip buses
+  run up to 76.5 um beside each other on adjacent tracks (integration
+  notes, section 8).
 
 ### Targets
 
@@ -197,6 +201,8 @@ judges every level and is the only source of a sign-off verdict.
 | `make pnr-route-lane_quad pnr-views` | partition layout to GDS, with its abstract and one timing view a corner |
 | `make pnr-route-treehopper` | top layout to GDS, with the routed partitions merged |
 | `make pnr-insertion-treehopper` | the clock insertion delays of the top's timing views, the latest `clk` register at SS held to release 1.1's 400 ps |
+| `make pnr-parallel-runs` | the longest runs of the top's strip buses beside each other and beside other nets on adjacent tracks, in the routed top |
+| `make pnr-cures-lane_quad` | the partition from its scan stage through the routed repair with the router's noise cures on, in a folder of its own |
 | `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, utilization, channels, summed IR drop, flat timing |
 | `make eco` | the late change on the closed databases of both levels, the sign-off command on each ECO level and the project's checks on the ECO design (`make eco-checks`, [eco/](eco/README.rst)) |
 | `make handoff` | the hand-off of the closed and the ECO design side by side under `build/handoff/` ([doc/integration.rst](doc/integration.rst)); `make flat-timing-compare` compares their flat timing |
