@@ -282,8 +282,7 @@ on which flat timing gave no result.
 The block is closed without crosstalk. The router's noise cures, which
 buffer nets that switching neighbours could disturb, are turned off from
 placement on at both levels, and the sign-off timing has no crosstalk
-term. It reads coupling capacitance as load alone, and no delta delay or
-glitch is analysed. The parasitics handed over still carry every coupling
+term: no delta delay or glitch is analysed. The parasitics handed over still carry every coupling
 capacitance (1,080,280 of them in ``treehopper_slow.spef``), so a chip
 timer can add the term.
 
