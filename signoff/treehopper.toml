@@ -215,6 +215,13 @@ patch   = "tests/faults/stale_response_kept.patch"
 fails   = "bench:run/test=resets"
 release = true
 
+# Read ahead of a write held back by an unaccepted write response
+[[fault]]
+name    = "held_write_first"
+patch   = "tests/faults/held_write_first.patch"
+fails   = "bench:run/test=host"
+release = true
+
 # Finding 7, request tag. At the pins the core never leaves a response of
 # the wrong tag (verification section 4.3), so the slave's own bench, which
 # plays the core, names it.
