@@ -331,12 +331,15 @@ Code   Event                      Taken when
 
 A lane with ``LANE_CTRL.RX_EN`` = 0 takes no events, records, lane numbers,
 markers or signature updates, and reports no ``aln_seen`` or
-``aln_written``. Event 13 counts once for each cycle with ``valid`` low
-inside a block. Event 8 is taken once a SKP at most, at its first bad word
-or at its end; a SKP cut short by a block start within 6 words and without a
-SKP_END word raises nothing. When one lane gives several records in one
-cycle, an overflow record goes first, else the lowest code, and the others
-count in the lane's ``LOG_LOST``.
+``aln_written``. A lane takes a change of ``RX_EN`` before the write's
+response leaves the AXI4-Lite port, and which of the words received in the
+cycles just before the response it still takes is free. Event 13 counts
+once for each cycle with ``valid`` low inside a block. Event 8 is taken
+once a SKP at most, at its first bad word or at its end; a SKP cut short by
+a block start within 6 words and without a SKP_END word raises nothing.
+When one lane gives several records in one cycle, an overflow record goes
+first, else the lowest code, and the others count in the lane's
+``LOG_LOST``.
 
 An ordered set's kind is taken from word 0: ``00000000`` EIEOS,
 ``555555E1`` SDS, ``AAAAAAAA`` SKP, and symbol 0 of ``1E`` or ``2D`` a TS1
@@ -353,7 +356,8 @@ lane's 32-bit signature, a CRC-32 with the polynomial 0x04C11DB7. A word
 ``w`` updates the signature ``c`` as 32 steps over the bits of ``w``, bit 0
 first: ``fb = c[31] ^ w[i]``, then ``c = {c[30:0], 1'b0} ^ (fb ? 32'h04C11DB7 : 0)``.
 The signature resets to ``FFFFFFFF`` and is set to ``FFFFFFFF`` by a write
-to ``SIGNATURE``.
+to ``SIGNATURE``. When the write and a word meet in one cycle the write
+wins, and the signature starts with the next word.
 
 Each lane has ``EVENT_COUNTERS`` = 3 counters of 32 bits. Counter ``n``
 counts the events selected by ``EVENT_SEL[4n+3:4n]``, one a cycle at most,
@@ -441,7 +445,9 @@ setting a bit of ``ALIGN_ERROR`` and ``STATUS.ALIGN_ERROR``, when a lane's
 overflow queue is full as a word arrives (bit 0), when not every enabled lane
 has its marker ``ALIGN_TIMEOUT`` cycles after the first one (bit 1), or when
 two SKPs start on an enabled lane 512 cycles or less apart while the search
-is waiting or armed (bit 2). The aligned stream stops at an error.
+is waiting or armed (bit 2). The aligned stream stops at an error. When a
+cause and a write that clears its bit meet in one cycle the cause wins, and
+the bit reads 1 afterwards.
 
 Writing ``CTRL.ARM`` again, aligned or not, stops the aligned stream
 (``trc_valid`` low from at most 8 cycles after the write reaches the core)
@@ -459,6 +465,8 @@ before the write's response leaves on the AXI4-Lite port, so a
 ``trc_valid`` high means that field ``i`` of ``trc_data`` and ``trc_start[i]``
 hold the next stored word of logical lane ``i``. Reversal maps physical lane
 ``15 - i`` to field ``i``. Lanes with ``RX_EN`` = 0 carry undefined data.
+A change of reversal written while the stream runs moves every field to the
+new mapping at one word, at most 12 cycles after the write's response.
 
 The latest lane's word reaches ``trc_data`` 8 cycles after it was on
 ``phy_rx_data``, so the bound of 10 cycles is met with 2 to spare. The read
@@ -549,7 +557,9 @@ Offset     Name                 Reset           Fields
 A write to ``SEED`` or a change of reversal starts the seed loader, which
 writes ``SEED`` and ``ALT_SEED`` of all sixteen lanes over the register bus
 (``STATUS.LOADER_BUSY``). Accesses to the lane registers wait while it runs.
-The loader also runs once after reset.
+A ``SEED`` write or a change of reversal while it runs starts another run
+after it, so the lanes end with the last values. The loader also runs once
+after reset.
 
 The timestamp counts ``clk`` cycles from reset and wraps at 2^40.
 ``TIME_HI`` returns the bits of the value sampled by the last read of
@@ -586,7 +596,8 @@ Offset     Name                 Reset           Fields
 =========  ===================  ==============  ======================================
 
 ``LOG_DROPPED`` counts the records that the top dropped, and ``LOG_LOST``
-those that a partition dropped.
+those that a partition dropped. When a write clears either count in the
+cycle of a drop the write wins, and that drop is not counted.
 
 8.4 Payload and error log
 -------------------------
