@@ -116,13 +116,15 @@ checks of section 1.
        headers, ordered sets one bit from a known kind, bad and long SKPs,
        SKP LFSR errors (one of them with a set state), no EDS before SKP 5,
        interval errors, gaps, a burst that wraps the log, counter and
-       signature writes racing events; the run lasts until every lane has
-       received SKP 5
+       signature writes racing events, drop counts cleared during traffic,
+       a length and an LFSR error in one cycle on lane 2; the run lasts
+       until every lane has received SKP 5
      - counters, signatures, one latency that explains every racing clear,
        records in the log as they are written and after the wrap,
        ``LOG_LOST``, ``LOG_DROPPED``, read-only log window; event 11 once on
        every lane, every counter that selects it at exactly 1, and every
-       record of event 11 in the log
+       record of event 11 in the log; records that met in a lane, in a
+       partition and at the log
    * - ``reversal``
      - a TS1 with the mirror lane's number cut short after 1 to 3 words by a
        data block whose words 1 to 3 descramble to the identifier, training
@@ -133,10 +135,13 @@ checks of section 1.
        stream and signatures with reversal
    * - ``registers``
      - every read-write field, refused accesses, a write and a read in one
-       cycle, payload writes while stopped and while running, reversal and
-       arm during traffic
+       cycle, payload writes while stopped and while running, a start delay
+       and transmit enable written while transmit runs, a start written
+       while the lanes stop, reversal and arm during traffic
      - reset values, SLVERR cases, write first, payload read-modify-write,
-       every counter cleared by its own write, ``TIME_LO`` and ``TIME_HI``
+       start delay and enable kept until the next start, the start
+       ignored, every counter cleared by its own write, ``TIME_LO`` and
+       ``TIME_HI``
    * - ``host``
      - write and read responses held by the host for 60 and about 100 ``aclk``
        cycles with a read, a write and a second read queued behind them; a
@@ -144,7 +149,8 @@ checks of section 1.
        write response; ``aresetn`` with both responses held; ``rst_n`` with
        a write response held and with a read response held
      - held responses unchanged until taken, order and values of the queued
-       requests, both responses dropped by the AXI4-Lite reset with the
+       requests, the read of the register ahead of the held write and with
+       the old value, both responses dropped by the AXI4-Lite reset with the
        write done, held responses kept through a core reset, a read or a
        write in the first cycle after each reset taken on the third
        ``aclk`` edge
@@ -253,6 +259,151 @@ stimulus are listed below.
      - a TS1 cut short by a data block whose words 1 to 3 descramble to
        the identifier
 
+3.4 Requests that meet
+----------------------
+
+The interface document gives the outcome, or says that the order is free,
+wherever two requests can meet on one address or resource. The following
+table lists each such place with the run and the check that assert it.
+Sections are those of the interface document, and a check is named by the
+message that it prints when it fails.
+
+.. list-table:: Requests that meet and their checks
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Place
+     - Outcome
+     - Run and check
+   * - A write and a read waiting in the same cycle
+     - The write goes first (8.1)
+     - ``registers``: the read offered with a write of ``PAY_LEN`` must
+       return the new value ("read beside a write")
+   * - A read offered while a write waits behind an unaccepted write
+       response
+     - The read goes first and returns the old value (8.1)
+     - ``host``: the read must return 3333, not the 4444 offered with it
+       ("read offered beside a write held back by a write response")
+   * - A request offered while the response of the one before it is held
+     - Taken once the response is accepted, in the order of 8.1 (8.1)
+     - ``host``: "write queued behind the held write response", "read
+       queued behind the held write response" and "ALIGN_TIMEOUT after the
+       queued write"
+   * - A lane register access while the seed loader runs
+     - The access waits for the loader (8.2)
+     - ``resets``: a lane read that waits for the loader must return the
+       register ("lane 3 SKP_CTRL read after an AXI4-Lite reset cut a read
+       short")
+   * - A ``SEED`` write while the seed loader runs
+     - Another run follows, and the lanes end with the last values (8.2)
+     - ``registers``: sixteen ``SEED`` writes back to back, then every
+       lane's "SEED" and "ALT_SEED"
+   * - A counter clear and its event in one cycle
+     - The clear wins (5.2)
+     - ``errors``: one latency must explain the clears of four lanes
+       ("no single latency explains the counters cleared during traffic"),
+       and exactly one lane has a block start in its clear's cycle
+   * - A ``SIGNATURE`` write and a data word in one cycle
+     - The write wins, and the signature starts with the next word (5.2)
+     - ``errors``: one latency must explain the writes of four lanes ("no
+       single latency explains the signatures set during traffic"). A word
+       arrives in every cycle of a data block, so every write meets one.
+   * - A ``LOG_LOST`` write and a record dropped in the partition
+     - The write wins (8.3)
+     - ``errors``: lane 5's count cleared during traffic must hold the
+       drops after the clear alone ("lane 5 LOG_LOST")
+   * - A ``LOG_DROPPED`` write and a record dropped at the top
+     - The write wins (8.3)
+     - ``errors``: the count cleared during traffic must hold the drops
+       after the clear alone ("LOG_DROPPED")
+   * - An ``ALIGN_ERROR`` clear and a new cause
+     - The cause wins (6.2)
+     - ``arm``: bits cleared while the search waits, then the interval
+       cause ("ALIGN_ERROR before the short interval", then 0x4 alone)
+   * - Records of one lane in one cycle
+     - An overflow record first, else the lowest code (5.1)
+     - ``errors``: lane 2's SKP 0 has 7 words and a set state, so its
+       length and LFSR errors meet; every record read back from the log
+       ("log record ... is lane"), "lane 2 LOG_LOST", and records that met
+       in a lane at least once ("no records met in a lane, in a partition
+       or at the log")
+   * - Records of several lanes of one partition in one cycle
+     - An overflow record first, else the lowest lane (5.3)
+     - ``errors``: lanes 4 and 5 start together; every record read back,
+       "lane 5 LOG_LOST", and records that met in a partition at least
+       once
+   * - Records of several partitions in one cycle
+     - The lowest partition's is kept (8.4)
+     - ``errors``: lanes 8 and 12 start together; every record read back,
+       "LOG_DROPPED", and records that met at the log at least once
+   * - A host read of the log and a record write
+     - Fixed cycles for each, one record may wait (8.4)
+     - ``errors``: records read while others are written, against the
+       model and within the timestamp window ("log record ... timestamp")
+   * - A payload access while transmit runs
+     - SLVERR, and nothing changes (8.4)
+     - ``registers``: "write of ... expected SLVERR", the same for a read,
+       and "payload word written while busy"
+   * - ``START_DELAY`` and ``TX_EN`` written while transmit runs
+     - Taken at the next start (4.1)
+     - ``registers``: lane 3's ``LANE_CTRL`` written with another start
+       delay and ``TX_EN`` = 0 while it sends; the transmit check of every
+       cycle and the stop fit ("no stop cycle explains the lanes' stop
+       sequences")
+   * - A start written while the lanes stop
+     - Ignored, and ``TX_RUN`` reads 0 (4.1)
+     - ``registers``: "CTRL.TX_RUN after a start written while the lanes
+       stop", and no lane sends after the stop ("sends ... while transmit
+       is stopped")
+   * - A stop and lanes still in their start delays
+     - Those lanes go idle at once, the others at their next data block
+       (4.1)
+     - ``skew``: the stop fit and "only ... lanes were in their start
+       delays at the stop"
+   * - A ``CTRL.ARM`` write while the stream runs or the search waits
+     - The stream stops within 8 cycles and a new search starts (6.2)
+     - ``arm`` and ``registers``: "trc_valid high after a new arm with no
+       word of the old stream due", in every cycle
+   * - An arm and a SKP already on its way
+     - The arm is withdrawn, and the search waits again (6.2)
+     - ``arm``: "lane 2 keeps a marker taken after a SKP ended a gap" and
+       "alignment after a gap ... expected SKP 2"
+   * - An ``RX_EN`` change and received traffic
+     - Taken by the lane before the write's response, and by the search 3
+       cycles after the core executes the write, also before the response.
+       Which words just before the response the lane still takes is free
+       (5.1, 6.2)
+     - ``arm``: lane 9 enabled just before one of its SKPs, which the search
+       must count ("lane 9's marker at cycle ..., expected its SKP after
+       the next quiet window")
+   * - A reversal change and the aligned stream
+     - Every field moves at one word, within 12 cycles of the response
+       (6.3)
+     - ``registers``: "aligned stream did not follow the reversal change",
+       and the field check of every cycle
+   * - ``aln_go`` and ``aln_read`` of a partition in one cycle
+     - The read takes the word at the loaded pointer (2.3)
+     - ``workload`` and every aligned run: the marker words first on
+       ``trc_data`` ("latest marker reached trc ... expected 8")
+   * - A core reset and a transfer already taken
+     - The transfer completes with SLVERR (7)
+     - ``resets``: "read caught by a core reset" and "write caught by a
+       core reset"
+   * - An AXI4-Lite reset and held responses
+     - Both responses are dropped, and a write that reached the core may
+       have been done (7)
+     - ``host``: "a held response stays valid an aclk cycle into the
+       AXI4-Lite reset" and "ALIGN_TIMEOUT written before the AXI4-Lite
+       reset"
+   * - A core reset and a held response
+     - The response stays until taken (7)
+     - ``host``: "write response held over a core reset" and "read response
+       held over a core reset"
+
+Two meetings are not supported and have no check: a change of reversal
+while transmit runs, which breaks the stream (4.3), and an ``RX_EN`` change
+during an alignment (6.2).
+
 4 Listed misses and weaknesses
 ==============================
 
@@ -322,12 +473,21 @@ more thinly than the rest.
   (plan section 3.2), and every enabled lane holds its marker word by
   then. Only a bench of the partition alone could drive it, and mutant 31
   of the partition rests on the same branch.
-* The interface document does not give the order of a write and a read of
-  one register that are offered in the same cycle while a write response
-  is held. Section 8.1 puts the write first when both wait, but does not
-  say whether a write that the slave cannot yet take is waiting. The
-  design takes the read first, so in ``test=host`` the read returns the
-  old value. The bench accepts either value and prints the one it got.
+* Section 4.1 of the interface document says that ``SKP_BLOCKS`` and
+  ``SKP_LEN`` are taken at the start, but the transmitter reads them in
+  every block: a ``SKP_CTRL`` write while transmit runs changes the next
+  SKP, and a ``SKP_BLOCKS`` below the present count sends a SKP after the
+  block in progress. No run writes ``SKP_CTRL`` while transmit runs, and
+  the discrepancy stays open until the interface or the design is changed.
+* The interface document gives no latency from a register write to its
+  effect. A clear or a ``SIGNATURE`` write that meets an event in one cycle
+  therefore looks at the pins like one that acts a cycle earlier, and
+  ``test=errors`` asserts only that one latency explains every lane. The
+  clears of ``LOG_LOST`` and ``LOG_DROPPED`` during traffic fall between
+  drops, and no run clears an ``ALIGN_ERROR`` bit in the cycle of a new
+  cause, so those three outcomes of section 3.4 are asserted away from the
+  meeting cycle alone. That the ``SEED`` writes of ``test=registers`` meet
+  a running loader rests on the loader's length, not on a check.
 * A withdrawn arm changes the markers only when a lane lies 257 cycles or
   more behind the earliest. With skews of up to 256 cycles and SKP
   intervals above 512, every lane takes the same SKP whether or not the
@@ -426,6 +586,12 @@ ends and no bus response comes, and then answers with the request's tag
 and checks the response and the read data: 53 checks, all passing on the
 design. With the fault's patch applied, 26 of the 53 miss and the run
 prints ``FAIL axi slave tags``, which the entry expects.
+
+The entry ``held_write_first`` has the slave take a write that waits
+behind an unaccepted write response ahead of a read offered with it. With
+its patch applied, ``test=host`` fails on the read, which returns 4444
+against the old value 3333, and the run passes without it. It came after
+the release runs below, which did not judge it.
 
 Release run r3 (commit ``c76532a``, run record ``release_3``) judged every
 fault entry with the sign-off command's ``--release``: all 7 entries of the
