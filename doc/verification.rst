@@ -184,7 +184,13 @@ On the patched copy of the ECO the same runs and the ``eco`` run passed
 1.1 (commit ``96dbcbf``), whose netlists come from the new layout flow,
 gave the same: every run passed in RTL simulation and on the netlists
 (``gatesim`` 22 of 22 at each level), with the coverage and mutant
-figures below. The workload run gives the following figures.
+figures below. The bench of commit ``6c4892b``, which adds the checks of
+section 3.4, passes all eleven runs in the sign-off command's bench check
+(``--only bench``, into ``build/so_bench``), in 23.1 s one after another
+and 17.8 s of CPU. On the patched copy of the ECO (``make -f
+eco/Makefile src``, the patch applied without fuzz) the same runs and the
+``eco`` run pass in the simulator. Coverage, mutants and the netlist runs
+have not been repeated with it. The workload run gives the following figures.
 
 =============================  ==============  ==============
 Figure                         Measured        Target
