@@ -477,6 +477,10 @@ seeds returns to its reset value, transmit stops at once with
 reset, and the error log's pointer and drop counts clear. The SRAMs keep
 their contents. ``aresetn`` resets the AXI4-Lite slave alone.
 
+The core domain leaves reset in one cycle everywhere. When ``rst_n`` rises
+in cycle ``c``, the receive checkers take the words on ``phy_rx_*`` from
+cycle ``c + 4`` on, and the words before it are not received.
+
 No AXI4-Lite handshake completes while either domain is in reset:
 ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low from the
 cycle after a reset asserts until two ``aclk`` cycles after both resets
