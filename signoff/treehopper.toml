@@ -252,6 +252,13 @@ patch   = "tests/faults/reset_stage_skipped.patch"
 fails   = "bench:run/test=resets"
 release = true
 
+# Every partition one cycle late out of reset, the same cycle for all four
+[[fault]]
+name    = "quad_reset_late"
+patch   = "tests/faults/quad_reset_late.patch"
+fails   = "bench:run/test=resets"
+release = true
+
 # ---------------------------------------------------------------------------
 # Release 1.1 targets
 # ---------------------------------------------------------------------------
