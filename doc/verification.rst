@@ -102,15 +102,19 @@ checks of section 1.
        link partner after the core reset and before any EIEOS; four more
        core resets, each released while every lane starts a block with sync
        header ``00`` every fourth cycle in the same cycles, the blocks'
-       phase moved by one cycle from one release to the next
+       phase moved by one cycle from one release to the next; both resets
+       together in loop-back traffic, released in one cycle
      - ready outputs low during each reset, SLVERR for a transfer caught by
        a core reset, no stale response after an AXI4-Lite reset, first access
-       taken on the third ``aclk`` edge, reset values, seeds kept,
-       signatures from the descramblers' all-zero state; after each release
-       under traffic, ``COUNT[0]`` (event 6) the same on all 16 lanes and
-       ``LOG_LOST`` the same in every partition, ``LOG_PTR`` and
-       ``LOG_DROPPED`` as for one partition's records, and every record
-       naming lane 0
+       after each release taken on the third ``aclk`` edge, reset values,
+       seeds kept over one domain's reset and back to their defaults after
+       both, core registers unchanged by an AXI4-Lite reset,
+       signatures from the descramblers' all-zero state. The model takes
+       the receive pins again from the fourth cycle after ``rst_n`` rises
+       (interface document, section 7), so after every core release the
+       counters, signatures, ``LANE_STATUS``, ``LOG_LOST``, ``LOG_PTR``,
+       ``LOG_DROPPED`` and the first 8 log records are compared with it,
+       and the transmit and trace outputs from that cycle on
    * - ``errors``
      - every event kind on every lane from the link partner: illegal sync
        headers, ordered sets one bit from a known kind, bad and long SKPs,
@@ -352,12 +356,12 @@ more thinly than the rest.
   on the 261-cycle run alone.
 * The fixed draws of 30 and 20 mutants at each level are the only ones
   judged. Other seeds have not been run.
-* The releases under traffic of ``test=resets`` compare the partitions
-  with each other and with partition 0's share of the log, not with the
-  model, which is not fed while they run. A change that moved all four
-  partitions' reset by the same cycle would pass them. They see only
-  event 6, the selection of counter 0 after reset, and read back the
-  first 8 records.
+* The releases under traffic of ``test=resets`` see only event 6, the
+  selection of counter 0 after reset, and read back the first 8 records.
+* The release cycle of the top's own ``clk`` units (registers, search,
+  timestamp) is not checked at the pins. The first access after a core
+  reset reaches them well after they have left reset, and ``TIME_LO`` is
+  held to the log's timestamps, not to the release cycle.
 * Event 11 is raised once a lane, at SKP 5 of ``test=errors``. Its record
   is read back for the 14 lanes whose record reaches the log, and the
   other two are counted in ``LOG_LOST`` and ``LOG_DROPPED``.
@@ -393,9 +397,8 @@ of 0.889 ns. The table below gives the outcome with the present bench.
      - ``resets``
      - fails. On the fourth release under traffic a block starts in the
        cycle in which partition 3 alone is out of reset. Lanes 12 to 15
-       count 7 sync header errors against 6, lanes 13 to 15 show 7 in
-       ``LOG_LOST`` against 6, ``LOG_PTR`` reads 7 against 6 and record 0
-       names lane 12.
+       count 7 sync header errors against the model's 6, lanes 13 to 15
+       show 7 in ``LOG_LOST`` against 6 and ``LOG_PTR`` reads 7 against 6.
    * - ``response_tag_ignored`` (slave takes a response of any tag)
      - top
      - ``resets``
@@ -426,6 +429,40 @@ ends and no bus response comes, and then answers with the request's tag
 and checks the response and the read data: 53 checks, all passing on the
 design. With the fault's patch applied, 26 of the 53 miss and the run
 prints ``FAIL axi slave tags``, which the entry expects.
+
+The entry ``quad_reset_late`` moves the release of all four partitions
+by one cycle, the same for each, which the releases under traffic could
+not show while they compared the partitions with each other. With the
+model following the release, every entry of the top that names
+``test=resets`` was applied by hand to a copy of the RTL and the run was
+built and run with the simulator at 0.889 ns. The following table gives
+the first failure of each. The run passes on the design.
+
+.. list-table:: Reset fault entries with the present bench
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Entry
+     - First failure of ``test=resets``
+   * - ``quad_reset_late``
+     - on the first release under traffic, whose block starts in cycle
+       ``c + 4``, lane 0 ``COUNT[0]`` reads 5 against the model's 6, and
+       so does every other lane, with ``LOG_LOST``, ``LOG_PTR`` and
+       ``LOG_DROPPED`` short to match
+   * - ``reset_stage_skipped``
+     - lanes 12 to 15 count 7 against 6 on the fourth release
+   * - ``ready_in_core_reset``
+     - a ready output high during the core reset
+   * - ``core_reset_no_slverr``
+     - the read caught by a core reset gets no SLVERR
+   * - ``stale_response_kept``
+     - lane 3 ``SKP_CTRL`` read after an AXI4-Lite reset cut a read short
+       returns the earlier read's data
+   * - ``reset_sync_bypassed``
+     - first access after the AXI4-Lite reset taken 2 cycles after the
+       release against 6
+   * - ``seeds_reset_by_core``
+     - ``SEED[0]`` reads its default after the first core reset alone
 
 Release run r3 (commit ``c76532a``, run record ``release_3``) judged every
 fault entry with the sign-off command's ``--release``: all 7 entries of the
