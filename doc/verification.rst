@@ -182,7 +182,11 @@ On the patched copy of the ECO the same runs and the ``eco`` run passed
 1.1 (commit ``96dbcbf``), whose netlists come from the new layout flow,
 gave the same: every run passed in RTL simulation and on the netlists
 (``gatesim`` 22 of 22 at each level), with the coverage and mutant
-figures below. The workload run gives the following figures.
+figures below. Since the reset run follows the model through every
+release, all eleven runs pass in RTL simulation in 12.2 s together, run
+one after another on one core, of which ``test=resets`` takes 1.7 s
+(38,848 cycles, against 0.9 s and 19,726 cycles before). The ECO copy's
+twelve runs pass as well. The workload run gives the following figures.
 
 =============================  ==============  ==============
 Figure                         Measured        Target
