@@ -2,6 +2,8 @@
 # eco.mk : late change laid out on the closed lane quad
 # ===========================================================================
 
+ECO_REFERENCE := $(BUILD)/eco/reference/lane_quad.v
+
 include tools/eco.mk
 
 ECO_CLOSED  := $(PNR_DIR)/lane_quad
@@ -99,6 +101,46 @@ eco-picture: $(ECO_LAYOUT)/final.def | $(ECO_CLOSED)/final.def
 eco-lane_quad: $(ECO_LAYOUT)/final.gds $(ECO_VIEWS) eco-abstract-lane_quad eco-placement-lane_quad
 
 # ---------------------------------------------------------------------------
+# Reference netlist
+# ---------------------------------------------------------------------------
+# The closed synthesis with the cones that the change touches taken from the
+# patched copy's synthesis. The sign-off command proves the final netlist
+# equal to it, and the equivalence check proves it equal to the patched RTL.
+ECO_CLOSED_SYNTH  := $(BUILD)/synth/lane_quad
+ECO_PATCHED_SYNTH := $(BUILD)/eco/synth/lane_quad
+ECO_COMPARE       := $(BUILD)/eco/compare/compare.txt
+
+$(eval $(call content_rule,reference-lane_quad_eco,eco/reference.py $(ECO_CLOSED_SYNTH)/synth.v \
+  $(ECO_CLOSED_SYNTH)/libs.txt $(ECO_PATCHED_SYNTH)/synth.v $(ECO_COMPARE)))
+
+$(STAMP_DIR)/reference-lane_quad_eco.sha: | $(ECO_CLOSED_SYNTH)/synth.v $(ECO_PATCHED_SYNTH)/synth.v $(ECO_COMPARE)
+
+$(ECO_PATCHED_SYNTH)/synth.v $(ECO_COMPARE) &:
+	$(MAKE) -f eco/Makefile synth compare
+
+$(ECO_REFERENCE): $(STAMP_DIR)/reference-lane_quad_eco.sha
+	mkdir -p $(@D)
+	python3 eco/reference.py $(ECO_CLOSED_SYNTH)/synth.v $(ECO_PATCHED_SYNTH)/synth.v $(ECO_COMPARE) \
+	  $(ECO_CLOSED_SYNTH)/libs.txt $@.new
+	mv $@.new $@
+
+# The script must stop on a compare list that names a register which
+# neither netlist holds.
+.PHONY: eco-reference eco-reference-case
+eco-reference: $(ECO_REFERENCE)
+
+ECO_CASES := $(BUILD)/eco_cases
+
+eco-reference-case: | $(ECO_CLOSED_SYNTH)/synth.v $(ECO_PATCHED_SYNTH)/synth.v
+	mkdir -p $(ECO_CASES)
+	! python3 eco/reference.py $(ECO_CLOSED_SYNTH)/synth.v $(ECO_PATCHED_SYNTH)/synth.v \
+	  tests/cases/eco_compare_absent.txt $(ECO_CLOSED_SYNTH)/libs.txt $(ECO_CASES)/reference.v \
+	  2> $(ECO_CASES)/reference.log
+	cat $(ECO_CASES)/reference.log
+	grep -qF "g_lane[0].u_rx.skp_total is neither a register" $(ECO_CASES)/reference.log
+	test ! -e $(ECO_CASES)/reference.v
+
+# ---------------------------------------------------------------------------
 # Top
 # ---------------------------------------------------------------------------
 # The partition keeps its abstract, so the top keeps its closed layout. It
@@ -141,11 +183,12 @@ $(eval $(call gds_rule,treehopper_eco))
         eco-scan-shift-treehopper eco-flat-timing eco-ir-sum eco-slvt eco-xcheck
 
 eco-copy:
-	$(MAKE) -f eco/Makefile designs synth
+	$(MAKE) -f eco/Makefile designs synth compare
 
 eco-treehopper: $(TOP_ECO)/final.gds $(TOP_ECO)/9_retime.pass
 
 signoff-lane_quad_eco: eco-copy eco-lane_quad
+	$(MAKE) $(ECO_REFERENCE)
 	$(SIGNOFF) run signoff/lane_quad_eco.toml $(SIGNOFF_FLAGS)
 
 signoff-treehopper_eco: eco-copy eco-treehopper
@@ -183,7 +226,7 @@ eco-xcheck: $(ECO_COPY)/designs/treehopper_eco.json
 	  scripts/xcheck.sh netlist $(CHECK_DIR)/xcheck/netlist_eco \
 	  $(call sim_netlist,$(CHECK_DIR)/xcheck/netlist_eco/files.f,xcheck_tb)
 
-eco-checks: equiv-lane_quad_eco eco-xcheck eco-placement-cases eco-scan-shift-lane_quad eco-scan-shift-treehopper eco-flat-timing eco-ir-sum eco-slvt
+eco-checks: equiv-lane_quad_eco eco-reference-case eco-xcheck eco-placement-cases eco-scan-shift-lane_quad eco-scan-shift-treehopper eco-flat-timing eco-ir-sum eco-slvt
 
 eco:
 	status=0; \
