@@ -30,6 +30,7 @@ File                     Contents
                          cost, comparison
 ``cost.sh``              cell and register difference of two netlists
 ``compare.tcl``          nets and registers of the RTL that the change touches
+``reference.py``         reference netlist of the ECO from both syntheses
 =======================  ====================================================
 
 The targets are run from the repository's root with
@@ -189,31 +190,58 @@ the layout notes (``flow/README.rst``), and the first run in
 they are, so ``make`` still rebuilds the closed database, and the ECO is
 made again from it.
 
-The patched copy is the reference of every check of the ECO. Its
-synthesized netlist (``make -f eco/Makefile synth``) is the sign-off
-configuration's ``files.synth``, and its design descriptions
-(``make -f eco/Makefile designs``) give the sign-off command the patched
-RTL and the bench with the run ``eco``. The next table lists the targets
-of the main Makefile.
+The patched copy is the reference of every check of the ECO. Its design
+descriptions (``make -f eco/Makefile designs``) give the sign-off command
+the patched RTL and the bench with the run ``eco``.
 
-==========================  ==================================================
-Target                      Work
-==========================  ==================================================
-``eco-lane_quad``           ECO layout to GDS, abstract and timing views; the
-                            abstract must equal the closed one and 95% of the
-                            cells must keep their place
-``eco-treehopper``          the closed top timed again with the ECO
-                            partition's views, and its GDS merged again
-``equiv-lane_quad_eco``     equivalence of the final netlist with the patched
-                            RTL
-``eco-checks``              the project's checks on the ECO design: scan
-                            shift, four-state reset, SLVT share, flat timing,
-                            summed IR drop
-``eco``                     all of the above from the closed databases, and
-                            the sign-off command on both levels
-                            (``signoff/lane_quad_eco.toml``,
-                            ``signoff/treehopper_eco.toml``)
-==========================  ==================================================
+The sign-off configuration's ``files.synth`` is the netlist that the ECO
+was built from, ``build/eco/reference/lane_quad.v``. ``reference.py``
+writes it from the closed synthesis, in which the fan-in cone of every
+register, clock gate enable and SRAM write enable that ``compare.txt``
+names is replaced by the patched copy's synthesized cone, and the added
+registers are taken in. A cone ends at register outputs, ports, SRAM
+outputs and clock gate outputs, which are joined to the closed netlist's
+nets of the same register, port or pin. Registers keep the closed names,
+and gates left with no load are removed. The rest of the netlist is the
+closed synthesis, which the layout keeps. The patched copy's own synthesis
+builds the transmit parity trees otherwise, and the sign-off comparison
+could not decide three of them against it. The script stops with an error
+on a register or cell that it cannot find in either netlist.
+
+The ECO is thus proved in two steps. The equivalence check proves the
+reference netlist equal to the patched RTL, and the sign-off command's
+``equiv`` proves the final netlist equal to the reference netlist. The
+next table lists the targets of the main Makefile.
+
+===================================  ========================================
+Target                               Work
+===================================  ========================================
+``eco-lane_quad``                    ECO layout to GDS, abstract and timing
+                                     views; the abstract must equal the
+                                     closed one and 95% of the cells must
+                                     keep their place
+``eco-treehopper``                   the closed top timed again with the ECO
+                                     partition's views, and its GDS merged
+                                     again
+``equiv-lane_quad_eco``              equivalence of the final netlist with
+                                     the patched RTL
+``eco-reference``                    the reference netlist
+``equiv-lane_quad_eco_reference``    equivalence of the reference netlist
+                                     with the patched RTL
+``equiv-lane_quad_eco_closed-case``  the same check on the closed synthesis,
+                                     which must end NOT EQUIVALENT
+``eco-reference-case``               the script on a compare list that names
+                                     a missing register, which must fail
+``eco-checks``                       the project's checks on the ECO design:
+                                     the equivalence checks and cases above,
+                                     scan shift, four-state reset, SLVT
+                                     share, flat timing, summed IR drop
+``eco``                              all of the above from the closed
+                                     databases, and the sign-off command on
+                                     both levels
+                                     (``signoff/lane_quad_eco.toml``,
+                                     ``signoff/treehopper_eco.toml``)
+===================================  ========================================
 
 7 Not done
 ==========

@@ -14,8 +14,13 @@ copy   = "build/eco"
 # ---------------------------------------------------------------------------
 # Files
 # ---------------------------------------------------------------------------
+# synth is the closed synthesis with the cones that the change touches
+# taken from the patched copy's synthesis (eco/reference.py). The layout
+# keeps the closed netlist's other cones, which the patched copy's own
+# synthesis builds otherwise, and the project's equivalence check proves
+# this netlist equal to the patched RTL.
 [files]
-synth = "$copy/synth/lane_quad/synth.v"
+synth = "$copy/reference/lane_quad.v"
 def   = "$layout/final.def"
 gds   = "$layout/final.gds"
 
