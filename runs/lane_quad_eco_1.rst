@@ -193,6 +193,70 @@ resynthesis was not taken into the flow. Compared with the closed
 synthesis instead, the ECO netlist's three transmit parity registers are
 proved, which shows that the final netlist keeps the closed cones.
 
+The fourth attempt changed the reference instead of the proof. An ECO is
+proved in two steps: the netlist that it was built from against the new
+RTL, and the layout against that netlist. That netlist is now written by
+``eco/reference.py`` (``make eco-reference``, into
+``build/eco/reference/lane_quad.v``) from the two synthesized netlists
+alone. It is the closed synthesis, from which the closed layout was built,
+with the fan-in cones of the 436 registers, clock gate enables and SRAM
+write enables that ``compare.txt`` names in the four lanes replaced by the
+patched copy's cones, and the 8 added registers taken in. The cones end at
+register outputs, ports, SRAM outputs and clock gate outputs, joined to the
+closed nets of the same register or pin. The script copied 2,037 gates and
+removed 990 closed gates that were left with no load, so the netlist holds
+28,075 cells. Every register keeps its closed name, ``events_q[14]``
+included, which the patched synthesis names otherwise. The untouched
+transmit parity trees are thus the closed ones, as in the layout.
+
+The equivalence check proved this netlist equal to the patched RTL, and
+found the closed synthesis not equal to it, as it must be, at lane 1's
+SRAM write enable, where the closed layout's netlist failed too:
+
+================================================  ==========================
+Check                                             Result
+================================================  ==========================
+reference netlist against the patched RTL         EQUIVALENT (exit 0), 43 s
+(``make equiv-lane_quad_eco_reference``)
+closed synthesis against the patched RTL          NOT-EQUIVALENT (exit 1),
+(``make equiv-lane_quad_eco_closed-case``)        34 min
+script on a compare list that names a missing     ERROR, exit 1
+register (``make eco-reference-case``)
+================================================  ==========================
+
+With the reference netlist as ``files.synth``, the sign-off command was run
+with ``--only equiv,rtl`` on release run r5's ECO layout and patched copy
+(same commit inputs as this one). Every register is proved:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 65 s
+   registers: 7609 of 7609 registers' next states proved equal to the synthesised netlist
+   clocks: 7609 of 7609 registers' clocks and edges proved equal to the synthesised netlist
+   resets: 7609 of 7609 registers' resets and sets proved equal to the synthesised netlist
+   outputs: 373 of 373 outputs proved equal to the synthesised netlist
+   macros: 584 of 584 macro inputs proved equal to the synthesised netlist
+   PASS  rtl          7 of 7 items passed, 402 s
+   registers: 7506 of 7609 registers' next states proved equal to the RTL
+   random: 0 differences from the RTL in 64 random runs of 20000 cycles
+
+The ``size`` check passed on the reference netlist (28,065 cells, buffers
+and ties aside, at most 66,000). The table compares the four attempts.
+
+==================================  ===========================  ==========
+Reference of ``equiv``              Registers proved             Verdict
+==================================  ===========================  ==========
+patched copy's resynthesis          7,606 of 7,609               ERROR
+the same, ``patience = 4``          7,606 of 7,609               ERROR
+resynthesis told to follow the      7,606 of 7,609               ERROR
+closed operators
+reference netlist                   7,609 of 7,609               PASS
+==================================  ===========================  ==========
+
+The ``lane_quad_eco:equiv:registers`` row was removed from
+``signoff/pending``. A whole sign-off run of both ECO levels with the new
+reference has not been made yet.
+
 7 Sign-off and own checks
 =========================
 
@@ -292,8 +356,10 @@ slack stays positive.
 9 Not run
 =========
 
-* The sign-off command's ``equiv`` does not decide three untouched
-  registers (section 6), so neither ECO level reads SIGNOFF PASS.
+* The sign-off command's ``equiv`` did not decide three untouched
+  registers against the patched copy's resynthesis (section 6). With the
+  reference netlist it passes, but only ``equiv``, ``rtl`` and ``size``
+  were run with it, so no ECO level has yet read SIGNOFF PASS.
 * ``eco/tb.patch`` was re-based on the testbench of commit ``7672904``
   (run ``host`` added), and applies without fuzz to that of ``5eb9541``;
   all twelve runs pass on the patched copy of ``7672904``.

@@ -82,17 +82,18 @@ The late change went into release 1.1's closed partition as the same
 scripted ECO (`make eco`): 99.99% of 31,849 cells kept their places, 492
 cells were added, 4 removed and 12 resized, and the abstract and pins are
 unchanged ([runs/lane_quad_eco_2.rst](runs/lane_quad_eco_2.rst)). The ECO
-design is **not signed off**: the sign-off command's own equivalence proof
-of the ECO partition's final netlist against the resynthesized patched
-RTL again leaves three transmit parity registers that the change does not
-touch undecided (7,606 of 7,609 proved), as in every run since release
-1.0. The row stands in `signoff/pending` with a reason that starts with
-`tool:`; the project's equivalence check (`make equiv-lane_quad_eco`,
-[tools/](tools/README.rst)) proved the whole final ECO netlist equal to the
-patched RTL in r4 and in r5's checks run again (EQUIVALENT, exit 0), and the command's `rtl`
-check of that netlist passed in r4 and r5. Under `--release` the open row
-fails, so both ECO levels read FAIL in r5, as in release 1.0: the top ECO
-only on `levels`, which reads the partition ECO's verdict.
+design is **not signed off**. In release runs r4 and r5 the sign-off
+command's equivalence proof of the ECO partition's final netlist against
+the resynthesized patched RTL left three transmit parity registers that
+the change does not touch undecided (7,606 of 7,609 proved), and under
+`--release` that open row failed both ECO levels. The proof now takes as
+its reference the netlist that the ECO was built from: the closed
+synthesis with the touched cones of the patched one (`eco/reference.py`).
+The project's equivalence check ([tools/](tools/README.rst)) proves that
+netlist equal to the patched RTL, and the command's `equiv` then proved
+all 7,609 registers on r5's ECO layout, so the row was removed from
+`signoff/pending`. A whole sign-off run of the ECO levels with it is still
+to be made.
 
 ![ECO partition: kept, resized and added cells against the closed layout](doc/images/lane_quad_eco.png)
 
@@ -111,15 +112,16 @@ both levels meet.
 | Specification, interface, review findings and their tests | done |
 | Full pass of both levels, the project's own checks, `make signoff` | done: release run r3 at `c76532a` (release 1.0), record run r4 at `96dbcbf` and release run r5 at `c91578e` (release 1.1) |
 | RTL freeze | declared at `4d6204b`; one change since, for finding R1 |
-| Late change as an ECO on the routed partition, all four instances | done on both releases; open only on the command's equivalence row (`tool:`) |
+| Late change as an ECO on the routed partition, all four instances | done on both releases; the command's equivalence row, open in both, passes with the ECO's reference netlist (`--only equiv,rtl` on r5's products) |
 | Hand-off views (`make handoff`) of the closed and the ECO design | done on release run r5's products, every check passed |
 | Release 1.0 (`signoff run --release` on every configuration) | run at `c76532a`: closed design PASS at both levels, ECO design FAIL on the `tool:` row alone |
 | Release 1.1 (`signoff run --release` on every configuration) | run at `c91578e`: closed design PASS at both levels, every target of release 1.1 met, ECO design FAIL on the `tool:` row alone |
 
 ### Open
 
-- The ECO design is not signed off by the sign-off command, for the
-  `tool:` row above (`signoff/pending`), tried again in runs r4 and r5.
+- The ECO design is not signed off: its `equiv` row passes with the
+  reference netlist on r5's products, but no whole sign-off run of the
+  ECO levels has been made with it.
 - The placed design is 41% over the specification's estimate of 103,000
   cells (145,016 closed, 146,968 after the ECO): synthesis alone is 20%
   over it, because of the deskew buffers' sync and start flops and
