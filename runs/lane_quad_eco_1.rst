@@ -241,7 +241,8 @@ with ``--only equiv,rtl`` on release run r5's ECO layout and patched copy
    random: 0 differences from the RTL in 64 random runs of 20000 cycles
 
 The ``size`` check passed on the reference netlist (28,065 cells, buffers
-and ties aside, at most 66,000). The table compares the four attempts.
+and ties aside, at most 66,000), and ``gatesim`` passed on it and on the
+final netlist (24 of 24 items, 679 s), each in a run of its own. The table compares the four attempts.
 
 ==================================  ===========================  ==========
 Reference of ``equiv``              Registers proved             Verdict
@@ -358,8 +359,8 @@ slack stays positive.
 
 * The sign-off command's ``equiv`` did not decide three untouched
   registers against the patched copy's resynthesis (section 6). With the
-  reference netlist it passes, but only ``equiv``, ``rtl`` and ``size``
-  were run with it, so no ECO level has yet read SIGNOFF PASS.
+  reference netlist it passes, but only ``equiv``, ``rtl``, ``size`` and
+  ``gatesim`` were run with it, so no ECO level has yet read SIGNOFF PASS.
 * ``eco/tb.patch`` was re-based on the testbench of commit ``7672904``
   (run ``host`` added), and applies without fuzz to that of ``5eb9541``;
   all twelve runs pass on the patched copy of ``7672904``.
