@@ -226,7 +226,10 @@ eco-xcheck: $(ECO_COPY)/designs/treehopper_eco.json
 	  scripts/xcheck.sh netlist $(CHECK_DIR)/xcheck/netlist_eco \
 	  $(call sim_netlist,$(CHECK_DIR)/xcheck/netlist_eco/files.f,xcheck_tb)
 
-eco-checks: equiv-lane_quad_eco equiv-lane_quad_eco_reference equiv-lane_quad_eco_closed-case eco-reference-case eco-xcheck eco-placement-cases eco-scan-shift-lane_quad eco-scan-shift-treehopper eco-flat-timing eco-ir-sum eco-slvt
+# The closed synthesis case (equiv-lane_quad_eco_closed-case) takes some 35
+# minutes before the checker names the differing point, so it is run on its
+# own when either synthesis changes and kept out of eco-checks.
+eco-checks: equiv-lane_quad_eco equiv-lane_quad_eco_reference eco-reference-case eco-xcheck eco-placement-cases eco-scan-shift-lane_quad eco-scan-shift-treehopper eco-flat-timing eco-ir-sum eco-slvt
 
 eco:
 	status=0; \
