@@ -250,6 +250,11 @@ the count starts again. A disabled lane (``LANE_CTRL.TX_EN`` = 0) keeps
 the nearest legal value, and a ``SKP_BLOCKS`` of 0 as 1. After a reset,
 transmit starts only on a new rising edge of ``TX_RUN``.
 
+Erratum E1. The transmitter of this release reads ``SKP_BLOCKS`` and
+``SKP_LEN`` in every block rather than at the start, so a write to
+``SKP_CTRL`` while transmit runs takes effect in the interval under way.
+``SKP_CTRL`` must be written only while ``STATUS.TX_BUSY`` is clear.
+
 Transmit stops when ``CTRL.TX_RUN`` is cleared. A lane still in its start
 delay goes idle at once. Any other lane takes the stop at the first word of
 its next data block, which carries EDS in its last word and is followed by

@@ -127,3 +127,28 @@ enable-paths:
 	  $(PNR) scripts/enable_paths.tcl > $(ENABLE_RUN)/enable_paths.log 2>&1 \
 	  || { tail -5 $(ENABLE_RUN)/enable_paths.log; exit 1; }
 	grep "^enable_paths:" $(ENABLE_RUN)/enable_paths.log
+
+# ---------------------------------------------------------------------------
+# Listed miss: interface erratum E1
+# ---------------------------------------------------------------------------
+# test=registers with lane 3's SKP settings written while transmit runs holds
+# the transmitter to the settings of its start, which the transmitter does
+# not do (erratum E1 of the interface). The target passes while that run
+# fails on lane 3's transmit check, and fails once the run passes or stops
+# for another reason, so that the erratum is then taken off the lists.
+ERRATUM_E1_ARGS ?= +skp_settings_at_start
+ERRATUM_E1_DIR  := $(CHECK_DIR)/erratum_e1
+BENCH_SOURCES   := $(shell python3 -c 'import json; d = json.load(open("designs/treehopper.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+
+.PHONY: bench-erratum-e1
+bench-erratum-e1:
+	rm -rf $(ERRATUM_E1_DIR)
+	mkdir -p $(ERRATUM_E1_DIR)
+	-$(call sim_unit,rtl/lib/models/*.sv $(BENCH_SOURCES),treehopper_tb) \
+	  +test=registers +period_ns=0.889 $(ERRATUM_E1_ARGS) > $(ERRATUM_E1_DIR)/run.log 2>&1
+	@if grep -q "BENCH FAIL registers: lane 3 transmit" $(ERRATUM_E1_DIR)/run.log; then \
+	  echo "LISTED MISS erratum E1: $$(grep -m1 'BENCH FAIL' $(ERRATUM_E1_DIR)/run.log)"; \
+	else \
+	  echo "FAIL erratum E1: the run no longer fails on lane 3's transmit check ($(ERRATUM_E1_DIR)/run.log)"; \
+	  exit 1; \
+	fi

@@ -41,6 +41,8 @@ step() {
 step bench_treehopper   make check-treehopper
 step bench_lane_quad    make check-lane_quad
 step axi_slave          make check-axi-slave
+step erratum_e1        make bench-erratum-e1
+step erratum_e1_case   bash -c '! make bench-erratum-e1 ERRATUM_E1_ARGS='
 
 # Partition through global placement
 step synth_lane_quad    make synth-lane_quad
