@@ -203,7 +203,6 @@ module lane_quad
     tx_lane u_tx (
       .clk         (clk),
       .rst_n       (rst_n),
-      .scan_en     (scan_en),
       .run         (run),
       .run_start   (run_start),
       .pay_word    (pay_word[32*lane +: 32]),

@@ -7,7 +7,6 @@ module tx_lane
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   input  logic        run,
   input  logic        run_start,
@@ -48,8 +47,6 @@ module tx_lane
   logic        stop_pending;
   logic [22:0] lfsr;
   logic        parity;
-  logic [15:0] run_skp_blocks;
-  logic [2:0]  run_skp_words;
 
   // ---------------------------------------------------------------------------
   // Word of the next cycle
@@ -92,8 +89,8 @@ module tx_lane
     end
   end
 
-  assign skp_last  = (emit_index >= run_skp_words - 3'd1);
-  assign block_due = ({1'b0, block_count} + 17'd1 >= {1'b0, run_skp_blocks});
+  assign skp_last  = (emit_index >= skp_words - 3'd1);
+  assign block_due = ({1'b0, block_count} + 17'd1 >= {1'b0, skp_blocks});
   assign keystream = lfsr_keystream(lfsr);
 
   always_comb begin
@@ -243,22 +240,6 @@ module tx_lane
 
   always_ff @(posedge clk) begin
     lfsr <= lfsr_next;
-  end
-
-  // The SKP settings follow the register while the lane is idle, so a run
-  // keeps those of its start. Their clock stops while the lane runs.
-  logic run_skp_gclk;
-
-  clock_gate u_run_skp_gate (
-    .clk     (clk),
-    .en      (state == TX_IDLE),
-    .test_en (scan_en),
-    .gclk    (run_skp_gclk)
-  );
-
-  always_ff @(posedge run_skp_gclk) begin
-    run_skp_blocks <= skp_blocks;
-    run_skp_words  <= skp_words;
   end
 
   // ---------------------------------------------------------------------------
