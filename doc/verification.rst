@@ -359,6 +359,13 @@ message that it prints when it fails.
        delay and ``TX_EN`` = 0 while it sends; the transmit check of every
        cycle and the stop fit ("no stop cycle explains the lanes' stop
        sequences")
+   * - ``SKP_CTRL`` written while transmit runs
+     - Takes effect in the interval under way, and must be written only
+       while ``TX_BUSY`` is clear (4.1, erratum E1)
+     - Listed miss (section 4.2): ``make bench-erratum-e1`` runs
+       ``registers`` with ``+skp_settings_at_start`` and requires lane 3's
+       transmit check to fail, since the check holds the lane to the
+       settings of its start
    * - A start written while the lanes stop
      - Ignored, and ``TX_RUN`` reads 0 (4.1)
      - ``registers``: "CTRL.TX_RUN after a start written while the lanes
@@ -482,12 +489,19 @@ more thinly than the rest.
   (plan section 3.2), and every enabled lane holds its marker word by
   then. Only a bench of the partition alone could drive it, and mutant 31
   of the partition rests on the same branch.
-* Section 4.1 of the interface document says that ``SKP_BLOCKS`` and
-  ``SKP_LEN`` are taken at the start, but the transmitter reads them in
-  every block: a ``SKP_CTRL`` write while transmit runs changes the next
-  SKP, and a ``SKP_BLOCKS`` below the present count sends a SKP after the
-  block in progress. No run writes ``SKP_CTRL`` while transmit runs, and
-  the discrepancy stays open until the interface or the design is changed.
+* The transmitter reads ``SKP_BLOCKS`` and ``SKP_LEN`` in every block,
+  where section 4.1 of the interface document had them taken at the
+  start: a ``SKP_CTRL`` write while transmit runs changes the next SKP,
+  and a ``SKP_BLOCKS`` below the present count sends a SKP after the block
+  in progress. The interface now gives this as erratum E1, with the rule
+  that ``SKP_CTRL`` is written only while ``STATUS.TX_BUSY`` is clear. The
+  check that holds lane 3 to the settings of its start stays in
+  ``test=registers`` behind the plusarg ``+skp_settings_at_start`` as a
+  listed miss, and ``make bench-erratum-e1`` requires it to fail (lane 3's
+  transmit check at transmit word 118) until the design changes. Taking
+  the settings at the start was built and laid out, and broke the power
+  and clock insertion targets (record "Transmit SKP settings taken at the
+  start"), so the sign-off runs carry the check without the plusarg.
 * The interface document gives no latency from a register write to its
   effect. A clear or a ``SIGNATURE`` write that meets an event in one cycle
   therefore looks at the pins like one that acts a cycle earlier, and

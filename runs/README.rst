@@ -39,6 +39,8 @@ q14    7_groute      +30.0     0         +5.4      2         --     --        ``
 q15    GDS           +38.5     0         +6.0      0         0      --        ``cell_recovery``
 q16    GDS           +31.1     0         +4.8      0         0      6,366     ``cell_recovery``
 q17    9_finish      +31.1     0         +4.8      0         0      6,366     ``lane_quad_noise_cures``
+q18    GDS           +37.0     0         +9.4      0         0      --        ``skp_settings_at_start``
+q19    GDS           +42.5     0         +10.7     0         0      --        ``skp_settings_at_start``
 =====  ============  ========  ========  ========  ========  =====  ========  ==========================
 
 q4 and q6 are timed at global route, q5 and q8 on extracted wires. q6 kept
@@ -56,6 +58,8 @@ timed at global route before its repair, which stopped on two gcell
 edges over capacity. q17 is q16 again from release run r5's scan stage
 with the router's noise cures kept and the routed repair always entered.
 The cures added no cell, and its databases equal q16's.
+q18 and q19 are the attempts at taking the transmit SKP settings at the
+start, which were not kept.
 
 2 Top layout
 ============
@@ -101,6 +105,8 @@ t27    GDS           +65.4     0         +11.6     0         0      --        ``
 t28    GDS           +42.3     0         +8.0      0         0      --        ``cell_recovery``
 t29    7_groute      -129.9    -2,657    -23.1     1         --     --        ``cell_recovery``
 t30    GDS           +75.1     0         +10.7     0         0      3,849     ``cell_recovery``
+t31    GDS           +58.2     0         +11.6     0         0      --        ``skp_settings_at_start``
+t32    7_groute      --        --        --        5         --     --        ``skp_settings_at_start``
 =====  ============  ========  ========  ========  ========  =====  ========  ==========================
 
 t1 placed the partitions of 147.312 um, t2 to t11 those of 162.864 um,
@@ -126,6 +132,8 @@ from t25 on, SLVT clock buffers from t26, leaves of 32 registers in t27
 and t28 and of 48 from t29); t30 is the top of release 1.1. The runs that
 stopped at global route are timed there before their repair, with the
 overflow of their last route. Area was not written down for t23 to t29.
+t31 and t32 place the top on the partitions of q18 and q19; t31 came
+out at 424.6 ps of ``clk`` insertion, and t32 stopped at global route.
 
 3 Lane quad sign-off
 ====================

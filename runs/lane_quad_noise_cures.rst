@@ -25,9 +25,10 @@ prints its cells before and after:
 
 .. code-block:: text
 
-   make pnr-cures-lane_quad CURES_FROM=/var/cache/treehopper/r5/pnr/lane_quad PNR_THREADS=8
+   make pnr-cures-lane_quad CURES_FROM=R5_BUILD/pnr/lane_quad PNR_THREADS=8
 
-It took 80 s on eight threads, into ``build/pnr/lane_quad_cures``.
+``R5_BUILD`` stands for release run r5's build folder. It took 80 s on
+eight threads, into ``build/pnr/lane_quad_cures``.
 
 2 Result
 ========
