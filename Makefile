@@ -163,8 +163,11 @@ signoff-step-treehopper: signoff-step-lane_quad synth-treehopper pnr-route-treeh
 signoff-step-checks: signoff-step-treehopper
 	$(call signoff_step,checks,$(MAKE) -k checks)
 
+# The reference netlist is made in the step's own recipe, after the patched
+# copy's synthesis and compare list that eco-copy makes, so that no two makes
+# build those at once.
 signoff-step-lane_quad_eco: signoff-step-treehopper eco-copy eco-lane_quad
-	$(call signoff_step,lane_quad_eco,$(SIGNOFF) run signoff/lane_quad_eco.toml $(SIGNOFF_FLAGS))
+	$(call signoff_step,lane_quad_eco,$(MAKE) eco-reference && $(SIGNOFF) run signoff/lane_quad_eco.toml $(SIGNOFF_FLAGS))
 
 signoff-step-treehopper_eco: signoff-step-lane_quad_eco eco-treehopper
 	$(call signoff_step,treehopper_eco,$(SIGNOFF) run signoff/treehopper_eco.toml $(SIGNOFF_FLAGS))

@@ -229,28 +229,34 @@ before the receive-enable relay.
 The mutant check draws 30 mutants over all modules and 20 more in control
 logic at each level, from a fixed seed. At the partition level the mutants
 lie in ``u_quad0``, run in place in the top. The table gives the mutants
-caught with the bench before and after the present runs, on the same
-draws, against the bars of 26 of 30 and 14 of 20.
+caught by three benches on the same draws, against the bars of 26 of 30
+and 14 of 20: that of commit ``b53a684``, that of releases 1.0 and 1.1
+(release run r5), and the present one with the checks of section 3.4 and
+the reset run that follows the model. The present bench was run as
+``signoff run signoff/NAME.toml --only mutants`` into
+``build/so_mut_top2`` and ``build/so_mut_lq`` at commit ``bd22645``.
 
-===================  ==============  ==============
-Level                All modules     Control logic
-===================  ==============  ==============
-top, before          28 of 30        19 of 20
-top, now             29 of 30        19 of 20
-partition, before    28 of 30        18 of 20
-partition, now       28 of 30        19 of 20
-===================  ==============  ==============
+=======================  ==============  ==============
+Level, bench             All modules     Control logic
+=======================  ==============  ==============
+top, ``b53a684``         28 of 30        19 of 20
+top, release 1.1         29 of 30        19 of 20
+top, present             29 of 30        19 of 20
+partition, ``b53a684``   28 of 30        18 of 20
+partition, release 1.1   28 of 30        19 of 20
+partition, present       28 of 30        19 of 20
+=======================  ==============  ==============
 
-The "now" figures are those of release run r3 (runs s9 and ts10); on the
-patched copy the partition catches 29 of 30 and 19 of 20 and the top 29 of
-30 and 19 of 20 (runs es4 and tes6). The "before" figures are those of the
-bench of commit ``b53a684``, run the
-same way into ``build/h_tb4/old_top_mut`` and ``build/h_tb4/old_lq_mut``.
+The present bench draws the same 51 mutants at each level as release run
+r5 and gives each the same verdict, so the survivors of section 4.1 are
+unchanged. The run that catches a mutant first moved for 4 mutants at
+the top and 26 in the partition. The ECO's patched copy catches 29 of
+30 and 19 of 20 at each level (release run r5, runs es6 and tes8).
 A mutant that a proof shows to change no output is replaced by the check,
-one at the top and two in the partition. The mutants caught by the new
-stimulus are listed below.
+one at the top and two in the partition. The mutants that the bench of
+release 1.0 caught beyond that of commit ``b53a684`` are listed below.
 
-.. list-table:: Mutants caught by the present bench
+.. list-table:: Mutants caught since commit b53a684
    :header-rows: 1
    :widths: 12 40 14 34
 
