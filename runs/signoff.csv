@@ -29,7 +29,7 @@ lane_quad_eco,hold_slack_ns,0.006439
 lane_quad_eco,period_ns,0.889
 lane_quad_eco,power_mw,38.9546
 lane_quad_eco,setup_slack_ns,0.012847
-lane_quad_eco,synth_cells,27112
+lane_quad_eco,synth_cells,28071
 lane_quad_eco,timed_endpoints,32750
 lane_quad_eco,wire_length_um,216620
 treehopper,bench_align_load_cycles,3
