@@ -157,6 +157,7 @@ s8     q13     PASS      --        --        0          ``release_3``, section 6
 s9     q13     PASS      +42.2     +8.3      0          ``release_3``
 s10    q16     PASS      +37.8     +4.9      0          ``release_4``
 s11    q16     PASS      +37.8     +4.9      0          ``release_5``
+s12    q16     PASS      +37.8     +4.9      0          ``release_6``
 =====  ======  ========  ========  ========  =========  ==========================
 
 s3 ran on the layout that the top's runs t12 to t14 read. Its failures
@@ -193,6 +194,7 @@ ts9    t19     stopped   --        --        --         ``release_3``, section 6
 ts10   t19     PASS      +20.4     +10.3     0          ``release_3``
 ts11   t30     PASS      +91.2     +10.9     0          ``release_4``
 ts12   t30     PASS      +91.2     +10.9     0          ``release_5``
+ts13   t30     PASS      +91.2     +10.9     0          ``release_6``
 =====  ======  ========  ========  ========  =========  ==========================
 
 Each of ts3 to ts5 left ``levels`` failing or open, since no partition run
@@ -225,6 +227,7 @@ r4     96dbcbf   s10, SIGNOFF PASS    ts11, SIGNOFF PASS   top's scan   ``releas
                                                            shift trace
 r5     c91578e   s11, SIGNOFF PASS    ts12, SIGNOFF PASS   closed: all  ``release_5``
                                                            pass
+r6     0fe0a57   s12, SIGNOFF PASS    ts13, SIGNOFF PASS   all pass     ``release_6``
 =====  ========  ===================  ===================  ===========  ==================
 
 r3 is release 1.0. In the same run the ECO levels read SIGNOFF FAIL, es4
@@ -245,6 +248,13 @@ every project check of the closed design passed. Its ECO levels read
 FAIL as in release 1.0 (es6 on the pending ``tool:`` row, tes8 on
 ``levels``), and its ECO checks step failed on a race of two makes over a
 content stamp before four of its checks ran (record ``release_5``).
+
+r6 is the record run of release 1.2, with ``--record``: its figures stand
+in ``signoff.csv`` from commit ``8235e2c``. All four configurations read
+SIGNOFF PASS, the ECO levels es7 and tes9 too, with the partition ECO's
+``equiv`` against the ECO's reference netlist, which was made by hand in
+the clone before its step (record ``release_6``). Its layouts are r5's
+byte for byte.
 
 
 6 ECO runs
@@ -269,16 +279,20 @@ e4     GDS           +3.6      0         +6.5      --        0      6,424     ``
 te4    retimed       +81.9     0         +8.9      --        --     --        ``release_4``
 e5     GDS           +3.6      0         +6.5      --        0      6,424     ``release_5``
 te5    retimed       +81.9     0         +8.9      --        --     --        ``release_5``
+e6     GDS           +3.6      0         +6.5      --        0      6,424     ``release_6``
+te6    retimed       +81.9     0         +8.9      --        --     --        ``release_6``
 =====  ============  ========  ========  ========  ========  =====  ========  ==========================
 
 e2 is e1 made again by ``make eco`` in a clone of release run r2's commit,
 line for line the same. The whole sign-off runs of the ECO are listed below
 in the same way as in sections 3 and 4. tes1 failed ``frozen`` on a
 start that compared the layout with itself, and tes2 and tes4 were
-stopped by the machine's memory limit beside another top's sign-off. Both
-ECO levels stay open on the sign-off command's
-``equiv`` of the partition, which leaves three untouched transmit parity
-registers undecided (``signoff/pending``).
+stopped by the machine's memory limit beside another top's sign-off. Up
+to es6 and tes8 both ECO levels stayed open on the sign-off command's
+``equiv`` of the partition, which left three untouched transmit parity
+registers undecided against the patched copy's own synthesis. From es7
+on, ``equiv`` compares the final netlist with the ECO's reference netlist
+and proves every register (ECO record ``lane_quad_eco_1``, section 6).
 
 =====  ======  ========  ========  ========  =========  ==========================
 Run    Layout  Verdict   Setup     Hold      Failing    Record
@@ -298,6 +312,8 @@ es5    e4      OPEN      +12.8     +6.4      0          ``release_4``
 tes7   te4     OPEN      +91.2     +10.9     0          ``release_4``
 es6    e5      FAIL      +12.8     +6.4      1          ``release_5``
 tes8   te5     FAIL      +91.2     +10.9     1          ``release_5``
+es7    e6      PASS      +12.8     +6.4      0          ``release_6``
+tes9   te6     PASS      +91.2     +10.9     0          ``release_6``
 =====  ======  ========  ========  ========  =========  ==========================
 
 es4 and tes6 ran with ``--release``, under which the pending ``tool:`` row

@@ -255,8 +255,11 @@ reference netlist                   7,609 of 7,609               PASS
 ==================================  ===========================  ==========
 
 The ``lane_quad_eco:equiv:registers`` row was removed from
-``signoff/pending``. A whole sign-off run of both ECO levels with the new
-reference has not been made yet.
+``signoff/pending``. Record run r6 (commit ``0fe0a57``) then ran both ECO
+levels whole with the reference netlist: SIGNOFF PASS on each (es7 and
+tes9, record ``release_6``), with ``equiv`` at 7,609 of 7,609 registers.
+The closed synthesis case is a target of its own outside the ECO checks
+of ``make signoff``, since it takes some 35 minutes.
 
 7 Sign-off and own checks
 =========================
