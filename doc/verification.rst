@@ -162,15 +162,11 @@ checks of section 1.
 3 Results
 =========
 
-The figures below come from the sign-off command's function checks, run
-with ``--only`` on the bench of commit ``7672904`` and the RTL of commit
-``8279c85``. Each level was run as
-``signoff run signoff/NAME.toml --only design,bench,coverage`` and as
-``signoff run signoff/NAME.toml --only mutants``, into
-``build/h_tb4/so_top_bench`` and ``build/h_tb4/so_top_mut`` for the top and
-``build/h_tb4/so_lq_bench`` and ``build/h_tb4/so_lq_mut`` for the
-partition. Each folder holds its ``report.json``, the uncovered lines and
-``mutants/mutants.csv``.
+The figures below come from the sign-off command's function checks. Those
+of the present bench are from record run r6 (commit ``0fe0a57``, runs s12,
+ts13, es7 and tes9) and from ``--only mutants`` runs of the same bench;
+the earlier ones name their runs. Each sign-off folder holds its
+``report.json``, the uncovered lines and ``mutants/mutants.csv``.
 
 3.1 Bench runs
 --------------
@@ -189,11 +185,15 @@ On the patched copy of the ECO the same runs and the ``eco`` run passed
 gave the same: every run passed in RTL simulation and on the netlists
 (``gatesim`` 22 of 22 at each level), with the coverage and mutant
 figures below. The present bench adds the checks of section 3.4 (commit
-``6c4892b``), the SKP settings written while transmit runs (``test=registers``)
-and a reset run that follows the model through every release. Its eleven
-runs pass in RTL simulation, of which ``test=resets`` takes 1.7 s (38,848
-cycles, against 0.9 s and 19,726 cycles before), and the ECO copy's
-twelve runs pass as well. The workload run gives the following figures.
+``6c4892b``) and a reset run that follows the model through every release.
+Its eleven runs pass in RTL simulation, of which ``test=resets`` takes 1.7
+s (38,848 cycles, against 0.9 s and 19,726 cycles before). In record run
+r6 every run passed in RTL simulation and on the netlists at both levels
+(``gatesim`` 22 of 22 items at each closed level, 24 of 24 at each ECO
+level, with the ``eco`` run), and the coverage and mutant figures of the
+tables below stood unchanged. The check of SKP settings written while
+transmit runs is a listed miss (section 4.2). The workload run gives the
+following figures.
 
 =============================  ==============  ==============
 Figure                         Measured        Target
@@ -209,7 +209,8 @@ Figure                         Measured        Target
 
 All eleven runs together reach the following line and branch coverage of
 the RTL, against the bar of 90% for each (release run r3, runs s9 and
-ts10). On the patched copy the partition reaches 99.3% and 97.6%, and the
+ts10, and the same with the present bench in record run r6, runs s12 and
+ts13). On the patched copy the partition reaches 99.3% and 97.6%, and the
 top 99.4% and 98.6% (runs es4 and tes6).
 
 =============  =======================  =======================
