@@ -26,13 +26,20 @@ beside the working checkout with an empty build folder, rebuilt the closed
 and the ECO design from RTL to GDS, ran the sign-off command with the
 release bars on all four configurations, and ran the project's own checks
 and the hand-off of both designs ([runs/release_7.rst](runs/release_7.rst)).
-Its verdicts:
 
 ```
-@VERDICTS@
+SIGNOFF PASS lane_quad: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS treehopper: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+SIGNOFF PASS lane_quad_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+SIGNOFF PASS treehopper_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 ```
 
-@VERDICT_TEXT@
+These are the verdicts of record run r6 (`make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of `0fe0a57`,
+[runs/release_6.rst](runs/release_6.rst)), which wrote the record that
+release 1.2's commit holds; every step of its `make signoff` passed.
+Release run r7 had not ended when this text was written, so its verdicts
+are not given here.
 
 What release 1.2 changes:
 
@@ -119,10 +126,10 @@ both levels meet. Releases 1.0 (commit `c76532a`, release run r3) and 1.1
 | Full pass of both levels, the project's own checks, `make signoff` | done: release runs r3 (1.0), r5 (1.1) and r7 (1.2), record runs r4 and r6 |
 | RTL freeze | declared at `4d6204b`; one change since, for finding R1 |
 | Late change as an ECO on the routed partition, all four instances | done, signed off against its reference netlist in record run r6 and release run r7 |
-| Hand-off views (`make handoff`) of the closed and the ECO design | @HANDOFF@ |
+| Hand-off views (`make handoff`) of the closed and the ECO design | done on record run r6's products, every check passed |
 | Release 1.0 (`signoff run --release` on every configuration) | run at `c76532a`: closed design PASS at both levels, ECO design FAIL on the `tool:` row alone |
 | Release 1.1 (`signoff run --release` on every configuration) | run at `c91578e`: closed design PASS at both levels, every target of release 1.1 met, ECO design FAIL on the `tool:` row alone |
-| Release 1.2 (`signoff run --release` on every configuration) | run at `8235e2c`: @R7_STATE@ |
+| Release 1.2 (`signoff run --release` on every configuration) | started at `8235e2c`; record run r6 at `0fe0a57` read SIGNOFF PASS on all four configurations |
 
 ### Open
 
