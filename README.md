@@ -20,12 +20,9 @@ netlist that it was built from and holds the testbench to the interface
 where requests meet and through every reset. The closed design's RTL,
 constraints and limits are those of release 1.1, and so are its flow
 scripts but for two switches, off by default, with which run q17 counted
-the partition's noise cures. Its layouts came out byte for byte the same. Release run r7,
+the partition's noise cures. Its layouts came out byte for byte the same. Its release run is r7,
 `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit
-beside the working checkout with an empty build folder, rebuilt the closed
-and the ECO design from RTL to GDS, ran the sign-off command with the
-release bars on all four configurations, and ran the project's own checks
-and the hand-off of both designs ([runs/release_7.rst](runs/release_7.rst)).
+beside the working checkout with an empty build folder.
 
 ```
 SIGNOFF PASS lane_quad: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
