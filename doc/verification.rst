@@ -164,7 +164,9 @@ checks of section 1.
 
 The figures below come from the sign-off command's function checks. Those
 of the present bench are from record run r6 (commit ``0fe0a57``, runs s12,
-ts13, es7 and tes9) and from ``--only mutants`` runs of the same bench;
+ts13, es7 and tes9), which release run r7 (commit ``8235e2c``, runs s13,
+ts14, es8 and tes10) gave again figure for figure, and from ``--only
+mutants`` runs of the same bench;
 the earlier ones name their runs. Each sign-off folder holds its
 ``report.json``, the uncovered lines and ``mutants/mutants.csv``.
 
@@ -616,13 +618,11 @@ and checks the response and the read data: 53 checks, all passing on the
 design. With the fault's patch applied, 26 of the 53 miss and the run
 prints ``FAIL axi slave tags``, which the entry expects.
 
-<<<<<<< HEAD
 The entry ``held_write_first`` has the slave take a write that waits
 behind an unaccepted write response ahead of a read offered with it. With
 its patch applied, ``test=host`` fails on the read, which returns 4444
-against the old value 3333, and the run passes without it. It came after
-the release runs below, which did not judge it.
-=======
+against the old value 3333, and the run passes without it.
+
 The entry ``quad_reset_late`` moves the release of all four partitions
 by one cycle, the same for each, which the releases under traffic could
 not show while they compared the partitions with each other. With the
@@ -656,7 +656,6 @@ the first failure of each. The run passes on the design.
        release against 6
    * - ``seeds_reset_by_core``
      - ``SEED[0]`` reads its default after the first core reset alone
->>>>>>> wt-resets
 
 Release run r3 (commit ``c76532a``, run record ``release_3``) judged every
 fault entry with the sign-off command's ``--release``: all 7 entries of the
@@ -665,3 +664,12 @@ passed without them (``faults`` 7 of 7 and 13 of 13). An earlier try at
 commit ``718398e`` failed the entry ``response_tag_ignored``, since the
 slave bench's verdict words stood in the recipe that make echoed, in the
 clean copy as well; since ``c76532a`` make does not echo that recipe.
+
+Release run r7 of release 1.2 (commit ``8235e2c``, run record
+``release_7``) judged the entries of the present bench with ``--release``:
+``faults`` 7 of 7 in the partition and 15 of 15 at the top, each entry's
+named run failing with it and passing without it. ``held_write_first``
+failed ``test=host`` on the read offered beside the held write (data
+``0x0000115c`` against ``0x00000d05``), and ``quad_reset_late`` failed
+``test=resets`` on the first release under traffic (lane 0 ``COUNT[0]``
+read 5 against the model's 6).
