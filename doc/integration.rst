@@ -23,8 +23,8 @@ edge, and AXI4-Lite, reset and scan sit on the west edge.
 ---------
 
 ``make handoff`` writes one folder a design under ``build/handoff/``:
-``closed`` for the signed-off design and ``eco`` for the design after the
-late change. The ECO's folder is written beside the closed one as soon as
+``closed`` for the closed design and ``eco`` for the design after the
+late change, both signed off in release 1.2. The ECO's folder is written beside the closed one as soon as
 either of its layout folders (``build/pnr/lane_quad_eco`` or
 ``build/pnr/treehopper_eco``) exists, and every input of it must then be
 present. ``HANDOFF_DESIGNS`` names the designs instead
@@ -112,8 +112,8 @@ The block has two clocks, which must come from one source. Their figures
 are given in the following table. The insertion delays are the clock tree
 paths of the top's timing views (``lib/treehopper_CORNER.lib``, rising
 edge) from the pin to the earliest and the latest register, at an input
-transition of 0 ps, as release run r5 of release 1.1 wrote them for the
-closed design, and record run r4 before it (``scripts/insertion_delay.py``;
+transition of 0 ps, as release run r7 of release 1.2 wrote them for the
+closed design, and runs r4 to r6 before it (``scripts/insertion_delay.py``;
 ``make pnr-insertion-treehopper``). Release 1.0's views gave 358 to 465 ps for
 ``clk`` at SS; release 1.1's tree uses SLVT buffers and leaves of up to 48
 registers (plan, section 9).
@@ -176,7 +176,7 @@ top's nets see, are 0.35 ns at its PHY ports and 0.45 ns at every other
 port, as one set for all four instances.
 
 The mean arrival from which the budgets count is the sign-off command's,
-on the routed tree. In release run r5 of release 1.1 (as in r4) the ``clk`` port
+on the routed tree. In release run r7 of release 1.2 (as in r4 to r6) the ``clk`` port
 registers' mean came 389.0 ps after the pin at SS, 301.9 ps at TT and
 255.8 ps at FF, within 16.8 ps of every one of them, and the ``aclk``
 port registers' at 429.8, 319.7 and 254.9 ps (the command's ``clocks``
@@ -193,11 +193,12 @@ rows 50 um apart, centred at y = 32.4 um and y = 82.4 um, so the chip's
 bumps must stand at those sites. ``signoff/treehopper_bumps.toml`` lists
 them point by point.
 
-The block draws 199.8 mW at TT in the workload run of release run r5
-(release 1.1, closed design; r4 gave the same), against 200.2 mW in
+The block draws 199.8 mW at TT in the workload run of release run r7
+(release 1.2, closed design; r4 to r6 gave the same), against 200.2 mW in
 release 1.0, and 200.0 mW after the ECO. The make-up below is taken from
 the figures of the sign-off command's power reports of runs ts12 and
-s11: each partition counts with the power of its own run, and each SRAM
+s11 of release run r5, which runs ts14 and s13 of r7 gave again to the
+record's six digits: each partition counts with the power of its own run, and each SRAM
 with its kit model's own internal power, to which the configuration adds
 the specification's estimate for the instance (2.0 mW a deskew SRAM, 4.0
 mW a payload SRAM, 3.0 mW the log SRAM). The kit models' share is each
@@ -225,8 +226,8 @@ the top).
 
 The static IR drop within the block is shared between the levels as in the
 following table, whose figures come from the sign-off runs of release
-run r5 (s11 and ts12 for the closed design, es6 and tes8 for the ECO
-design), the same as record run r4's.
+run r7 (s13 and ts14 for the closed design, es8 and tes10 for the ECO
+design), the same as those of runs r4 to r6.
 Power and drop rest on the SRAMs' estimated power, so they are estimates.
 
 ======================  =====  ==========  ==========  ==========  ==========
@@ -243,14 +244,14 @@ these figures.
 7 Results
 =========
 
-Both hand-offs of release 1.1 were made by release run r5 (commit
-``c91578e``), as steps of ``make signoff``: the closed design's from
-layouts q16 and t30 after sign-off runs s11 and ts12, the ECO design's
-from layouts e5 and te5 after runs es6 and tes8. Every check of section
-2.2 passed on both, each folder holds 48 files and its ``MANIFEST`` in 2.3
-GB, and ``sha256sum -c MANIFEST`` passed in each afterwards. Flat timing
-gave the figures of the following table; record run r4's hand-offs gave
-the same.
+Both hand-offs of release 1.2 were made by release run r7 (commit
+``8235e2c``), as steps of ``make signoff``: the closed design's from
+layouts q16 and t30 after sign-off runs s13 and ts14, the ECO design's
+from layouts e7 and te7 after runs es8 and tes10. Every check of section
+2.2 passed on both, each folder holds 48 files and its ``MANIFEST``, and
+``sha256sum -c MANIFEST`` passed in each afterwards. Flat timing gave the
+figures of the following table (the worst slack of each report); the
+hand-offs of release 1.1 (runs r4 and r5) gave the same.
 
 =====  ======  ==================  ==================  ==============  ==============
 Mode   Corner  Setup WNS, closed   Setup WNS, ECO      Hold, closed    Hold, ECO
@@ -265,7 +266,7 @@ The flat GDS of the closed design holds 88,876,114 shapes on 45 layers, and
 each of its four partition cells 11,621,772 shapes on 35 layers, as the
 partition's own GDS; after the ECO these are 88,958,182 and 11,642,289.
 ``make flat-timing-compare`` lists the paths whose slack changed between
-the two designs: 98 on r5's hand-offs, as on r4's (ECO record
+the two designs: 98 on r7's hand-offs, as on r4's and r5's (ECO record
 ``lane_quad_eco_2``, section 6). Release 1.0's hand-offs (release run r3)
 gave setup +26.5 ps and hold +10.0 ps for the closed design.
 

@@ -158,6 +158,7 @@ s9     q13     PASS      +42.2     +8.3      0          ``release_3``
 s10    q16     PASS      +37.8     +4.9      0          ``release_4``
 s11    q16     PASS      +37.8     +4.9      0          ``release_5``
 s12    q16     PASS      +37.8     +4.9      0          ``release_6``
+s13    q16     PASS      +37.8     +4.9      0          ``release_7``
 =====  ======  ========  ========  ========  =========  ==========================
 
 s3 ran on the layout that the top's runs t12 to t14 read. Its failures
@@ -195,6 +196,7 @@ ts10   t19     PASS      +20.4     +10.3     0          ``release_3``
 ts11   t30     PASS      +91.2     +10.9     0          ``release_4``
 ts12   t30     PASS      +91.2     +10.9     0          ``release_5``
 ts13   t30     PASS      +91.2     +10.9     0          ``release_6``
+ts14   t30     PASS      +91.2     +10.9     0          ``release_7``
 =====  ======  ========  ========  ========  =========  ==========================
 
 Each of ts3 to ts5 left ``levels`` failing or open, since no partition run
@@ -228,6 +230,7 @@ r4     96dbcbf   s10, SIGNOFF PASS    ts11, SIGNOFF PASS   top's scan   ``releas
 r5     c91578e   s11, SIGNOFF PASS    ts12, SIGNOFF PASS   closed: all  ``release_5``
                                                            pass
 r6     0fe0a57   s12, SIGNOFF PASS    ts13, SIGNOFF PASS   all pass     ``release_6``
+r7     8235e2c   s13, SIGNOFF PASS    ts14, SIGNOFF PASS   all pass     ``release_7``
 =====  ========  ===================  ===================  ===========  ==================
 
 r3 is release 1.0. In the same run the ECO levels read SIGNOFF FAIL, es4
@@ -256,6 +259,13 @@ SIGNOFF PASS, the ECO levels es7 and tes9 too, with the partition ECO's
 the clone before its step (record ``release_6``). Its layouts are r5's
 byte for byte.
 
+r7 is release 1.2, with ``--release``, in a fresh clone of the commit that
+holds r6's record: all four configurations read SIGNOFF PASS with every
+fault entry (7 of 7 and 15 of 15) and the record judged, the ECO levels
+es8 and tes10 too, and every step of ``make signoff`` passed. Its layouts
+and figures are r6's (record ``release_7``). An earlier start of r7 on
+the same commit was cut off with its machine before any verdict.
+
 
 6 ECO runs
 ==========
@@ -281,6 +291,8 @@ e5     GDS           +3.6      0         +6.5      --        0      6,424     ``
 te5    retimed       +81.9     0         +8.9      --        --     --        ``release_5``
 e6     GDS           +3.6      0         +6.5      --        0      6,424     ``release_6``
 te6    retimed       +81.9     0         +8.9      --        --     --        ``release_6``
+e7     GDS           +3.6      0         +6.5      --        0      6,424     ``release_7``
+te7    retimed       +81.9     0         +8.9      --        --     --        ``release_7``
 =====  ============  ========  ========  ========  ========  =====  ========  ==========================
 
 e2 is e1 made again by ``make eco`` in a clone of release run r2's commit,
@@ -314,6 +326,8 @@ es6    e5      FAIL      +12.8     +6.4      1          ``release_5``
 tes8   te5     FAIL      +91.2     +10.9     1          ``release_5``
 es7    e6      PASS      +12.8     +6.4      0          ``release_6``
 tes9   te6     PASS      +91.2     +10.9     0          ``release_6``
+es8    e7      PASS      +12.8     +6.4      0          ``release_7``
+tes10  te7     PASS      +91.2     +10.9     0          ``release_7``
 =====  ======  ========  ========  ========  =========  ==========================
 
 es4 and tes6 ran with ``--release``, under which the pending ``tool:`` row

@@ -258,6 +258,17 @@ The ``lane_quad_eco:equiv:registers`` row was removed from
 ``signoff/pending``. Record run r6 (commit ``0fe0a57``) then ran both ECO
 levels whole with the reference netlist: SIGNOFF PASS on each (es7 and
 tes9, record ``release_6``), with ``equiv`` at 7,609 of 7,609 registers.
+Release run r7 (commit ``8235e2c``) ran them with ``--release``: SIGNOFF
+PASS on each (es8 and tes10, record ``release_7``), with the same
+figures:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 260 s
+     registers: 7609 of 7609 registers' next states proved equal to the synthesised netlist
+   SIGNOFF PASS lane_quad_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS treehopper_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
 The closed synthesis case is a target of its own outside the ECO checks
 of ``make signoff``, since it takes some 35 minutes.
 

@@ -20,23 +20,28 @@ netlist that it was built from and holds the testbench to the interface
 where requests meet and through every reset. The closed design's RTL,
 constraints and limits are those of release 1.1, and so are its flow
 scripts but for two switches, off by default, with which run q17 counted
-the partition's noise cures. Its layouts came out byte for byte the same. Its release run is r7,
-`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit
-beside the working checkout with an empty build folder.
+the partition's noise cures. Its layouts came out byte for byte the same.
+Release run r7 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of
+that commit beside the working checkout, with an empty build folder, 2 h
+12 min; [runs/release_7.rst](runs/release_7.rst)) gave:
 
 ```
-SIGNOFF PASS lane_quad: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-SIGNOFF PASS treehopper: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-SIGNOFF PASS lane_quad_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-SIGNOFF PASS treehopper_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+SIGNOFF PASS lane_quad: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+SIGNOFF PASS treehopper: 31 passed; not applicable: frozen, antenna, rebuilt
+SIGNOFF PASS lane_quad_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS treehopper_eco: 31 passed; not applicable: antenna, rebuilt, faults
 ```
 
-These are the verdicts of record run r6 (`make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of `0fe0a57`,
-[runs/release_6.rst](runs/release_6.rst)), which wrote the record that
-release 1.2's commit holds; every step of its `make signoff` passed.
-Release run r7 had not ended when this text was written, so its verdicts
-are not given here.
+Both designs, the closed and the ECO one, are signed off at both levels
+with the release bars: every fault entry caught (7 of 7 in the partition,
+15 of 15 at the top), every figure held to the record that record run r6
+wrote ([runs/release_6.rst](runs/release_6.rst)), and every step of
+`make signoff` passed, the project's checks and both hand-offs included.
+The partition ECO's `equiv` proved 7,609 of 7,609 registers, 373 of 373
+outputs and 584 of 584 macro inputs of the final ECO netlist against the
+ECO's reference netlist. The final DEFs of r7 are those of r6, r5 and r4
+byte for byte. The figures in this README come from release run r7 at
+`8235e2c` unless they name another run.
 
 What release 1.2 changes:
 
@@ -120,13 +125,13 @@ both levels meet. Releases 1.0 (commit `c76532a`, release run r3) and 1.1
 | Work | State |
 |---|---|
 | Specification, interface, review findings and their tests | done; requests that meet listed with their checks, erratum E1 open |
-| Full pass of both levels, the project's own checks, `make signoff` | done: release runs r3 (1.0), r5 (1.1) and r7 (1.2), record runs r4 and r6 |
+| Full pass of both levels, the project's own checks, `make signoff` | done: release runs r3 (1.0), r5 (1.1) and r7 (1.2), record runs r4 and r6; every step passed in r7 |
 | RTL freeze | declared at `4d6204b`; one change since, for finding R1 |
-| Late change as an ECO on the routed partition, all four instances | done, signed off against its reference netlist in record run r6 and release run r7 |
-| Hand-off views (`make handoff`) of the closed and the ECO design | done on record run r6's products, every check passed |
+| Late change as an ECO on the routed partition, all four instances | done, signed off against its reference netlist in record run r6 and with the release bars in release run r7 |
+| Hand-off views (`make handoff`) of the closed and the ECO design | done on release run r7's products, every check passed, `MANIFEST` checked afterwards |
 | Release 1.0 (`signoff run --release` on every configuration) | run at `c76532a`: closed design PASS at both levels, ECO design FAIL on the `tool:` row alone |
 | Release 1.1 (`signoff run --release` on every configuration) | run at `c91578e`: closed design PASS at both levels, every target of release 1.1 met, ECO design FAIL on the `tool:` row alone |
-| Release 1.2 (`signoff run --release` on every configuration) | started at `8235e2c`; record run r6 at `0fe0a57` read SIGNOFF PASS on all four configurations |
+| Release 1.2 (`signoff run --release` on every configuration) | run at `8235e2c` (release run r7): SIGNOFF PASS on all four configurations, the closed and the ECO design at both levels |
 
 ### Open
 
@@ -226,6 +231,7 @@ judges every level and is the only source of a sign-off verdict.
 | `make signoff` | the release's one command: both designs from a clean checkout to GDS, the ECO included, the sign-off command on all four configurations one at a time (`lane_quad`, `treehopper`, `lane_quad_eco`, `treehopper_eco`), with the project's checks of both designs and both hand-offs beside them; each step's exit status goes to `build/signoff/status/`, and the target fails if any step is missing or failed. `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`; the command takes the two only in runs of their own |
 
 A whole `make signoff` took about 2 h 16 min on this machine's 15 cores in
-release run r3, 1 h 54 min in record run r4 and 1 h 55 min in release run r5.
+release run r3, 1 h 54 min in record run r4, 1 h 55 min in release run r5,
+2 h 13 min in record run r6 and 2 h 12 min in release run r7.
 
 Build products go to `build/`, which may be a link to a cache folder.
