@@ -41,7 +41,11 @@ The partition ECO's `equiv` proved 7,609 of 7,609 registers, 373 of 373
 outputs and 584 of 584 macro inputs of the final ECO netlist against the
 ECO's reference netlist. The final DEFs of r7 are those of r6, r5 and r4
 byte for byte. The figures in this README come from release run r7 at
-`8235e2c` unless they name another run.
+`8235e2c` unless they name another run. The commits after `8235e2c`
+change the documents and write one bench task once where it stood twice
+(the stop with a restart); on that bench `make check-treehopper` and `make
+check-lane_quad` passed with the same coverage and mutant verdicts, and no
+layout or sign-off run was made again.
 
 What release 1.2 changes:
 
