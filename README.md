@@ -44,9 +44,10 @@ byte for byte. The figures in this README come from release run r7 at
 `8235e2c` unless they name another run. The commits after `8235e2c`
 change the documents and write one bench task once where it stood twice
 (the stop with a restart); on that bench `make check-treehopper` and `make
-check-lane_quad` passed with the same coverage at both levels and the
-same mutant figures at the top (the partition's mutants were not run
-again), and no layout or whole sign-off run was made again.
+check-lane_quad` passed with the same coverage at both levels, the
+mutant check gave the same figures and survivors at both levels (top 22
+and 99, partition 1, 31 and 95), and no layout or whole sign-off run was
+made again.
 
 What release 1.2 changes:
 
