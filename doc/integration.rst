@@ -24,7 +24,8 @@ edge, and AXI4-Lite, reset and scan sit on the west edge.
 
 ``make handoff`` writes one folder a design under ``build/handoff/``:
 ``closed`` for the closed design and ``eco`` for the design after the
-late change, both signed off in release 1.2. The ECO's folder is written beside the closed one as soon as
+late change, both signed off in release 1.2. The ECO's folder is written
+beside the closed one as soon as
 either of its layout folders (``build/pnr/lane_quad_eco`` or
 ``build/pnr/treehopper_eco``) exists, and every input of it must then be
 present. ``HANDOFF_DESIGNS`` names the designs instead
@@ -198,7 +199,8 @@ The block draws 199.8 mW at TT in the workload run of release run r7
 release 1.0, and 200.0 mW after the ECO. The make-up below is taken from
 the figures of the sign-off command's power reports of runs ts12 and
 s11 of release run r5, which runs ts14 and s13 of r7 gave again to the
-record's six digits: each partition counts with the power of its own run, and each SRAM
+record's six digits: each partition counts with the power of its own run,
+and each SRAM
 with its kit model's own internal power, to which the configuration adds
 the specification's estimate for the instance (2.0 mW a deskew SRAM, 4.0
 mW a payload SRAM, 3.0 mW the log SRAM). The kit models' share is each

@@ -166,8 +166,7 @@ The figures below come from the sign-off command's function checks. Those
 of the present bench are from record run r6 (commit ``0fe0a57``, runs s12,
 ts13, es7 and tes9), which release run r7 (commit ``8235e2c``, runs s13,
 ts14, es8 and tes10) gave again figure for figure, and from ``--only
-mutants`` runs of the same bench;
-the earlier ones name their runs. Each sign-off folder holds its
+mutants`` runs of the same bench; the earlier ones name their runs. Each sign-off folder holds its
 ``report.json``, the uncovered lines and ``mutants/mutants.csv``.
 
 3.1 Bench runs

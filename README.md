@@ -141,13 +141,16 @@ both levels meet. Releases 1.0 (commit `c76532a`, release run r3) and 1.1
 
 ### Open
 
+The misses stand in `signoff/pending` with their figures, as rows of the
+project's own (keys `project:...`, which name no sign-off check).
+
 - Erratum E1: the transmitter reads `SKP_BLOCKS` and `SKP_LEN` in every
   block rather than at the start (interface section 4.1). Its check is a
   listed miss, and taking the settings at the start needs the power and
   clock insertion of the top recovered again (record
   [runs/skp_settings_at_start.rst](runs/skp_settings_at_start.rst)).
 - The placed design is 41% over the specification's estimate of 103,000
-  cells (145,016 closed, 146,968 after the ECO): synthesis alone is 20%
+  cells (145,016 closed, 146,968 after the ECO, release run r7): synthesis alone is 20%
   over it, because of the deskew buffers' sync and start flops and
   overflow queues, and layout adds repeaters on the strip-long buses, port
   buffers and hold cells (section 11 of the plan).
@@ -157,8 +160,8 @@ both levels meet. Releases 1.0 (commit `c76532a`, release run r3) and 1.1
   specification's estimate (integration notes, section 6).
 - The top's clock latency moves by up to 47 ps from one placement to
   another of the same scripts; the layout of releases 1.1 and 1.2 is 7.6
-  ps inside the 400 ps target, and the layout of the erratum's fix came
-  out 24.6 ps over it.
+  ps inside the 400 ps target, and the layout of the erratum's fix (t31)
+  came out 24.6 ps over it.
 - Crosstalk is not analysed: the router's noise cures are off at both
   levels and the sign-off timing has no crosstalk term. The strip buses
   run up to 76.5 um beside each other on adjacent tracks (integration
