@@ -42,11 +42,13 @@ outputs and 584 of 584 macro inputs of the final ECO netlist against the
 ECO's reference netlist. The final DEFs of r7 are those of r6, r5 and r4
 byte for byte. The figures in this README come from release run r7 at
 `8235e2c` unless they name another run. The commits after `8235e2c`
-change the documents and write one bench task once where it stood twice
-(the stop with a restart); on that bench `make check-treehopper` and `make
+change the documents, list the project's own misses in `signoff/pending`
+and write one bench task once where it stood twice (the stop with a
+restart); on that bench `make check-treehopper` and `make
 check-lane_quad` passed with the same coverage at both levels, the
 mutant check gave the same figures and survivors at both levels (top 22
-and 99, partition 1, 31 and 95), and no layout or whole sign-off run was
+and 99, partition 1, 31 and 95), the ECO copy's bench passed (15 of 15
+items), and no layout or whole sign-off run was
 made again.
 
 What release 1.2 changes:
