@@ -40,6 +40,7 @@ module axi_slave (
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   logic        ports_open;
+  logic        core_rst_request_n;
   logic        aw_held;
   logic [13:0] aw_addr;
   logic        aw_aligned;
@@ -121,10 +122,15 @@ module axi_slave (
   // Request issue
   // ---------------------------------------------------------------------------
 
+  // Issue and completion of requests read the core reset through a net of
+  // their own. It is core_rst_n in the design; the bench's test reset_skew
+  // delays it against the other readers.
+  assign core_rst_request_n = core_rst_n;
+
   // Write first when both are waiting
   assign write_pending = aw_held & w_held;
   assign write_legal   = w_full_word & aw_aligned;
-  assign issue_slot    = ~bridge_req_valid & core_rst_n;
+  assign issue_slot    = ~bridge_req_valid & core_rst_request_n;
   assign issue_write   = issue_slot & write_pending & write_legal;
   assign issue_read    = issue_slot & ~write_pending & ar_held & ar_aligned;
 
@@ -135,7 +141,7 @@ module axi_slave (
 
   // Only a response with the tag in flight counts
   assign response_match = bridge_rsp_valid & (bridge_rsp_tag == bridge_req_tag);
-  assign request_done   = bridge_req_valid & (~core_rst_n | response_match);
+  assign request_done   = bridge_req_valid & (~core_rst_request_n | response_match);
   assign request_error  = ~core_rst_n | bridge_rsp_error;
   assign finish_write   = request_done & bridge_req_write;
   assign finish_read    = request_done & ~bridge_req_write;

@@ -139,6 +139,7 @@ module reg_core
   logic [31:0] bus_word;
   logic [7:0]  time_hi_hold;
   logic        response_taken;
+  logic        axi_rst_response_n;
 
   // ---------------------------------------------------------------------------
   // Address decode
@@ -254,6 +255,11 @@ module reg_core
     end
   end
 
+  // The response flag and the drop flag read the AXI4-Lite reset through a
+  // net of their own. It is axi_rst_n in the design; the bench's test
+  // reset_skew delays it against the state register.
+  assign axi_rst_response_n = axi_rst_n;
+
   // An AXI4-Lite reset cancels the access in progress. A partition or
   // memory access that has started still runs to its acknowledge, and its
   // response is dropped.
@@ -262,7 +268,7 @@ module reg_core
       drop <= 1'b0;
     end else if (state == IDLE) begin
       drop <= 1'b0;
-    end else if (!axi_rst_n) begin
+    end else if (!axi_rst_response_n) begin
       drop <= 1'b1;
     end
   end
@@ -273,10 +279,10 @@ module reg_core
       bridge_rsp_tag   <= 1'b0;
       bridge_rsp_error <= 1'b0;
     end else if (finish) begin
-      bridge_rsp_valid <= ~drop & axi_rst_n;
+      bridge_rsp_valid <= ~drop & axi_rst_response_n;
       bridge_rsp_tag   <= command_tag;
       bridge_rsp_error <= finish_error;
-    end else if (state == RESPOND && (response_taken || !axi_rst_n)) begin
+    end else if (state == RESPOND && (response_taken || !axi_rst_response_n)) begin
       bridge_rsp_valid <= 1'b0;
     end
   end
