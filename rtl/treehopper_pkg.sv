@@ -41,9 +41,15 @@ package treehopper_pkg;
   localparam logic [3:0] EV_OVERFLOW     = 4'd12;
   localparam logic [3:0] EV_BLOCK_GAP    = 4'd13;
 
-  // Default seed of a logical lane
+  // Default seed of a logical lane: the per-lane seed of the PCI Express
+  // Base Specification's 128b/130b scrambler, lane n taking that of n mod 8
+  localparam logic [7:0][22:0] LANE_SEEDS = {
+    23'h1B_B807, 23'h02_77CE, 23'h19_CFC9, 23'h01_0F12,
+    23'h18_C0DB, 23'h1E_C760, 23'h06_07BB, 23'h1D_BFBC
+  };
+
   function automatic logic [22:0] default_seed(input logic [3:0] lane);
-    default_seed = 23'h1D_BFBC ^ {3'd0, lane, 16'd0};
+    default_seed = LANE_SEEDS[lane[2:0]];
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -70,13 +76,25 @@ package treehopper_pkg;
   // Scrambler
   // ---------------------------------------------------------------------------
 
+  // The scrambler of the PCI Express Base Specification for 8.0 GT/s and
+  // above: the Galois register of G(X) = X^23 + X^21 + X^16 + X^8 + X^5 +
+  // X^2 + 1. Bit k of the state is its D[k]. Each step outputs D[22], which
+  // feeds D[0] and is XORed into the inputs of D[2], D[5], D[8], D[16] and
+  // D[21]; the other bits shift up by one.
+  localparam logic [22:0] LFSR_TAPS = 23'h21_0124;
+
   // The 32 steps of a word are flattened into one mask per bit, so each bit
   // is a single XOR tree of the state rather than a chain of 32 steps.
   typedef logic [22:0][22:0] lfsr_masks_t;
   typedef logic [31:0][22:0] stream_masks_t;
 
   function automatic lfsr_masks_t lfsr_step_masks(input lfsr_masks_t masks);
-    lfsr_step_masks = {masks[21:0], masks[22] ^ masks[20] ^ masks[15] ^ masks[7] ^ masks[4] ^ masks[1]};
+    lfsr_masks_t next;
+    next[0] = masks[22];
+    for (int k = 1; k < 23; k++) begin
+      next[k] = masks[k-1] ^ (LFSR_TAPS[k] ? masks[22] : 23'd0);
+    end
+    lfsr_step_masks = next;
   endfunction
 
   function automatic lfsr_masks_t lfsr_identity_masks();

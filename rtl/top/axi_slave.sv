@@ -39,6 +39,7 @@ module axi_slave (
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
+  logic        axi_open;
   logic        ports_open;
   logic        core_rst_request_n;
   logic        aw_held;
@@ -70,9 +71,19 @@ module axi_slave (
   // Address and data capture
   // ---------------------------------------------------------------------------
 
-  // Both synchronized resets close the ports, so nothing is accepted while
-  // either domain is in reset.
-  assign ports_open  = axi_rst_n & core_rst_n;
+  // Both resets close the ports, so nothing is accepted while either domain
+  // is in reset. The readies come from registers of aclk: axi_open follows
+  // the AXI4-Lite reset, and core_rst_n is the core reset registered on
+  // aclk at the top, so they fall and rise only with aclk.
+  always_ff @(posedge aclk) begin
+    if (!axi_rst_n) begin
+      axi_open <= 1'b0;
+    end else begin
+      axi_open <= 1'b1;
+    end
+  end
+
+  assign ports_open  = axi_open & core_rst_n;
   assign axi_awready = ports_open & ~aw_held & ~write_busy;
   assign axi_wready  = ports_open & ~w_held  & ~write_busy;
   assign axi_arready = ports_open & ~ar_held & ~read_busy;

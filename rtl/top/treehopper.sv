@@ -55,7 +55,9 @@ module treehopper (
   logic                    order_rst_n;
   logic                    reversal_rst_n;
   logic                    axi_rst_n;
+  logic                    core_rst_axi_sync_n;
   logic                    core_rst_axi_n;
+  logic                    axi_rst_core_sync_n;
   logic                    axi_rst_core_n;
 
   // Register bridge
@@ -211,20 +213,32 @@ module treehopper (
     .rst_out_n (axi_rst_n)
   );
 
-  // Each reset as the other domain sees it
+  // Each reset as the other domain sees it. Logic of that domain keeps
+  // running and reads it as data, so the synchronizer's output, which falls
+  // at once, is registered once more on the reading clock: the copy falls
+  // and rises only at that clock's edge, and every reader takes it at the
+  // same edge.
   reset_sync u_core_reset_aclk (
     .clk       (aclk),
     .rst_in_n  (rst_n),
     .test_mode (test_mode),
-    .rst_out_n (core_rst_axi_n)
+    .rst_out_n (core_rst_axi_sync_n)
   );
 
   reset_sync u_axi_reset_clk (
     .clk       (clk),
     .rst_in_n  (aresetn),
     .test_mode (test_mode),
-    .rst_out_n (axi_rst_core_n)
+    .rst_out_n (axi_rst_core_sync_n)
   );
+
+  always_ff @(posedge aclk) begin
+    core_rst_axi_n <= core_rst_axi_sync_n;
+  end
+
+  always_ff @(posedge clk) begin
+    axi_rst_core_n <= axi_rst_core_sync_n;
+  end
 
   // The synchronized core reset reaches every clk flop through exactly two
   // more flop stages, so all leave reset in the same cycle. Each partition
