@@ -77,26 +77,49 @@ package treehopper_pkg;
   // ---------------------------------------------------------------------------
 
   // The scrambler of the PCI Express Base Specification for 8.0 GT/s and
-  // above: the Galois register of G(X) = X^23 + X^21 + X^16 + X^8 + X^5 +
-  // X^2 + 1. Bit k of the state is its D[k]. Each step outputs D[22], which
-  // feeds D[0] and is XORed into the inputs of D[2], D[5], D[8], D[16] and
-  // D[21]; the other bits shift up by one.
+  // above is the Galois register of G(X) = X^23 + X^21 + X^16 + X^8 + X^5 +
+  // X^2 + 1: D[22] is the output, it feeds D[0] and is XORed into the inputs
+  // of D[2], D[5], D[8], D[16] and D[21]. Seeds and the state in a SKP_END
+  // word are that register's D[22:0].
   localparam logic [22:0] LFSR_TAPS = 23'h21_0124;
 
-  // The 32 steps of a word are flattened into one mask per bit, so each bit
-  // is a single XOR tree of the state rather than a chain of 32 steps.
+  // The lanes hold the scrambler as its next 23 outputs instead, the first
+  // in bit 22. Of the 32 keystream bits of a word, 23 are then the state
+  // itself. In this form it steps as the Fibonacci register of the
+  // reciprocal polynomial, and lfsr_window and lfsr_galois convert.
   typedef logic [22:0][22:0] lfsr_masks_t;
   typedef logic [31:0][22:0] stream_masks_t;
 
   function automatic lfsr_masks_t lfsr_step_masks(input lfsr_masks_t masks);
-    lfsr_masks_t next;
-    next[0] = masks[22];
-    for (int k = 1; k < 23; k++) begin
-      next[k] = masks[k-1] ^ (LFSR_TAPS[k] ? masks[22] : 23'd0);
-    end
-    lfsr_step_masks = next;
+    lfsr_step_masks = {masks[21:0], masks[22] ^ masks[20] ^ masks[17] ^ masks[14] ^ masks[6] ^ masks[1]};
   endfunction
 
+  // Output t of the Galois register is D[22 - t] XORed with output
+  // t - 23 + m for each tap m of at least 23 - t
+  function automatic logic [22:0] lfsr_window(input logic [22:0] galois);
+    for (int t = 0; t < 23; t++) begin
+      lfsr_window[22 - t] = galois[22 - t];
+      for (int m = 23 - t; m < 23; m++) begin
+        if (LFSR_TAPS[m]) begin
+          lfsr_window[22 - t] ^= lfsr_window[45 - t - m];
+        end
+      end
+    end
+  endfunction
+
+  function automatic logic [22:0] lfsr_galois(input logic [22:0] window);
+    for (int t = 0; t < 23; t++) begin
+      lfsr_galois[22 - t] = window[22 - t];
+      for (int m = 23 - t; m < 23; m++) begin
+        if (LFSR_TAPS[m]) begin
+          lfsr_galois[22 - t] ^= window[45 - t - m];
+        end
+      end
+    end
+  endfunction
+
+  // The 32 steps of a word are flattened into one mask per bit, so each bit
+  // is a single XOR tree of the state rather than a chain of 32 steps.
   function automatic lfsr_masks_t lfsr_identity_masks();
     lfsr_masks_t masks;
     for (int k = 0; k < 23; k++) begin

@@ -334,7 +334,7 @@ module rx_lane
     events[EV_UNKNOWN_OS]   = os_start && !(is_eieos || is_sds || is_skp || is_ts);
     events[EV_SKP_LENGTH]   = length_error;
     events[EV_SKP_INTERVAL] = data_start && (data_blocks == {1'b0, rx_skp_max});
-    events[EV_SKP_LFSR]     = skp_final && skp_checked && (received_state != scrambler);
+    events[EV_SKP_LFSR]     = skp_final && skp_checked && (received_state != lfsr_galois(scrambler));
     events[EV_FRAMING]      = os_start && in_stream && last_data && !last_eds;
     events[EV_OVERFLOW]     = overflow;
     events[EV_BLOCK_GAP]    = !word_valid && block_open;

@@ -175,7 +175,7 @@ module tx_lane
 
         // The scrambler holds over the SKP
         if (skp_last) begin
-          word        = skp_end_word(lfsr, parity);
+          word        = skp_end_word(lfsr_galois(lfsr), parity);
           parity_next = 1'b0;
           count_clear = 1'b1;
           index_next  = 3'd0;
