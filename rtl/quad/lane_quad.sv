@@ -199,12 +199,6 @@ module lane_quad
   // ---------------------------------------------------------------------------
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic [22:0] seed_window;
-    logic [22:0] alt_seed_window;
-
-    // Both scramblers of a lane start from the same seed, converted once
-    assign seed_window     = lfsr_window(seed[lane]);
-    assign alt_seed_window = lfsr_window(alt_seed[lane]);
 
     tx_lane u_tx (
       .clk         (clk),
@@ -214,7 +208,7 @@ module lane_quad
       .pay_word    (pay_word[32*lane +: 32]),
       .tx_en       (tx_en[lane]),
       .start_delay (start_delay[lane]),
-      .seed        (seed_window),
+      .seed        (seed[lane]),
       .skp_blocks  (skp_blocks[lane]),
       .skp_len     (skp_len[lane]),
       .tx_data     (phy_tx_data[32*lane +: 32]),
@@ -233,8 +227,8 @@ module lane_quad
       .rx_data         (rx_data[32*lane +: 32]),
       .overflow        (overflow[lane]),
       .rx_en           (rx_en[lane]),
-      .seed            (seed_window),
-      .alt_seed        (alt_seed_window),
+      .seed            (seed[lane]),
+      .alt_seed        (alt_seed[lane]),
       .rx_skp_max      (rx_skp_max[lane]),
       .event_sel       (event_sel[lane]),
       .signature_clear (signature_clear[lane]),

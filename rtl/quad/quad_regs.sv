@@ -163,7 +163,8 @@ module quad_regs
     assign rx_en[lane]       = lane_rx_en;
     assign start_delay[lane] = lane_delay;
 
-    // SEED and ALT_SEED keep their values over a core reset
+    // SEED and ALT_SEED keep their values over a core reset. They hold the
+    // scrambler's window form, which the top converts on writes and reads.
     clock_gate u_seed_gate (
       .clk     (clk),
       .en      (write_lane && (access_word == LANE_REG_SEED)),

@@ -91,6 +91,8 @@ module reg_core
   // Lane register words
   localparam int         LANE_WORD_COUNTERS = 8;
   localparam logic [5:0] LANE_WORD_LANE_CTRL = 6'd0;
+  localparam logic [5:0] LANE_WORD_SEED      = 6'd1;
+  localparam logic [5:0] LANE_WORD_ALT_SEED  = 6'd2;
   localparam logic [5:0] LANE_WORD_LOG_LOST  = 6'd16;
 
   typedef enum logic [3:0] {
@@ -140,6 +142,7 @@ module reg_core
   logic [7:0]  time_hi_hold;
   logic        response_taken;
   logic        axi_rst_response_n;
+  logic        lane_seed_word;
 
   // ---------------------------------------------------------------------------
   // Address decode
@@ -324,7 +327,7 @@ module reg_core
       WORD_TIME_HI:       global_rdata = {24'd0, time_hi_hold};
       default: begin
         if (global_word[5:4] == 2'b10) begin
-          global_rdata = {9'd0, seed_rdata};
+          global_rdata = {9'd0, lfsr_galois(seed_rdata)};
         end
       end
     endcase
@@ -364,7 +367,7 @@ module reg_core
 
   always_comb begin
     case (state)
-      WAIT_BUS: finish_rdata = bus_word;
+      WAIT_BUS: finish_rdata = lane_seed_word ? {9'd0, lfsr_galois(bus_word[22:0])} : bus_word;
       WAIT_PAY: finish_rdata = pay_rdata;
       WAIT_LOG: finish_rdata = log_rdata;
       default:  finish_rdata = local_rdata;
@@ -430,8 +433,12 @@ module reg_core
     seed_write        <= global_write & (global_word[5:4] == 2'b10);
   end
 
+  // Seeds are held in the scrambler's window form, in the seed table and in
+  // the lanes' SEED and ALT_SEED, so writes and reads of them convert here
   assign seed_index = command_addr[3:0];
-  assign seed_wdata = command_wdata[22:0];
+  assign seed_wdata = lfsr_window(command_wdata[22:0]);
+
+  assign lane_seed_word = (lane_word == LANE_WORD_SEED) | (lane_word == LANE_WORD_ALT_SEED);
 
   // Receive enables follow the host's LANE_CTRL writes
   always_ff @(posedge clk) begin
@@ -467,7 +474,7 @@ module reg_core
     end else if (host_issue) begin
       bus_write <= command_write;
       bus_addr  <= {lane_index, 2'b00, lane_word};
-      bus_wdata <= {4{command_wdata}};
+      bus_wdata <= {4{lane_seed_word ? {9'd0, seed_wdata} : command_wdata}};
     end
   end
 

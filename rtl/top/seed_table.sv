@@ -55,7 +55,7 @@ module seed_table
 
     always_ff @(posedge seed_clock[lane]) begin
       if (!seed_rst_n) begin
-        value <= default_seed(4'(lane));
+        value <= lfsr_window(default_seed(4'(lane)));
       end else begin
         value <= seed_wdata;
       end
