@@ -59,7 +59,8 @@
       "+test=errors",
       "+test=reversal",
       "+test=registers",
-      "+test=host"
+      "+test=host",
+      "+test=scrambler"
     ]
   },
   "spec": "doc/plan.rst",
