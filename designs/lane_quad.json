@@ -59,8 +59,7 @@
       "+test=errors",
       "+test=reversal",
       "+test=registers",
-      "+test=host",
-      "+test=scrambler"
+      "+test=host"
     ]
   },
   "spec": "doc/plan.rst",

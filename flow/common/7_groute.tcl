@@ -51,8 +51,12 @@ repair_timing -hold -hold_margin $groute_hold_margin($design) -max_buffer_percen
 detailed_placement
 check_placement -verbose
 
-# The repaired cells get their routes, which must end with no overflow.
-global_route_checked $run_dir/7_groute.congestion.rpt
+# The repaired cells get their routes, which must end with no overflow. The
+# top takes up to eight draws of the router's tie-breaking: its band gcells
+# at each partition's north edge are half over the partition, and the draws
+# differ there by one track on one to five gcell edges.
+set route_draws [dict get {lane_quad 4 treehopper 8} $design]
+global_route_checked $run_dir/7_groute.congestion.rpt 0 $route_draws
 estimate_parasitics -global_routing
 
 connect_supplies
