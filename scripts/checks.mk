@@ -104,6 +104,24 @@ check-axi-slave:
 	grep "^axi_slave_tb: miss" $(CHECK_DIR)/axi_slave/sim.log | head -5; \
 	echo "$$line"; [ $$status -eq 0 ] && [ "$${line%% *}" = PASS ]
 
+# The top with each reset alone in mid-traffic, and one reader group of the
+# other domain's reset copy made 200 ps late by the bench, which forces a
+# net inside the design. It also measures the ready and seed latencies of
+# the resets. The run passes only when its last line is BENCH PASS.
+RESET_SKEW_DIR := $(CHECK_DIR)/reset_skew
+DESIGN_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/treehopper.json"))["files"]))')
+
+.PHONY: bench-reset-skew
+bench-reset-skew:
+	rm -rf $(RESET_SKEW_DIR)
+	mkdir -p $(RESET_SKEW_DIR)
+	@$(call sim_unit,rtl/lib/models/*.sv $(DESIGN_SOURCES) tests/cases/reset_skew_tb.sv,reset_skew_tb) \
+	  > $(RESET_SKEW_DIR)/run.log 2>&1; status=$$?; \
+	awk '/^Readies, /{figures=1} figures || /BENCH FAIL/' $(RESET_SKEW_DIR)/run.log; \
+	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(RESET_SKEW_DIR)/run.log)" = "BENCH PASS" ] || \
+	  { grep -q "BENCH" $(RESET_SKEW_DIR)/run.log || tail -5 $(RESET_SKEW_DIR)/run.log; \
+	    echo "reset skew bench failed, exit $$status ($(RESET_SKEW_DIR)/run.log)"; exit 1; }
+
 # ---------------------------------------------------------------------------
 # Analysis
 # ---------------------------------------------------------------------------

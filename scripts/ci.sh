@@ -41,6 +41,7 @@ step() {
 step bench_treehopper   make check-treehopper
 step bench_lane_quad    make check-lane_quad
 step axi_slave          make check-axi-slave
+step reset_skew         make bench-reset-skew
 step erratum_e1        make bench-erratum-e1
 step erratum_e1_case   bash -c '! make bench-erratum-e1 ERRATUM_E1_ARGS='
 
