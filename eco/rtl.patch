@@ -4,10 +4,9 @@
 # Applied with patch -p1 to a copy of the frozen sources (eco/Makefile).
 
 diff --git a/rtl/quad/deskew_lane.sv b/rtl/quad/deskew_lane.sv
-index 4d73318..a18300d 100644
 --- a/rtl/quad/deskew_lane.sv
 +++ b/rtl/quad/deskew_lane.sv
-@@ -42,11 +42,15 @@ module deskew_lane
+@@ -42,11 +42,15 @@
  
    logic in_skp;
    logic skp_first;
@@ -25,10 +24,9 @@ index 4d73318..a18300d 100644
    // Middle words of a SKP are dropped
    assign store = rx_valid && (rx_start || !in_skp || skp_end);
 diff --git a/rtl/quad/rx_lane.sv b/rtl/quad/rx_lane.sv
-index 6f5d9e6..d8167ec 100644
 --- a/rtl/quad/rx_lane.sv
 +++ b/rtl/quad/rx_lane.sv
-@@ -100,6 +100,7 @@ module rx_lane
+@@ -100,6 +100,7 @@
    logic        is_ts2;
    logic        is_ts;
    logic        skp_more;
@@ -36,7 +34,7 @@ index 6f5d9e6..d8167ec 100644
    logic        skp_final;
    logic        skp_bad;
    logic        skp_cut;
-@@ -126,7 +127,8 @@ module rx_lane
+@@ -126,7 +127,8 @@
  
    // SKP words after the first
    assign skp_more        = word_more && (block_kind == BLOCK_SKP);
@@ -46,11 +44,10 @@ index 6f5d9e6..d8167ec 100644
    assign skp_bad         = skp_more && !skp_final && (word_data != WORD_SKP);
    assign skp_cut         = word_new && block_open && (block_kind == BLOCK_SKP);
    assign skp_length_next = (skp_length == 4'hF) ? skp_length : skp_length + 4'd1;
-@@ -305,6 +307,32 @@ module rx_lane
-     end
+@@ -306,6 +308,32 @@
    end
  
-+  // ---------------------------------------------------------------------------
+   // ---------------------------------------------------------------------------
 +  // Data parity
 +  // ---------------------------------------------------------------------------
 +
@@ -76,16 +73,17 @@ index 6f5d9e6..d8167ec 100644
 +    end
 +  end
 +
-   // ---------------------------------------------------------------------------
++  // ---------------------------------------------------------------------------
    // Events
    // ---------------------------------------------------------------------------
-@@ -334,10 +362,12 @@ module rx_lane
+ 
+@@ -334,10 +362,12 @@
      events[EV_UNKNOWN_OS]   = os_start && !(is_eieos || is_sds || is_skp || is_ts);
      events[EV_SKP_LENGTH]   = length_error;
      events[EV_SKP_INTERVAL] = data_start && (data_blocks == {1'b0, rx_skp_max});
--    events[EV_SKP_LFSR]     = skp_final && skp_checked && (received_state != scrambler);
+-    events[EV_SKP_LFSR]     = skp_final && skp_checked && (received_state != lfsr_galois(scrambler));
 +    // A control SKP carries no scrambler state, so it takes no LFSR check
-+    events[EV_SKP_LFSR]     = skp_final && !skp_control && skp_checked && (received_state != scrambler);
++    events[EV_SKP_LFSR]     = skp_final && !skp_control && skp_checked && (received_state != lfsr_galois(scrambler));
      events[EV_FRAMING]      = os_start && in_stream && last_data && !last_eds;
      events[EV_OVERFLOW]     = overflow;
      events[EV_BLOCK_GAP]    = !word_valid && block_open;
@@ -94,14 +92,13 @@ index 6f5d9e6..d8167ec 100644
  
    always_ff @(posedge clk) begin
 diff --git a/rtl/treehopper_pkg.sv b/rtl/treehopper_pkg.sv
-index ec9ab88..b7aeef2 100644
 --- a/rtl/treehopper_pkg.sv
 +++ b/rtl/treehopper_pkg.sv
-@@ -40,6 +40,7 @@ package treehopper_pkg;
+@@ -40,6 +40,7 @@
    localparam logic [3:0] EV_FRAMING      = 4'd11;
    localparam logic [3:0] EV_OVERFLOW     = 4'd12;
    localparam logic [3:0] EV_BLOCK_GAP    = 4'd13;
 +  localparam logic [3:0] EV_DATA_PARITY  = 4'd14;
  
-   // Default seed of a logical lane
-   function automatic logic [22:0] default_seed(input logic [3:0] lane);
+   // Default seed of a logical lane: the per-lane seed of the PCI Express
+   // Base Specification's 128b/130b scrambler, lane n taking that of n mod 8
