@@ -134,7 +134,7 @@ The top and the partitions meet on the following cycle rules. A cycle is
 named by the cycle in which a value is at the partition's port.
 
 * ``pay_run`` rises together with row 0 of the payload on ``pay_data``, and
-  ``pay_data`` carries row ``n mod PAY_LEN`` in the nth cycle after that,
+  ``pay_data`` carries row ``n mod (PAY_LEN + 1)`` in the nth cycle after that,
   with ``pay_valid`` high, until ``pay_run`` has been low for 32 cycles.
   A lane with start delay ``d`` drives its first word on ``phy_tx_*`` 2 + d
   cycles after ``pay_run`` first rose, and the word that a lane drives in
@@ -213,11 +213,14 @@ scrambling (symbols ``1F``, ``80``, ``90``, ``00``).
 3.3 Scrambler
 -------------
 
-Every lane has a 23-bit scrambler, an additive LFSR with the polynomial
-x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1. It advances one step for each bit,
-bit 0 of a word first. In one step the output is ``s[22]``, and the state
-becomes ``{s[21:0], s[22] ^ s[20] ^ s[15] ^ s[7] ^ s[4] ^ s[1]}``. A scrambled
-bit is the data bit XOR the output of its step.
+Every lane has the 23-bit scrambler of the PCI Express Base Specification
+for 8.0 GT/s and above (Physical Layer Logical Block, section on data
+scrambling): a Galois LFSR with the polynomial x^23 + x^21 + x^16 + x^8 +
+x^5 + x^2 + 1 and the state ``s[22:0]``. It advances one step for each bit,
+bit 0 of a word first. In one step the output is ``s[22]``, which becomes
+the new ``s[0]`` and is XORed into the new ``s[2]``, ``s[5]``, ``s[8]``,
+``s[16]`` and ``s[21]``, while every other bit takes the value of the bit
+below it. A scrambled bit is the data bit XOR the output of its step.
 
 The scrambler advances 32 steps for every word of every block, scrambled or
 not, except the words of a SKP ordered set, over which it holds. It is
@@ -230,9 +233,30 @@ also the state for the first word after the SKP. The data parity bit is the
 even parity of every scrambled bit of the data blocks sent since the last
 SDS or SKP ordered set, so the XOR of those bits and the parity bit is 0.
 
-The seed of logical lane ``n`` resets to ``23'h1DBFBC ^ (n << 16)``. The
-seeds take their reset values only while both ``rst_n`` and ``aresetn`` are
-asserted, as at power-up, and keep them over a reset of one domain alone.
+The seed of logical lane ``n`` resets to the specification's seed of lane
+``n mod 8``, given in the following table.
+
+======  ==========  ======  ==========
+Lane    Seed        Lane    Seed
+======  ==========  ======  ==========
+0       ``1DBFBC``  4       ``010F12``
+1       ``0607BB``  5       ``19CFC9``
+2       ``1EC760``  6       ``0277CE``
+3       ``18C0DB``  7       ``1BB807``
+======  ==========  ======  ==========
+
+From the seed ``1DBFBC`` the keystream's first word is ``9894BD6C``, and
+with a zero payload the first data word, which follows the EIEOS and the
+four words of the SDS, is ``06C62675``.
+
+The seeds take their reset values while both the core domain and the
+AXI4-Lite domain are in reset inside the block, as at power-up, and keep
+them over a reset of one domain alone. When ``rst_n`` rises in cycle ``c``
+(the cycle that begins with the first rising ``clk`` edge at which it is
+high), an ``aresetn`` that asserts before cycle ``c + 2`` meets the core
+domain still in reset, and the seeds take their reset values. A ``rst_n``
+that asserts after ``aresetn`` has been high at a rising ``clk`` edge meets
+the AXI4-Lite domain out of reset, and the seeds keep their values.
 
 4 Transmit
 ==========
@@ -245,21 +269,26 @@ for its start delay, sends one EIEOS and one SDS, and then data blocks. After
 ``SKP_BLOCKS`` data blocks, the last of them carries the EDS token in its
 last word and a SKP ordered set follows, after which data blocks resume and
 the count starts again. A disabled lane (``LANE_CTRL.TX_EN`` = 0) keeps
-``phy_tx_valid`` low. ``TX_EN``, ``START_DELAY``, ``SKP_BLOCKS`` and
-``SKP_LEN`` are taken at the start. A ``SKP_LEN`` outside 2 to 6 is taken as
-the nearest legal value, and a ``SKP_BLOCKS`` of 0 as 1. After a reset,
-transmit starts only on a new rising edge of ``TX_RUN``.
+``phy_tx_valid`` low. ``TX_EN`` and ``START_DELAY`` are taken at the
+start. ``SKP_BLOCKS`` and ``SKP_LEN`` are read in every block, so a write to
+``SKP_CTRL`` while transmit runs takes effect in the interval under way, and
+``SKP_CTRL`` must be written only while ``STATUS.TX_BUSY`` is clear. A
+``SKP_LEN`` outside 2 to 6 is taken as the nearest legal value, and a
+``SKP_BLOCKS`` of 0 as 1. After a reset, transmit starts only on a new
+rising edge of ``TX_RUN``. Cycle 0 of section 4.2 is 7 cycles after
+the cycle in which the register core executes the ``CTRL`` write that sets
+``TX_RUN``.
 
-Erratum E1. The transmitter of this release reads ``SKP_BLOCKS`` and
-``SKP_LEN`` in every block rather than at the start, so a write to
-``SKP_CTRL`` while transmit runs takes effect in the interval under way.
-``SKP_CTRL`` must be written only while ``STATUS.TX_BUSY`` is clear.
-
-Transmit stops when ``CTRL.TX_RUN`` is cleared. A lane still in its start
-delay goes idle at once. Any other lane takes the stop at the first word of
-its next data block, which carries EDS in its last word and is followed by
-one EIEOS, after which ``phy_tx_valid`` stays low. ``STATUS.TX_BUSY`` falls
-when every lane is idle. A new start while ``TX_BUSY`` is high is ignored.
+Transmit stops when ``CTRL.TX_RUN`` is cleared. Let cycle ``x`` be the
+cycle in which the register core executes the write that clears it. A lane
+still in its start delay is idle from cycle ``x + 7``, and a lane whose
+first EIEOS word would come in cycle ``x + 7`` or later sends nothing. Any
+other lane takes the stop at the first data block that it starts in cycle
+``x + 7`` or later. That block carries EDS in its last word and is followed
+by one EIEOS, after which ``phy_tx_valid`` stays low. ``STATUS.TX_BUSY`` is
+1 from the start until cycle ``x + 36``, by which time every lane is idle,
+and 0 from the cycle after. A new start while ``TX_BUSY`` is high is
+ignored and ``TX_RUN`` stays 0.
 
 All enabled lanes send with ``phy_tx_valid`` high in every cycle from their
 first word to their last, so every lane sends one block every 4 cycles
@@ -274,7 +303,7 @@ word at cycle ``d``. Skew is injected in this way, and the start delay is a
 property of the physical lane.
 
 The payload is defined by time. A data word that any lane sends at cycle
-``k`` holds payload row ``k mod PAY_LEN``, word of the logical lane that
+``k`` holds payload row ``k mod (PAY_LEN + 1)``, word of the logical lane that
 the physical lane carries, before scrambling. The EDS word replaces the
 payload word of its cycle. Lanes with different start delays therefore
 carry different rows at the same point of their streams.
@@ -323,10 +352,12 @@ Code   Event                      Taken when
                                   SKP_END word
 9      SKP interval error         the data blocks since the last SKP or SDS
                                   reach ``RX_SKP_MAX + 1``
-10     SKP LFSR error             a SKP after a data block with EDS holds a
-                                  state other than the descrambler's
+10     SKP LFSR error             a SKP immediately after a data block with
+                                  EDS holds a state other than the
+                                  descrambler's
 11     framing error              an ordered set starts in a data stream
-                                  after a data block without EDS
+                                  immediately after a data block without
+                                  EDS
 12     deskew overflow            a word arrives while the overflow queue is
                                   full
 13     block gap                  ``valid`` is low inside a block
@@ -351,7 +382,13 @@ An ordered set's kind is taken from word 0: ``00000000`` EIEOS,
 or TS2. A SKP ends at its first word whose symbol 0 is ``E1``, or at the
 next block start. The SKP LFSR check compares bits 22 to 0 of the SKP_END
 word's state with the descrambler's state at the start of the SKP. The
-parity bit is not checked before the late change.
+parity bit is not checked before the late change. The count of data
+blocks restarts at the first word of every SKP, one cut short included.
+
+A block with sync ``00`` or ``11`` is neither a data block nor an ordered
+set. The descrambler advances over it, it enters no signature, parity or
+count, and a check that looks at the block before its own treats it as no
+data block.
 
 5.2 Signature and counters
 --------------------------
@@ -414,7 +451,8 @@ While ``CTRL.REV_OVERRIDE`` is 0, reversal is detected from physical lanes
 0 and 15. When lane 0 reports lane number 15 and lane 15 reports lane number
 0, reversal turns on. When lane 0 reports 0 and lane 15 reports 15, it turns
 off. Any other pair leaves it as it is. With ``CTRL.REV_OVERRIDE`` = 1,
-reversal is ``CTRL.REV_VALUE``.
+reversal is ``CTRL.REV_VALUE``. Detection continues during the override,
+and reversal takes the detected state when ``REV_OVERRIDE`` returns to 0.
 
 6 Deskew and the aligned stream
 ===============================
@@ -443,21 +481,23 @@ that has not been read. ``STATUS.ALIGNED`` is then set, and
 after the earliest lane's.
 
 The search selects one marker SKP on every lane for skews of up to 256
-cycles (227.6 ns), and a lane can hold a skew of up to 260 cycles at full
-rate. The read
+cycles (227.6 ns). A lane holds 264 unread stored words whatever the gaps
+in its stream, which is a skew of 260 cycles at full rate. The read
 pointers are loaded once, by the first ``aln_go`` after the markers. Alignment fails,
 setting a bit of ``ALIGN_ERROR`` and ``STATUS.ALIGN_ERROR``, when a lane's
 overflow queue is full as a word arrives (bit 0), when not every enabled lane
 has its marker ``ALIGN_TIMEOUT`` cycles after the first one (bit 1), or when
 two SKPs start on an enabled lane 512 cycles or less apart while the search
-is waiting or armed (bit 2). The aligned stream stops at an error. When a
+is waiting or armed (bit 2). An ``ALIGN_TIMEOUT`` of 0 acts as 1. The
+aligned stream stops at an error. When a
 cause and a write that clears its bit meet in one cycle the cause wins, and
 the bit reads 1 afterwards.
 
 Writing ``CTRL.ARM`` again, aligned or not, stops the aligned stream
 (``trc_valid`` low from at most 8 cycles after the write reaches the core)
-and starts a new search. Changing ``RX_EN`` during an alignment is not
-supported.
+and starts a new search. An ARM leaves ``ALIGN_ERROR`` as it is. With no
+lane enabled the search stays in SEARCHING. Changing ``RX_EN`` during an
+alignment is not supported.
 
 The search reads ``RX_EN`` through a relay stage. A ``LANE_CTRL`` write
 reaches it 3 cycles after the register core executes the write, which is
@@ -485,24 +525,27 @@ first marker's latency less those 5 fixed cycles.
 ================================
 
 ``rst_n`` resets the core domain: every register of section 8 but the
-seeds returns to its reset value, transmit stops at once with
-``phy_tx_valid`` low, the alignment is lost, counters and signatures
-reset, and the error log's pointer and drop counts clear. The SRAMs keep
+seeds returns to its reset value, transmit stops, the alignment is lost,
+counters and signatures reset, and the error log's pointer and drop counts
+clear. When ``rst_n`` falls in cycle ``c``, ``phy_tx_valid`` and
+``trc_valid`` may stay high in cycles ``c + 1`` and ``c + 2`` and are low
+from cycle ``c + 3``. The SRAMs keep
 their contents. ``aresetn`` resets the AXI4-Lite slave alone.
 
 The core domain leaves reset in one cycle everywhere. When ``rst_n`` rises
 in cycle ``c``, the receive checkers take the words on ``phy_rx_*`` from
 cycle ``c + 4`` on, and the words before it are not received.
 
-No AXI4-Lite handshake completes while either domain is in reset:
-``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low from the
-cycle after a reset asserts until two ``aclk`` cycles after both resets
-have been released, and then accept in the first cycle. A transfer that has
-been accepted when the core domain enters reset completes with SLVERR. A
-reset of the AXI4-Lite domain alone drops any response from before it: the
-slave's outputs reset, and the core side finishes its access without a
-response. A write that reached the core before ``aresetn`` took effect may
-have been done.
+``axi_awready``, ``axi_wready`` and ``axi_arready`` change only at rising
+``aclk`` edges. They are low from the first rising ``aclk`` edge after
+either reset asserts until the third rising ``aclk`` edge after the later
+of the two releases, at which they rise, so an access offered in the first
+``aclk`` cycle after the release is taken at the fourth edge. A transfer
+that has been accepted when the core domain enters reset completes with
+SLVERR, and such a write may have been done. A reset of the AXI4-Lite
+domain alone drops any response from before it: the slave's outputs reset,
+and the core side finishes its access without a response. A write that
+reached the core before ``aresetn`` took effect may have been done.
 
 8 Registers
 ===========
@@ -510,7 +553,8 @@ have been done.
 8.1 Map
 -------
 
-Addresses are byte addresses on 32-bit words. Only full-word writes
+Addresses are byte addresses on 32-bit words. Bits that no field names
+read 0 and ignore writes. Only full-word writes
 (``axi_wstrb`` = ``4'hF``) are taken; any other write, and an access to an
 address not listed or not word aligned, completes with SLVERR and changes
 nothing. A write to a read-only register or to the log window completes with
@@ -562,6 +606,10 @@ Offset     Name                 Reset           Fields
 ``0x0C0``  ``SKEW[i]``          0               8:0 skew of physical lane ``i`` at
                                                 ``0x0C0 + 4i``, read only
 =========  ===================  ==============  ======================================
+
+``STATUS.TX_BUSY`` follows section 4.1. ``PAY_LEN`` must be written only
+while ``STATUS.TX_BUSY`` is clear, because the row pointer wraps when it
+equals ``PAY_LEN``.
 
 A write to ``SEED`` or a change of reversal starts the seed loader, which
 writes ``SEED`` and ``ALT_SEED`` of all sixteen lanes over the register bus
@@ -627,8 +675,10 @@ most one record a cycle from the four partitions together. When several
 partitions give a record in one cycle, the lowest-numbered partition's is
 kept and the others are dropped and counted. A host read of the log and a
 record write share the SRAM in a fixed order: host reads use odd cycles of
-the timestamp and record writes even ones, and a record that waits for its
-cycle holds one more record back, beyond which records are dropped.
+the timestamp and record writes even ones. Two records can wait for their
+cycle. A record that arrives while two wait is dropped, unless it arrives
+in a cycle in which a record is written, since the write frees a place
+first. No record is written in the cycle in which it arrives.
 
 9 Clocks and integration
 ========================

@@ -155,9 +155,16 @@ register has the same clock arrival.
 ``tx_lane`` is a state machine with the states idle, delay, EIEOS, SDS,
 data, SKP, stop-EIEOS. A word counter of 2 bits runs within four-word
 blocks, a block counter counts data blocks against ``SKP_BLOCKS`` and a
-delay counter counts the start delay. The scrambler advances 32 steps a
-cycle by an XOR network unrolled from the polynomial, and is loaded from
-``SEED`` after the last EIEOS word. The parity register collects the XOR of
+delay counter counts the start delay. The scrambler is held as its next 23
+output bits rather than as the Galois register of interface section 3.3,
+so that 23 of a word's 32 keystream bits are the state itself. In that
+form it steps as the Fibonacci register of the reciprocal polynomial,
+advancing 32 steps a cycle by an XOR network unrolled from it, and it is
+loaded from ``SEED`` after the last EIEOS word. The lanes' ``SEED`` and
+``ALT_SEED`` and the top's seed table hold seeds in the same form:
+``reg_core`` converts a seed on its way in and back on a read, so the host
+sees the Galois state. A conversion back to the Galois state feeds the
+SKP_END word. The parity register collects the XOR of
 every scrambled data-block word and clears at SDS and after each SKP.
 
 4.2 Receive checker
@@ -168,7 +175,8 @@ recognisers, the descrambler and the CRC have a full cycle each. The CRC-32
 update of one 32-bit word is an XOR network of at most 33 inputs a bit. The
 second scrambler starts from ``ALT_SEED``, advances with the main one and
 only feeds the lane-number decode. The main descrambler serves the
-training sets sent with ``SEED``. Events are one-cycle pulses, and every counter has its
+training sets sent with ``SEED``. The SKP LFSR check compares the received
+state with the Galois form of the descrambler's state. Events are one-cycle pulses, and every counter has its
 own 4-bit select decoder.
 
 4.3 Deskew buffer
@@ -255,13 +263,17 @@ until the ``aclk`` side takes it. Each request carries a one-bit tag that
 toggles with every request, and the ``aclk`` side accepts only a response
 that carries the tag of its request in flight.
 
-Each reset is synchronized into its own domain by a ``reset_sync`` and into
-the other domain by a second one. The synchronized core reset drives every
+Each reset is synchronized into its own domain by a ``reset_sync``. The
+copy for the other domain, whose logic keeps running and reads it as data,
+comes from a second ``reset_sync`` on that domain's clock followed by one
+more register, so it asserts and releases only at that clock's edges and
+every reader takes it at the same edge. The synchronized core reset drives every
 ``clk`` flop through two more flop stages, the second one local to each
 region (west units, alignment search, lane order, north flops, and each
 partition's relay and port flops), so that every ``clk`` flop leaves reset
-in the same cycle and no reset net crosses the strip in one cycle. The slave holds its ready outputs low while either
-synchronized reset is asserted. A core reset during a transfer answers it
+in the same cycle and no reset net crosses the strip in one cycle. The slave's
+ready outputs come from registers: they are low while the AXI4-Lite reset
+or the registered core reset is asserted. A core reset during a transfer answers it
 with SLVERR from the ``aclk`` side.
 
 5.3 Transmit payload

@@ -73,9 +73,15 @@ checks of section 1.
        lane
      - aligned stream through the gaps, block-gap counts
    * - ``skp``
-     - received SKPs of 2 to 6 words and SKPs cut short, transmitted
-       ``SKP_LEN`` and ``SKP_BLOCKS`` inside and outside their legal ranges
-     - alignment and stream across unequal SKPs, nearest legal settings
+     - first, lane 0 sending from its reset seed with a zero payload, and
+       all 16 lanes receiving a partner stream with EDS before each of 8
+       SKPs (``+test=scrambler`` runs this part alone); then received SKPs
+       of 2 to 6 words and SKPs cut short, transmitted ``SKP_LEN`` and
+       ``SKP_BLOCKS`` inside and outside their legal ranges
+     - lane 0's first data word against ``06C62675`` (interface document,
+       section 3.3), no event 10 or 11 and one SKP count for each SKP on
+       every lane, signatures; alignment and stream across unequal SKPs,
+       nearest legal settings
    * - ``limit``
      - delays 0 and 255 both ways round, a silent lane, a disabled lane, a
        SKP interval of 404 cycles, skews of 261 and 260 cycles with 2-word
@@ -104,9 +110,10 @@ checks of section 1.
        header ``00`` every fourth cycle in the same cycles, the blocks'
        phase moved by one cycle from one release to the next; both resets
        together in loop-back traffic, released in one cycle
-     - ready outputs low during each reset, SLVERR for a transfer caught by
-       a core reset, no stale response after an AXI4-Lite reset, first access
-       after each release taken on the third ``aclk`` edge, reset values,
+     - ready outputs low from the first ``aclk`` edge after each reset
+       asserts, SLVERR for a transfer caught by a core reset, no stale
+       response after an AXI4-Lite reset, first access after each release
+       taken on the fourth ``aclk`` edge, reset values,
        seeds kept over one domain's reset and back to their defaults after
        both, core registers unchanged by an AXI4-Lite reset,
        signatures from the descramblers' all-zero state. The model takes
@@ -156,8 +163,33 @@ checks of section 1.
        requests, the read of the register ahead of the held write and with
        the old value, both responses dropped by the AXI4-Lite reset with the
        write done, held responses kept through a core reset, a read or a
-       write in the first cycle after each reset taken on the third
+       write in the first cycle after each reset taken on the fourth
        ``aclk`` edge
+
+The model's scrambler is the PCI Express register of interface section
+3.3, written bit-serially from that text. Against the sources before the
+scrambler was repaired (commit ``d55e512``), the scrambler checks stop at
+their first word::
+
+  BENCH FAIL scrambler: lane 0 first data word after EIEOS and SDS is 6954E777, expected 06C62675 (seed 1DBFBC, zero payload)
+
+The reset repair has a bench of its own, ``tests/cases/reset_skew_tb.sv``
+(``make bench-reset-skew``, run by the continuous integration), because it
+reaches inside the design, which the sign-off bench may not. It delays the
+core reset as the slave's request issue and completion read it
+(``core_rst_request_n``), or the AXI4-Lite reset as the register core's
+response and drop flags read it (``axi_rst_response_n``), by 200 ps against
+the other readers. ``rst_n`` then falls 100 ps before the ``aclk`` edge at
+which a held write or read issues, and ``aresetn`` 100 ps before the
+``clk`` edge after the register core raised a response. The bench checks
+one SLVERR response, and no other, for the transfer caught by the core
+reset, the first read after the AXI4-Lite reset against its own register,
+ready changes at rising ``aclk`` edges only, and without the delay the
+ready latencies and the seed window of interface sections 3.3 and 7, in
+1,265 checks that all pass. On the sources before the repair (commit
+``d55e512``) 124 of them miss: a second write and read response, readies
+that fall 1.7 ns after an ``aclk`` edge, and the ID word returned for a
+read of ``PAY_LEN``.
 
 3 Results
 =========
@@ -497,19 +529,29 @@ more thinly than the rest.
   (plan section 3.2), and every enabled lane holds its marker word by
   then. Only a bench of the partition alone could drive it, and mutant 31
   of the partition rests on the same branch.
-* The transmitter reads ``SKP_BLOCKS`` and ``SKP_LEN`` in every block,
-  where section 4.1 of the interface document had them taken at the
-  start: a ``SKP_CTRL`` write while transmit runs changes the next SKP,
-  and a ``SKP_BLOCKS`` below the present count sends a SKP after the block
-  in progress. The interface now gives this as erratum E1, with the rule
-  that ``SKP_CTRL`` is written only while ``STATUS.TX_BUSY`` is clear. The
-  check that holds lane 3 to the settings of its start stays in
-  ``test=registers`` behind the plusarg ``+skp_settings_at_start`` as a
-  listed miss, and ``make bench-erratum-e1`` requires it to fail (lane 3's
-  transmit check at transmit word 118) until the design changes. Taking
-  the settings at the start was built and laid out, and broke the power
-  and clock insertion targets (record "Transmit SKP settings taken at the
-  start"), so the sign-off runs carry the check without the plusarg.
+* The transmitter reads ``SKP_BLOCKS`` and ``SKP_LEN`` in every block, as
+  section 4.1 of the interface document now states, with the rule that
+  ``SKP_CTRL`` is written only while ``STATUS.TX_BUSY`` is clear. Earlier
+  text had them taken at the start (erratum E1). The check that holds
+  lane 3 to the settings of its start stays in ``test=registers`` behind
+  the plusarg ``+skp_settings_at_start`` as a listed miss, and ``make
+  bench-erratum-e1`` requires it to fail (lane 3's transmit check at
+  transmit word 118). Taking the settings at the start was built and laid
+  out, and broke the power and clock insertion targets (record "Transmit
+  SKP settings taken at the start"), so the sign-off runs carry the check
+  without the plusarg.
+* Only lane 0's first data word is compared with a value typed from the
+  PCI Express specification. The other seven seeds and the rest of every
+  stream are compared with the model, whose scrambler and seed table are
+  written from the same text. Lanes ``n`` and ``n + 8`` share a seed, so a
+  swap between them in the seed path shows only where their payloads
+  differ.
+* The reset skew bench splits one group of readers from the rest, at one
+  delay of 200 ps and one reset time a case. Skew between flops inside a
+  group, metastability and glitches on the ready outputs are not
+  simulated, and its latency figures come from simulation without cell
+  delays. It reaches inside the design, so it counts for neither coverage
+  nor mutants.
 * The interface document gives no latency from a register write to its
   effect. A clear or a ``SIGNATURE`` write that meets an event in one cycle
   therefore looks at the pins like one that acts a cycle earlier, and

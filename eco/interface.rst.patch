@@ -4,10 +4,9 @@
 # Applied with patch -p1 to doc/interface.rst when the change is taken.
 
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 959630c..fa23141 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -204,8 +204,9 @@ word it is ``{LFSR[7:0], LFSR[15:8], parity, LFSR[22:16], 8'hE1}``. The
+@@ -204,8 +204,9 @@
  transmitter sends SKP ordered sets of ``SKP_LEN`` words (default 4, which is
  the 16-symbol set), so ``SKP_LEN - 1`` words of ``AAAAAAAA`` come first.
  
@@ -19,7 +18,7 @@ index 959630c..fa23141 100644
  
  The EDS token is the last word of a data block, ``0090801F`` before
  scrambling (symbols ``1F``, ``80``, ``90``, ``00``).
-@@ -304,7 +305,8 @@ Code   Event                      Taken when
+@@ -342,7 +343,8 @@
  0      none                       never
  1      data block                 a data block starts
  2      ordered set                an ordered set starts (any kind)
@@ -29,41 +28,45 @@ index 959630c..fa23141 100644
  4      EIEOS                      an EIEOS starts
  5      training set               a TS1 or TS2 starts
  6      sync header error          a block starts with sync ``00`` or ``11``
-@@ -314,14 +316,15 @@ Code   Event                      Taken when
+@@ -352,16 +354,18 @@
                                    SKP_END word
  9      SKP interval error         the data blocks since the last SKP or SDS
                                    reach ``RX_SKP_MAX + 1``
--10     SKP LFSR error             a SKP after a data block with EDS holds a
--                                  state other than the descrambler's
-+10     SKP LFSR error             a standard SKP after a data block with EDS
-+                                  holds a state other than the descrambler's
+-10     SKP LFSR error             a SKP immediately after a data block with
+-                                  EDS holds a state other than the
+-                                  descrambler's
++10     SKP LFSR error             a standard SKP immediately after a data
++                                  block with EDS holds a state other than
++                                  the descrambler's
  11     framing error              an ordered set starts in a data stream
-                                   after a data block without EDS
+                                   immediately after a data block without
+                                   EDS
  12     deskew overflow            a word arrives while the overflow queue is
                                    full
  13     block gap                  ``valid`` is low inside a block
 -14     reserved                   section 10
-+14     data parity mismatch       a SKP after a data block carries a parity
-+                                  bit other than the data parity (section 10)
++14     data parity mismatch       a SKP immediately after a data block
++                                  carries a parity bit other than the data
++                                  parity (section 10)
  15     reserved                   never
  =====  =========================  ============================================
  
-@@ -336,10 +339,10 @@ count in the lane's ``LOG_LOST``.
+@@ -379,10 +383,10 @@
  
  An ordered set's kind is taken from word 0: ``00000000`` EIEOS,
  ``555555E1`` SDS, ``AAAAAAAA`` SKP, and symbol 0 of ``1E`` or ``2D`` a TS1
 -or TS2. A SKP ends at its first word whose symbol 0 is ``E1``, or at the
 -next block start. The SKP LFSR check compares bits 22 to 0 of the SKP_END
 -word's state with the descrambler's state at the start of the SKP. The
--parity bit is not checked before the late change.
+-parity bit is not checked before the late change. The count of data
 +or TS2. A SKP ends at its first word whose symbol 0 is ``E1`` or ``78``, or
 +at the next block start. The SKP LFSR check compares bits 22 to 0 of the
 +SKP_END word's state with the descrambler's state at the start of the SKP.
-+The parity bit is checked as section 10 gives.
++The parity bit is checked as section 10 gives. The count of data
+ blocks restarts at the first word of every SKP, one cut short included.
  
- 5.2 Signature and counters
- --------------------------
-@@ -410,8 +413,8 @@ reversal is ``CTRL.REV_VALUE``.
+ A block with sync ``00`` or ``11`` is neither a data block nor an ordered
+@@ -461,8 +465,8 @@
  -----------
  
  Each lane stores every received word except the middle words of a SKP
@@ -74,7 +77,7 @@ index 959630c..fa23141 100644
  ``sync`` and ``start`` with it.
  
  6.2 Alignment
-@@ -601,3 +604,42 @@ cycle holds one more record back, beyond which records are dropped.
+@@ -687,3 +691,42 @@
  synchronous, so the clock source must keep the skew between ``clk`` and
  ``aclk`` at the pins within 20 ps. The constraints add this skew to the
  uncertainty of every path between the two clocks.

@@ -129,7 +129,7 @@ lib  = { slow = "$lane_quad/views/lane_quad_slow.lib", typical = "$lane_quad/vie
 scheme = "reset"
 from   = ["rst_n", "aresetn"]
 modes  = ["func"]
-reason = "both resets are asynchronous at the pins; each is synchronized into both clock domains"
+reason = "both resets are asynchronous at the pins; each reaches only reset synchronizers, one in its own domain and one in the other, and the other domain reads that copy only after one more register on its clock, so it asserts and releases at that clock's edges"
 
 [[crossing]]
 scheme = "other"

@@ -148,7 +148,7 @@ report = "build/signoff/lane_quad_eco/report.json"
 scheme = "reset"
 from   = ["rst_n", "aresetn"]
 modes  = ["func"]
-reason = "both resets are asynchronous at the pins; each is synchronized into both clock domains"
+reason = "both resets are asynchronous at the pins; each reaches only reset synchronizers, one in its own domain and one in the other, and the other domain reads that copy only after one more register on its clock, so it asserts and releases at that clock's edges"
 
 [[crossing]]
 scheme = "other"

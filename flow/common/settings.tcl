@@ -160,19 +160,20 @@ set macro_derate    0.10
 # LVT buffers, as the flops, in the partition; SLVT at the top, whose tree
 # spans the strip: there the builder's SLVT tree reached the registers at
 # 174 to 415 ps at SS, where LVT took 255 to 494 ps from the same scripts
-# (layouts t26 and t25). The top's leaves also take up to 48 registers
-# rather than 24, which no fanout limit forbids, for fewer levels: on the
-# placement of layout t28 the tree reached the latest register at 447 ps
-# with 32 a leaf and at 394 ps with 48, at 59 ps of slew at SS. Skew and
-# slew in ps at the slow corner; the typical corner's clock slew limit is
-# 60 ps.
+# (layouts t26 and t25). The top's leaves also take up to 36 registers
+# rather than 24, which no fanout limit forbids, for fewer levels. At 48 a
+# leaf the placement of layout t33 filled 40 leaves to 48 registers at 59
+# ps of slew, the slew limit, which cost a twelfth level: the routed slow
+# view reached the latest register at 430.2 ps, against 369.4 ps with 36 a
+# leaf (t34). Skew and slew in ps at the slow corner; the typical corner's
+# clock slew limit is 60 ps.
 set clock_vt(lane_quad)  L
 set clock_vt(treehopper) SL
 set clock_buffers       [lmap cell {BUFx4 BUFx8 BUFx12f} {string cat $cell _ASAP7_75t_ $clock_vt($design)}]
 set clock_root_buffer   BUFx16f_ASAP7_75t_$clock_vt($design)
 set clock_max_skew      30
 set clock_max_slew      60
-set clock_cluster_sizes {lane_quad 24 treehopper 48}
+set clock_cluster_sizes {lane_quad 24 treehopper 36}
 set clock_cluster_size  [dict get $clock_cluster_sizes $design]
 set sram_clock_buffer   BUFx12f_ASAP7_75t_L
 
