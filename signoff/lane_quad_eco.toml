@@ -33,8 +33,8 @@ gds   = "$layout/final.gds"
 [frozen]
 start  = "$closed/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["g_lane*.u_rx.events_q*_DFF_P__*", "g_lane*.u_rx.data_parity*", "g_lane*.u_rx.parity_due*"]
-reason = "event 14's tie cells give way to its new logic, and the parity registers are new flops on the clock tree"
+except = ["g_lane*.u_rx.events_q*_DFF_P__*", "_47445_", "g_lane*.u_rx.data_parity*", "g_lane*.u_rx.parity_due*"]
+reason = "event 14's tie cells give way to its new logic (the closed netlist names lane 3's _47445_, the others after events_q), and the parity registers are new flops on the clock tree"
 
 # ---------------------------------------------------------------------------
 # Targets of the ECO
