@@ -69,10 +69,12 @@ Bench runs are named by their plusargs (``test=NAME``) in the testbench.
    * - 7
      - After a reset of one domain the slave hangs or returns stale data.
      - serious
-     - Each reset is synchronized into the other domain, ready outputs stay
-       low during either reset, SLVERR for a transfer caught by a core
-       reset, and a request tag.
-     - ``test=resets``, ``test=host`` (each reset with a response held)
+     - Each reset is synchronized into the other domain and registered
+       once more on that domain's clock before its logic reads it, ready
+       outputs from registers, low during either reset, SLVERR for a
+       transfer caught by a core reset, and a request tag.
+     - ``test=resets``, ``test=host`` (each reset with a response held),
+       ``make bench-reset-skew`` (one group of readers 200 ps late)
    * - 8
      - One IR feed point a bump at 50 um gives about 2.5% in the top.
      - serious

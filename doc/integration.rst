@@ -113,18 +113,18 @@ The block has two clocks, which must come from one source. Their figures
 are given in the following table. The insertion delays are the clock tree
 paths of the top's timing views (``lib/treehopper_CORNER.lib``, rising
 edge) from the pin to the earliest and the latest register, at an input
-transition of 0 ps, as release run r7 of release 1.2 wrote them for the
-closed design, and runs r4 to r6 before it (``scripts/insertion_delay.py``;
-``make pnr-insertion-treehopper``). Release 1.0's views gave 358 to 465 ps for
-``clk`` at SS; release 1.1's tree uses SLVT buffers and leaves of up to 48
+transition of 0 ps, as record run r8 wrote them for the closed design
+(``scripts/insertion_delay.py``; ``make pnr-insertion-treehopper``).
+Release 1.0's views gave 358 to 465 ps for ``clk`` at SS and release 1.2's
+294.7 to 392.4 ps; the tree uses SLVT buffers and leaves of up to 36
 registers (plan, section 9).
 
 ========  =========  ==========  ===============  ===============  ===============
 Clock     Frequency  Pin         Insertion, SS    Insertion, TT    Insertion, FF
 ========  =========  ==========  ===============  ===============  ===============
-``clk``   1.125 GHz  south edge  294.7 to 392.4   232.4 to 302.2   199.3 to 255.3
+``clk``   1.125 GHz  south edge  238.6 to 369.4   189.6 to 286.5   163.2 to 252.9
                                  ps               ps               ps
-``aclk``  562.5 MHz  west edge   418.5 to 430.0   310.8 to 320.7   247.6 to 256.5
+``aclk``  562.5 MHz  west edge   402.9 to 414.7   300.3 to 309.2   239.6 to 247.2
                                  ps               ps               ps
 ========  =========  ==========  ===============  ===============  ===============
 
@@ -145,7 +145,9 @@ every clock runs at 100 MHz.
 ==================
 
 ``rst_n`` and ``aresetn`` are asynchronous, active low, and synchronized
-inside the block. Either may be asserted alone. In the functional mode
+inside the block. Either may be asserted alone. The copy of each that the
+other domain reads is registered once more on that domain's clock, so the
+AXI4-Lite readies change only at ``aclk`` edges (interface section 7). In the functional mode
 ``scan_en`` and ``test_mode`` must be held low. For scan shift both are
 high and the 21 chains run between ``scan_in`` and ``scan_out``. Bits 0 to
 15 are the partitions' chains (four a partition, in partition order), bits
@@ -177,11 +179,11 @@ top's nets see, are 0.35 ns at its PHY ports and 0.45 ns at every other
 port, as one set for all four instances.
 
 The mean arrival from which the budgets count is the sign-off command's,
-on the routed tree. In release run r7 of release 1.2 (as in r4 to r6) the ``clk`` port
-registers' mean came 389.0 ps after the pin at SS, 301.9 ps at TT and
-255.8 ps at FF, within 16.8 ps of every one of them, and the ``aclk``
-port registers' at 429.8, 319.7 and 254.9 ps (the command's ``clocks``
-check, port skew items).
+on the routed tree. In record run r8 the ``clk`` port registers' mean
+came 375.0 ps after the pin at SS, 291.9 ps at TT and 249.1 ps at FF,
+within 15.0 ps of every one of them, and the ``aclk`` port registers' at
+415.7, 309.2 and 246.3 ps (the command's ``clocks`` check, port skew
+items).
 
 6 Power
 =======
@@ -194,12 +196,11 @@ rows 50 um apart, centred at y = 32.4 um and y = 82.4 um, so the chip's
 bumps must stand at those sites. ``signoff/treehopper_bumps.toml`` lists
 them point by point.
 
-The block draws 199.8 mW at TT in the workload run of release run r7
-(release 1.2, closed design; r4 to r6 gave the same), against 200.2 mW in
-release 1.0, and 200.0 mW after the ECO. The make-up below is taken from
-the figures of the sign-off command's power reports of runs ts12 and
-s11 of release run r5, which runs ts14 and s13 of r7 gave again to the
-record's six digits: each partition counts with the power of its own run,
+The block draws 199.2 mW at TT in the workload run of record run r8
+(closed design), against 199.8 mW in release 1.2 and 200.2 mW in release
+1.0, and 199.5 mW after the ECO. The make-up below is taken from the
+figures of the sign-off command's power reports of runs ts15 and s14 of
+r8: each partition counts with the power of its own run,
 and each SRAM
 with its kit model's own internal power, to which the configuration adds
 the specification's estimate for the instance (2.0 mW a deskew SRAM, 4.0
@@ -210,34 +211,34 @@ its clock, sequential and combinational power.
 ===============================================  ==========  ========
 Part                                             Power (mW)  Share
 ===============================================  ==========  ========
-16 deskew SRAMs: kit models' own power           98.9        49.5%
-16 deskew SRAMs: the specification's estimate    32.0        16.0%
+16 deskew SRAMs: kit models' own power           98.9        49.6%
+16 deskew SRAMs: the specification's estimate    32.0        16.1%
 5 top SRAMs: kit models' own power               16.2        8.1%
 5 top SRAMs: the specification's estimate        19.0        9.5%
-logic of the four partitions, clock included     24.7        12.4%
-logic of the top, clock included                 8.9         4.5%
-total                                            199.8       100%
+logic of the four partitions, clock included     24.4        12.2%
+logic of the top, clock included                 8.7         4.4%
+total                                            199.2       100%
 ===============================================  ==========  ========
 
-The SRAMs thus come to 166.2 of the 199.8 mW, 83%, and the figure is
+The SRAMs thus come to 166.1 of the 199.2 mW, 83%, and the figure is
 mostly an SRAM estimate: the kit's SRAMs are models of the right size
 without a characterised power, and 51 mW of it is the specification's
-estimate alone. The logic of both levels draws 33.6 mW, of which the
-clock trees and clock pins take 10.6 mW (1.9 mW a partition, 2.9 mW at
+estimate alone. The logic of both levels draws 33.1 mW, of which the
+clock trees and clock pins take 9.9 mW (1.8 mW a partition, 2.6 mW at
 the top).
 
 The static IR drop within the block is shared between the levels as in the
-following table, whose figures come from the sign-off runs of release
-run r7 (s13 and ts14 for the closed design, es8 and tes10 for the ECO
-design), the same as those of runs r4 to r6.
+following table, whose figures come from the sign-off runs of record
+run r8 (s14 and ts15 for the closed design, es10 and tes12 for the ECO
+design).
 Power and drop rest on the SRAMs' estimated power, so they are estimates.
 
 ======================  =====  ==========  ==========  ==========  ==========
 Level                   Limit  VDD closed  VSS closed  VDD ECO     VSS ECO
 ======================  =====  ==========  ==========  ==========  ==========
-``lane_quad``, inside   1%     0.32%       0.36%       0.32%       0.36%
-``treehopper``, inside  2%     1.39%       1.61%       1.39%       1.61%
-summed                  3%     1.71%       1.97%       1.71%       1.97%
+``lane_quad``, inside   1%     0.37%       0.36%       0.38%       0.36%
+``treehopper``, inside  2%     1.38%       1.61%       1.39%       1.61%
+summed                  3%     1.76%       1.97%       1.76%       1.97%
 ======================  =====  ==========  ==========  ==========  ==========
 
 The drop of the chip's own grid and bumps up to these sites is not part of
@@ -246,31 +247,32 @@ these figures.
 7 Results
 =========
 
-Both hand-offs of release 1.2 were made by release run r7 (commit
-``8235e2c``), as steps of ``make signoff``: the closed design's from
-layouts q16 and t30 after sign-off runs s13 and ts14, the ECO design's
-from layouts e7 and te7 after runs es8 and tes10. Every check of section
-2.2 passed on both, each folder holds 48 files and its ``MANIFEST``, and
-``sha256sum -c MANIFEST`` passed in each afterwards. Flat timing gave the
-figures of the following table (the worst slack of each report); the
-hand-offs of release 1.1 (runs r4 and r5) gave the same.
+The hand-offs of the repaired design were made by record run r8 (commit
+``fc5af34``): the closed design's as a step of ``make signoff`` from
+layouts q22 and t34 after sign-off runs s14 and ts15, the ECO design's
+from layouts e8 and te8 with ``make handoff-eco`` after runs es10 and
+tes12. Every check of section 2.2 passed on both, and each folder holds
+48 files and its ``MANIFEST``. Flat timing gave the figures of the
+following table (the worst slack of each report); release 1.2's closed
+design gave setup +37.8 ps and hold +8.8 ps.
 
 =====  ======  ==================  ==================  ==============  ==============
 Mode   Corner  Setup WNS, closed   Setup WNS, ECO      Hold, closed    Hold, ECO
 =====  ======  ==================  ==================  ==============  ==============
-func   SS      +37.8 ps            +12.8 ps            +27.8 ps        +29.9 ps
-func   FF      +248.4 ps           +248.4 ps           +8.8 ps         +10.9 ps
-shift  SS      +8,076.8 ps         +8,075.5 ps         +28.2 ps        +32.9 ps
-shift  FF      +8,547.9 ps         +8,547.4 ps         +8.8 ps         +10.9 ps
+func   SS      +47.8 ps            +20.7 ps            +27.6 ps        +27.6 ps
+func   FF      +203.4 ps           +203.4 ps           +7.8 ps         +7.8 ps
+shift  SS      +8,003.1 ps         +8,002.7 ps         +32.6 ps        +32.6 ps
+shift  FF      +8,491.6 ps         +8,491.6 ps         +7.8 ps         +7.8 ps
 =====  ======  ==================  ==================  ==============  ==============
 
-The flat GDS of the closed design holds 88,876,114 shapes on 45 layers, and
-each of its four partition cells 11,621,772 shapes on 35 layers, as the
-partition's own GDS; after the ECO these are 88,958,182 and 11,642,289.
-``make flat-timing-compare`` lists the paths whose slack changed between
-the two designs: 98 on r7's hand-offs, as on r4's and r5's (ECO record
-``lane_quad_eco_2``, section 6). Release 1.0's hand-offs (release run r3)
-gave setup +26.5 ps and hold +10.0 ps for the closed design.
+The flat GDS of the closed design holds 88,943,103 shapes on 45 layers, and
+each of its four partition cells 11,635,578 shapes on 35 layers, as the
+partition's own GDS; after the ECO these are 89,025,531 and 11,656,185.
+On release 1.2's hand-offs ``make flat-timing-compare`` listed 98 paths
+whose slack changed between the two designs (ECO record
+``lane_quad_eco_2``, section 6); it was not run on r8's. Release 1.0's
+hand-offs (release run r3) gave setup +26.5 ps and hold +10.0 ps for the
+closed design.
 
 Each check was also seen to fail on a bad input, on the hand-off of
 release run r1's products: a missing SPEF, a sign-off folder whose DEF is

@@ -459,13 +459,13 @@ with a skew aim of 30 ps and a slew aim of 60 ps at SS on the registers,
 and priced as M5 wires. In the partition it uses LVT buffers (``BUFx4``,
 ``BUFx8``, ``BUFx12f``, a ``BUFx16f`` root) and up to 24 registers a
 leaf; its four SRAMs hang on it 60 ps ahead of the registers' mean, and
-its timing view puts the registers 223 ps after the pin at SS.
+its timing view puts the registers 210 ps after the pin at SS (q22).
 
 The top's tree starts at the ``clk`` pin on the south edge, in the
 channel between ``u_quad1`` and ``u_quad2``, and reaches the band through
-that channel. It uses SLVT buffers of the same sizes and up to 48
-registers a leaf: 460 buffers, 358 of them leaves, in 3 to 11 levels, for
-5,128 sinks (layout t30). The four partitions are sinks at the insertion
+that channel. It uses SLVT buffers of the same sizes and up to 36
+registers a leaf: 417 buffers, 330 of them leaves, in 3 to 11 levels,
+for 5,129 sinks (layout t34). The four partitions are sinks at the insertion
 delay of their timing views, so that their registers come out level with
 the top's, and the global route levels their pins again with delay
 buffers; the five SRAMs hang on the tree ahead of the registers' mean.

@@ -195,10 +195,12 @@ read of ``PAY_LEN``.
 =========
 
 The figures below come from the sign-off command's function checks. Those
-of the present bench are from record run r6 (commit ``0fe0a57``, runs s12,
-ts13, es7 and tes9), which release run r7 (commit ``8235e2c``, runs s13,
-ts14, es8 and tes10) gave again figure for figure, and from ``--only
-mutants`` runs of the same bench; the earlier ones name their runs. Each sign-off folder holds its
+of the present bench on the repaired design are from record run r8
+(commit ``fc5af34``, runs s14, ts15, es9 and tes11). Those of release 1.2
+are from record run r6 (commit ``0fe0a57``, runs s12, ts13, es7 and tes9),
+which release run r7 (commit ``8235e2c``) gave again figure for figure,
+and from ``--only mutants`` runs of the same bench; the earlier ones name
+their runs. Each sign-off folder holds its
 ``report.json``, the uncovered lines and ``mutants/mutants.csv``.
 
 3.1 Bench runs
@@ -224,7 +226,9 @@ s (38,848 cycles, against 0.9 s and 19,726 cycles before). In record run
 r6 every run passed in RTL simulation and on the netlists at both levels
 (``gatesim`` 22 of 22 items at each closed level, 24 of 24 at each ECO
 level, with the ``eco`` run), and the coverage and mutant figures of the
-tables below stood unchanged. The check of SKP settings written while
+tables below stood unchanged. In record run r8 every run passed in RTL
+simulation and on the netlists of the repaired design at both levels
+(``gatesim`` 22 of 22 items at each closed level and 24 of 24 at the partition ECO level, with the ``eco`` run). The check of SKP settings written while
 transmit runs is a listed miss (section 4.2). The workload run gives the
 following figures.
 
@@ -241,15 +245,15 @@ Figure                         Measured        Target
 ------------
 
 All eleven runs together reach the following line and branch coverage of
-the RTL, against the bar of 90% for each (release run r3, runs s9 and
-ts10, and the same with the present bench in record run r6, runs s12 and
-ts13). On the patched copy the partition reaches 99.3% and 97.6%, and the
+the repaired RTL, against the bar of 90% for each (record run r8, runs s14
+and ts15; release 1.2's RTL gave 1,262 of 1,270 lines and 557 of 565
+branches at the top in record run r6). On the patched copy the partition reaches 99.3% and 97.6%, and the
 top 99.4% and 98.6% (runs es4 and tes6).
 
 =============  =======================  =======================
 Level          Lines                    Branches
 =============  =======================  =======================
-top            99.4% (1,262 of 1,270)   98.6% (557 of 565)
+top            99.4% (1,271 of 1,279)   98.6% (561 of 569)
 partition      99.3% (544 of 548)       97.5% (237 of 243)
 =============  =======================  =======================
 
@@ -275,11 +279,19 @@ Level, bench             All modules     Control logic
 =======================  ==============  ==============
 top, ``b53a684``         28 of 30        19 of 20
 top, release 1.1         29 of 30        19 of 20
-top, present             29 of 30        19 of 20
+top, release 1.2         29 of 30        19 of 20
+top, repaired (r8)       27 of 30        19 of 20
 partition, ``b53a684``   28 of 30        18 of 20
 partition, release 1.1   28 of 30        19 of 20
-partition, present       28 of 30        19 of 20
+partition, release 1.2   28 of 30        19 of 20
+partition, repaired (r8) 29 of 30        19 of 20
 =======================  ==============  ==============
+
+The repair changed the text of the expressions that the draw reads, so
+record run r8 drew other mutants in places: at the top, number 20 now
+inverts the test-mode input of the AXI4-Lite reset's ``clk`` synchronizer
+and number 24 one bit of a deskew tag comparator, and both survive
+(section 4.1); in the partition, number 31 no longer survives.
 
 The present bench draws the same 51 mutants at each level as release run
 r5 and gives each the same verdict, so the survivors of section 4.1 are
@@ -485,6 +497,20 @@ check at each level.
        difference only at an entry written in the same cycle, which the
        buffer does not allow (plan section 4.3), so a zero-delay simulation
        cannot show it. Timing sign-off judges the clock pin.
+   * - top, 20 (r8)
+     - pin ``A2`` of ``u_axi_reset_clk.u_bypass`` takes ``aresetn``
+       inverted
+     - ``A2`` is the synchronizer's bypass, which acts only while
+       ``test_mode`` is 1. The bench runs the functional mode with
+       ``test_mode`` at 0, as the sign-off bench must; the scan shift check
+       holds the reset pins constant.
+   * - top, 24 (r8)
+     - bit 2 of one write-pointer comparator of lane 0's deskew tag group 1
+       inverted, so a word's sync and start go to the slot 4 entries away
+     - Entries 4 apart hold the same position in a 4-word block, so their
+       tags agree unless a SKP, stored as two words, lies between them in
+       that group of lane 0 of ``u_quad0`` while the stream reads it. No
+       run checks that case; it was reasoned, not simulated.
    * - top, 99
      - ``TIME_HI`` sampled whenever the last global access was ``TIME_LO``
      - The sampled bits 39 to 32 change only every 2^32 cycles (3.8 s), so a
@@ -494,7 +520,7 @@ check at each level.
      - bit 31 of a counter's increment stuck at 0
      - Bit 31 is set only after 2^31 events, and a write can only clear a
        counter.
-   * - partition, 31
+   * - partition, 31 (release 1.2)
      - read pointer loaded by ``aln_go`` on a lane without a marker
      - ``aln_go`` comes only when every enabled lane has its marker, so only
        a disabled lane takes the extra load. Its pointer is never read
@@ -604,6 +630,16 @@ run that must fail with it. Three entries passed every run of the bench
 of commit ``7672904``. Each of them was planted by hand in a copy of the
 RTL, and the named run was built and run with the simulator at a period
 of 0.889 ns. The table below gives the outcome with the present bench.
+
+The sign-off command plants the entries only at a release, so record run
+r8 did not. Each patch was applied without fuzz to the repaired sources
+(commit ``fc5af34``, with ``held_write_first`` written again on the new
+slave) and its named run was built and run with the simulator: all 15 top
+entries and all 7 partition entries failed their run, and
+``response_tag_ignored`` failed ``make check-axi-slave`` (26 of 53 checks
+missed). ``reset_sync_bypassed``, for example, now shows as the first
+access after the AXI4-Lite reset taken 4 ``clk`` cycles after the release
+against 8.
 
 .. list-table:: Fault entries that survived the bench of commit 7672904
    :header-rows: 1

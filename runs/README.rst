@@ -41,6 +41,9 @@ q16    GDS           +31.1     0         +4.8      0         0      6,366     ``
 q17    9_finish      +31.1     0         +4.8      0         0      6,366     ``lane_quad_noise_cures``
 q18    GDS           +37.0     0         +9.4      0         0      --        ``skp_settings_at_start``
 q19    GDS           +42.5     0         +10.7     0         0      --        ``skp_settings_at_start``
+q20    GDS           +38.1     0         +9.3      0         0      --        ``reset_and_scrambler``
+q21    GDS           +32.3     0         +6.6      0         0      --        ``reset_and_scrambler``
+q22    GDS           +39.1     0         +10.2     0         0      6,369     ``reset_and_scrambler``
 =====  ============  ========  ========  ========  ========  =====  ========  ==========================
 
 q4 and q6 are timed at global route, q5 and q8 on extracted wires. q6 kept
@@ -60,6 +63,11 @@ with the router's noise cures kept and the routed repair always entered.
 The cures added no cell, and its databases equal q16's.
 q18 and q19 are the attempts at taking the transmit SKP settings at the
 start, which were not kept.
+q20 to q22 are the partition with the repaired scrambler: q20 with the
+Galois register in the lanes, q21 with
+the scrambler held as its next outputs and the seeds converted in each
+lane, on a die 155.952 um wide, and q22 with the seeds converted in the
+register core, the partition of record run r8.
 
 2 Top layout
 ============
@@ -107,6 +115,14 @@ t29    7_groute      -129.9    -2,657    -23.1     1         --     --        ``
 t30    GDS           +75.1     0         +10.7     0         0      3,849     ``cell_recovery``
 t31    GDS           +58.2     0         +11.6     0         0      --        ``skp_settings_at_start``
 t32    7_groute      --        --        --        5         --     --        ``skp_settings_at_start``
+t35    7_groute      --        --        --        4         --     --        ``reset_and_scrambler``
+t36    7_groute      --        --        --        6         --     --        ``reset_and_scrambler``
+t37    7_groute      --        --        --        1         --     --        ``reset_and_scrambler``
+t33    GDS           +67.1     0         +8.8      0         0      --        ``reset_and_scrambler``
+t38    7_groute      --        --        --        2         --     --        ``reset_and_scrambler``
+t39    7_groute      --        --        --        3         --     --        ``reset_and_scrambler``
+t40    GDS           +76.2     0         +8.3      0         0      --        ``reset_and_scrambler``
+t34    GDS           +88.3     0         +8.9      0         0      --        ``reset_and_scrambler``
 =====  ============  ========  ========  ========  ========  =====  ========  ==========================
 
 t1 placed the partitions of 147.312 um, t2 to t11 those of 162.864 um,
@@ -134,6 +150,10 @@ stopped at global route are timed there before their repair, with the
 overflow of their last route. Area was not written down for t23 to t29.
 t31 and t32 place the top on the partitions of q18 and q19; t31 came
 out at 424.6 ps of ``clk`` insertion, and t32 stopped at global route.
+t33 to t40 are the top of the repaired design, t35 on q20, t36 on q21 and
+the rest on q22, listed in the order of their record; t33 (48 registers a
+leaf) came out at 430.2 ps of ``clk`` insertion, t40 (40) at 376.2 ps and
+t34 (36) at 369.4 ps, the top of record run r8.
 
 3 Lane quad sign-off
 ====================
@@ -159,6 +179,7 @@ s10    q16     PASS      +37.8     +4.9      0          ``release_4``
 s11    q16     PASS      +37.8     +4.9      0          ``release_5``
 s12    q16     PASS      +37.8     +4.9      0          ``release_6``
 s13    q16     PASS      +37.8     +4.9      0          ``release_7``
+s14    q22     PASS      +47.8     +9.8      0          ``release_8``
 =====  ======  ========  ========  ========  =========  ==========================
 
 s3 ran on the layout that the top's runs t12 to t14 read. Its failures
@@ -197,6 +218,7 @@ ts11   t30     PASS      +91.2     +10.9     0          ``release_4``
 ts12   t30     PASS      +91.2     +10.9     0          ``release_5``
 ts13   t30     PASS      +91.2     +10.9     0          ``release_6``
 ts14   t30     PASS      +91.2     +10.9     0          ``release_7``
+ts15   t34     PASS      +100.7    +7.8      0          ``release_8``
 =====  ======  ========  ========  ========  =========  ==========================
 
 Each of ts3 to ts5 left ``levels`` failing or open, since no partition run
@@ -231,6 +253,7 @@ r5     c91578e   s11, SIGNOFF PASS    ts12, SIGNOFF PASS   closed: all  ``releas
                                                            pass
 r6     0fe0a57   s12, SIGNOFF PASS    ts13, SIGNOFF PASS   all pass     ``release_6``
 r7     8235e2c   s13, SIGNOFF PASS    ts14, SIGNOFF PASS   all pass     ``release_7``
+r8     fc5af34   s14, SIGNOFF PASS    ts15, SIGNOFF PASS   all pass     ``release_8``
 =====  ========  ===================  ===================  ===========  ==================
 
 r3 is release 1.0. In the same run the ECO levels read SIGNOFF FAIL, es4
@@ -266,6 +289,13 @@ es8 and tes10 too, and every step of ``make signoff`` passed. Its layouts
 and figures are r6's (record ``release_7``). An earlier start of r7 on
 the same commit was cut off with its machine before any verdict.
 
+r8 is the record run of the repaired design, with ``--record``, in a fresh
+clone of ``fc5af34``: both closed levels read SIGNOFF PASS and every
+project check passed. Its ECO levels read FAIL, es9 on ``frozen`` alone
+(a tie cell that the configuration did not list) and tes11 on ``levels``
+alone; with the cell listed (commit ``64c7cd6``), es10 and tes12 ran again
+in the same clone and build folder (record ``release_8``).
+
 
 6 ECO runs
 ==========
@@ -293,6 +323,8 @@ e6     GDS           +3.6      0         +6.5      --        0      6,424     ``
 te6    retimed       +81.9     0         +8.9      --        --     --        ``release_6``
 e7     GDS           +3.6      0         +6.5      --        0      6,424     ``release_7``
 te7    retimed       +81.9     0         +8.9      --        --     --        ``release_7``
+e8     GDS           +10.1     0         +10.2     --        0      --        ``release_8``
+te8    retimed       +88.3     0         +10.4     --        --     --        ``release_8``
 =====  ============  ========  ========  ========  ========  =====  ========  ==========================
 
 e2 is e1 made again by ``make eco`` in a clone of release run r2's commit,
@@ -328,6 +360,10 @@ es7    e6      PASS      +12.8     +6.4      0          ``release_6``
 tes9   te6     PASS      +91.2     +10.9     0          ``release_6``
 es8    e7      PASS      +12.8     +6.4      0          ``release_7``
 tes10  te7     PASS      +91.2     +10.9     0          ``release_7``
+es9    e8      FAIL      +20.7     +9.8      1          ``release_8``
+tes11  te8     FAIL      +100.7    +7.8      1          ``release_8``
+es10   e8      PASS      +20.7     +9.8      0          ``release_8``
+tes12  te8     PASS      +100.7    +7.8      0          ``release_8``
 =====  ======  ========  ========  ========  =========  ==========================
 
 es4 and tes6 ran with ``--release``, under which the pending ``tool:`` row

@@ -9,27 +9,26 @@ Layout pictures
 1 Pictures
 ==========
 
-The pictures show the layouts of release 1.1 as record run r4 built them
-from commit ``96dbcbf``: the partition's q16, the top's t30 and the
-partition ECO e4 (run record ``release_4``). The placed pictures, which
-draw outlines and macros alone, came out byte for byte as release 1.0's.
+The pictures show the layouts of the repaired design as record run r8
+built them from commit ``fc5af34``: the partition's q22, the top's t34 and
+the partition ECO e8 (run record ``release_8``).
 The following table gives what each picture shows and the DEF it was drawn
 from.
 
 ===========================  ==========  ================================================
 Picture                      DEF         Shows
 ===========================  ==========  ================================================
-``lane_quad_placed.png``     q16,        the placed partition's outline and its four
+``lane_quad_placed.png``     q22,        the placed partition's outline and its four
                              5_place     SRAMs, without cells
-``lane_quad_routed.png``     q16, final  the routed partition's M5 and M6 wires
-``treehopper_placed.png``    t30,        the top's outline, the partitions as blocks and
+``lane_quad_routed.png``     q22, final  the routed partition's M5 and M6 wires
+``treehopper_placed.png``    t34,        the top's outline, the partitions as blocks and
                              5_place     the payload and log SRAMs, without cells
-``treehopper_routed.png``    t30, final  the routed top's M4 to M7 wires over the
+``treehopper_routed.png``    t34, final  the routed top's M4 to M7 wires over the
                                          partitions' blocks
-``treehopper_overview.png``  t30 and     the cells of both levels, the SRAMs of both and
-                             q16, final  the band's placement regions (section 2)
-``lane_quad_eco.png``        e4 against  the ECO partition's cells by what the ECO did to
-                             q16, final  them (section 3)
+``treehopper_overview.png``  t34 and     the cells of both levels, the SRAMs of both and
+                             q22, final  the band's placement regions (section 2)
+``lane_quad_eco.png``        e8 against  the ECO partition's cells by what the ECO did to
+                             q22, final  them (section 3)
 ===========================  ==========  ================================================
 
 The placed and routed pictures are drawn by ``flow/common/picture.tcl``
@@ -81,8 +80,8 @@ changing none of them:
 3 ECO partition
 ===============
 
-``lane_quad_eco.png`` is drawn from the final DEFs of record run r4: the
-closed partition q16 and its ECO layout e4. It is 1,600 px wide, 10.37 px
+``lane_quad_eco.png`` is drawn from the final DEFs of record run r8: the
+closed partition q22 and its ECO layout e8. It is 1,600 px wide, 10.37 px
 a micron. Every cell of the ECO layout is drawn at its place and coloured
 by what the ECO did to it.
 
@@ -90,10 +89,10 @@ by what the ECO did to it.
 Colour         Cells
 =============  ============================================================
 grey           kept: the closed layout's cell, at its place, with its
-               master (31,829 cells)
+               master (31,981 cells)
 dark grey      the four deskew SRAMs
-orange         resized by the finish stage's repair, in place (12)
-red            added by the ECO (492)
+orange         resized by the finish stage's repair, in place (none)
+red            added by the ECO (480)
 blue           removed: drawn at the closed place (4 tie cells)
 =============  ============================================================
 

@@ -15,131 +15,108 @@ AXI4-Lite registers.
 
 ## Status
 
-**Release 1.2 is commit `8235e2c`.** It signs off the ECO design against the
-netlist that it was built from and holds the testbench to the interface
-where requests meet and through every reset. The closed design's RTL,
-constraints and limits are those of release 1.1, and so are its flow
-scripts but for two switches, off by default, with which run q17 counted
-the partition's noise cures. Its layouts came out byte for byte the same.
-Release run r7 (`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of
-that commit beside the working checkout, with an empty build folder, 2 h
-12 min; [runs/release_7.rst](runs/release_7.rst)) gave:
+**Release 1.2 is commit `8235e2c`.** After it, two faults of the RTL were
+repaired at both levels and both designs laid out again; that work is not
+a release. Record run r8 (`make signoff SIGNOFF_FLAGS=--record` in a fresh
+clone of `fc5af34` beside the working checkout, with an empty build
+folder; [runs/release_8.rst](runs/release_8.rst)) gave:
 
 ```
-SIGNOFF PASS lane_quad: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-SIGNOFF PASS treehopper: 31 passed; not applicable: frozen, antenna, rebuilt
-SIGNOFF PASS lane_quad_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-SIGNOFF PASS treehopper_eco: 31 passed; not applicable: antenna, rebuilt, faults
+SIGNOFF PASS lane_quad: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS treehopper: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+SIGNOFF PASS lane_quad_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS treehopper_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
 ```
 
-Both designs, the closed and the ECO one, are signed off at both levels
-with the release bars: every fault entry caught (7 of 7 in the partition,
-15 of 15 at the top), every figure held to the record that record run r6
-wrote ([runs/release_6.rst](runs/release_6.rst)), and every step of
-`make signoff` passed, the project's checks and both hand-offs included.
-The partition ECO's `equiv` proved 7,609 of 7,609 registers, 373 of 373
+The closed design's verdicts, its project checks and its hand-off are
+steps of that `make signoff` (1 h 1 min), which passed them all. The
+ECO levels first read FAIL there, the partition on `frozen` alone, on a
+tie cell of event 14 that the configuration did not list under the name
+the repaired netlist gives it, and the top on `levels` for that reason;
+with the cell listed (commit `64c7cd6`) both were run again with
+`--record` in the same clone and build folder and read PASS, and the
+ECO design's hand-off was made again after them. The figures in this README come from record run r8 at `fc5af34`
+unless they name another run; the sign-off bars of a release (fault
+entries, figures held to the record) were not applied, since the record is
+what r8 wrote. The partition ECO's `equiv` proved 7,609 of 7,609 registers, 373 of 373
 outputs and 584 of 584 macro inputs of the final ECO netlist against the
-ECO's reference netlist. The final DEFs of r7 are those of r6, r5 and r4
-byte for byte. The figures in this README come from release run r7 at
-`8235e2c` unless they name another run. The commits after `8235e2c`
-change the documents, list the project's own misses in `signoff/pending`
-and write one bench task once where it stood twice (the stop with a
-restart); on that bench `make check-treehopper` and `make
-check-lane_quad` passed with the same coverage at both levels, the
-mutant check gave the same figures and survivors at both levels (top 22
-and 99, partition 1, 31 and 95), the ECO copy's bench passed (15 of 15
-items), and no layout or whole sign-off run was
-made again.
+ECO's reference netlist. The commits after `fc5af34` list that tie cell,
+write one fault patch again without fuzz and bring the documents to r8's
+figures; no layout changed.
 
-What release 1.2 changes:
+What the repair changes against release 1.2
+([runs/reset_and_scrambler.rst](runs/reset_and_scrambler.rst)):
 
-- The ECO's reference netlist. `eco/reference.py` writes the closed
-  synthesis netlist with the fan-in cones of the registers and enables
-  that the change touches taken from the patched copy's synthesis, and
-  `files.synth` of `signoff/lane_quad_eco.toml` names it. The project's
-  equivalence check proves it equal to the patched RTL
-  ([tools/](tools/README.rst)), and proves the closed synthesis different.
-  The command's `equiv` then proves the final ECO netlist against it, 7,609
-  of 7,609 registers (7,606 against the patched copy's own synthesis in
-  every run before), so the `tool:` row has left `signoff/pending`
-  ([runs/lane_quad_eco_1.rst](runs/lane_quad_eco_1.rst), section 6).
-- The bench asserts the outcome of interface section 8.1 (a read offered
-  beside a write held behind an unaccepted response returns the old
-  value), and every place where two requests can meet on one address or
-  resource is listed with the check that asserts it (verification notes,
-  section 3.4). The interface now states the outcome at the places where
-  it stated none, as the design behaves.
-- `test=resets` follows the model through every release of the core
-  reset, the AXI4-Lite reset and both, each in mid-traffic with an access
-  in the first cycle after it, and compares every lane and the registers
-  read back with the model. Two fault entries were added
-  (`held_write_first`, `quad_reset_late`), and both are caught.
-- Crosstalk is stated for the integrator (integration notes, section 8):
-  the router's noise cures are off at both levels, they were 2,020 cells at
-  the top in layout t24 and none in the partition (run q17), and the strip
-  buses run side by side for up to 76.5 um.
-- Erratum E1 of the interface: the transmitter reads `SKP_BLOCKS` and
-  `SKP_LEN` in every block, where the interface had them taken at the
-  start. Taking them at the start was built and laid out, and broke the
-  power and clock insertion targets
-  ([runs/skp_settings_at_start.rst](runs/skp_settings_at_start.rst)), so
-  release 1.2 keeps release 1.1's transmitter, the interface says that
-  `SKP_CTRL` must be written only while transmit is idle, and the check
-  stays as a listed miss (`make bench-erratum-e1`).
+- Resets across domains. The core reset seen on `aclk` and the AXI4-Lite
+  reset seen on `clk` were the synchronizers' outputs, which assert at
+  once, and flops of the running domain read them through different paths.
+  A write could lose its response after a core reset alone, and a stale
+  response could answer a read after an AXI4-Lite reset alone. Each copy
+  is now registered once more on its reading clock, and the AXI4-Lite
+  readies come from registers: they fall at the first `aclk` edge after a
+  reset asserts and rise at the third after the later release, one edge
+  later than before (interface section 7). `make bench-reset-skew` delays
+  one group of readers by 200 ps and misses 124 of its 1,265 checks on the
+  sources before the repair, none after.
+- Scrambler. The lanes sent the reciprocal of the PCI Express 128b/130b
+  stream from seeds of their own. They now follow the standard's Galois
+  register and per-lane seeds (interface section 3.3): lane 0's first
+  zero-payload data word is `06C62675`, where the old design sent
+  `6954E777`. Internally the lanes hold the scrambler as its next 23
+  outputs and the register core converts seeds, which keeps the partition
+  in its outline (5,424.4 um2 of cells at synthesis against 5,414.4).
+- Layout. The top's global route takes up to eight draws, and its clock
+  leaves up to 36 registers instead of 48: at 48 the new placement's leaves
+  ran at the slew limit and the latest register came at 430.2 ps at SS.
+- Documents. The interface document states the design's behaviour where
+  it was false or silent (start and stop latency, `TX_BUSY`, payload rows,
+  reserved bits, the checks' block, deskew capacity, the error log's
+  queue, reset latencies); `SKP_BLOCKS` and `SKP_LEN` are stated as read in
+  every block.
 
-The targets of release 1.1, against release 1.0 (release run r3,
-recounted at its layouts), release 1.1 (release run r5) and release 1.2
-(release run r7):
+The targets of release 1.1, against release 1.0 (release run r3),
+release 1.2 (release run r7) and the repaired design (record run r8):
 
-| Figure | Release 1.0 (r3) | Release 1.1 (r5) | Release 1.2 (r7) | Target |
+| Figure | Release 1.0 (r3) | Release 1.2 (r7) | Repaired (r8) | Target |
 |---|---|---|---|---|
-| Placed cells, both levels (fillers and taps aside) | 159,307 | 145,016 | 145,016 | at most 150,000 |
-| Top placed cells | 37,651 | 25,672 | 25,672 | at most 30,000 |
-| Partition placed cells | 30,414 | 29,836 | 29,836 | at most 30,000 |
-| Top hold cells | 5,538 | 1,301 | 1,301 | at most 2,500 |
-| `clk` insertion at SS, latest register of the top's timing view | 465.0 ps | 392.4 ps | 392.4 ps | at most 400 ps |
-| Power at TT, workload run | 200.2 mW | 199.8 mW | 199.8 mW | not above 200.2 mW |
-| Setup, partition / top / flat (worst of both modes) | +42.2 / +20.4 / +26.5 ps | +37.8 / +91.2 / +37.8 ps | +37.8 / +91.2 / +37.8 ps | met |
-| Hold, partition / top / flat (worst of both modes) | +8.3 / +10.3 / +10.0 ps | +4.9 / +10.9 / +8.8 ps | +4.9 / +10.9 / +8.8 ps | met |
+| Placed cells, both levels (fillers and taps aside) | 159,307 | 145,016 | 146,530 | at most 150,000 |
+| Top placed cells | 37,651 | 25,672 | 26,626 | at most 30,000 |
+| Partition placed cells | 30,414 | 29,836 | 29,976 | at most 30,000 |
+| Top hold cells | 5,538 | 1,301 | 1,631 | at most 2,500 |
+| `clk` insertion at SS, latest register of the top's timing view | 465.0 ps | 392.4 ps | 369.4 ps | at most 400 ps |
+| Power at TT, workload run | 200.2 mW | 199.8 mW | 199.2 mW | not above 200.2 mW |
+| Setup, partition / top / flat (worst of both modes) | +42.2 / +20.4 / +26.5 ps | +37.8 / +91.2 / +37.8 ps | +47.8 / +100.7 / +47.8 ps | met |
+| Hold, partition / top / flat (worst of both modes) | +8.3 / +10.3 / +10.0 ps | +4.9 / +10.9 / +8.8 ps | +9.8 / +7.8 / +7.8 ps | met |
 
 The placed-cell and power targets stand as goals in the closed
-configurations. How the flow of release 1.1 reached them, run by run, is
-in [runs/cell_recovery.rst](runs/cell_recovery.rst): no placement buffers
-kept in the partition and only the late pass's at the top, the router's
-noise cures left out, scan enable trees filled to 24 loads a leaf, chains
-stitched again by clock leaf after the tree, hold repaired on the global
-routes only where it misses, SLVT clock buffers and leaves of up to 48
-registers at the top. The partition's hold margin is smaller than release
-1.0's (+4.9 ps at sign-off against +8.3 ps).
+configurations. How release 1.1 reached them is in
+[runs/cell_recovery.rst](runs/cell_recovery.rst).
 
 The late change goes into the closed partition as a scripted ECO
-(`make eco`): 99.99% of 31,849 cells keep their places, 492 cells are
-added, 4 removed and 12 resized, and the abstract and pins are unchanged
+(`make eco`): 99.99% of 31,989 cells keep their places, 480 cells are added, 4 removed and none resized, and the abstract and pins are unchanged
 ([runs/lane_quad_eco_2.rst](runs/lane_quad_eco_2.rst)).
 
 ![ECO partition: kept, resized and added cells against the closed layout](doc/images/lane_quad_eco.png)
 
-The RTL of the closed design is frozen at commit `4d6204b`, with one change
-since, for finding R1 of the review of release r1 (section 12 of the plan):
-the receive enables pass a relay stage on their way to the alignment
-search ([runs/treehopper_enable_relay.rst](runs/treehopper_enable_relay.rst)).
-The late change is held as patches in [eco/](eco/README.rst) that apply to
-a copy. The outline that the 54% starting utilization gives, 154.224 x
-75.06 um (11,576 um2) for the partition and 793.584 x 114.75 um
-(91,064 um2) for the top, stands in the locked limits as a goal, which
-both levels meet. Releases 1.0 (commit `c76532a`, release run r3) and 1.1
-(commit `c91578e`, release run r5) stay buildable and named.
+The RTL was frozen at commit `4d6204b` for release 1.0. Two changes came
+after it: the receive enables' relay stage, for finding R1 of the review
+of release r1 (section 12 of the plan), and the repair of the resets and
+the scrambler above. The late change is held as patches in
+[eco/](eco/README.rst) that apply to a copy. The outline that the 54%
+starting utilization gives, 154.224 x 75.06 um (11,576 um2) for the
+partition and 793.584 x 114.75 um (91,064 um2) for the top, stands in the
+locked limits as a goal, which both levels meet. Releases 1.0 (commit
+`c76532a`), 1.1 (`c91578e`) and 1.2 (`8235e2c`) stay buildable and named.
 
 | Work | State |
 |---|---|
-| Specification, interface, review findings and their tests | done; requests that meet listed with their checks, erratum E1 open |
-| Full pass of both levels, the project's own checks, `make signoff` | done: release runs r3 (1.0), r5 (1.1) and r7 (1.2), record runs r4 and r6; every step passed in r7 |
-| RTL freeze | declared at `4d6204b`; one change since, for finding R1 |
-| Late change as an ECO on the routed partition, all four instances | done, signed off against its reference netlist in record run r6 and with the release bars in release run r7 |
-| Hand-off views (`make handoff`) of the closed and the ECO design | done on release run r7's products, every check passed, `MANIFEST` checked afterwards |
-| Release 1.0 (`signoff run --release` on every configuration) | run at `c76532a`: closed design PASS at both levels, ECO design FAIL on the `tool:` row alone |
-| Release 1.1 (`signoff run --release` on every configuration) | run at `c91578e`: closed design PASS at both levels, every target of release 1.1 met, ECO design FAIL on the `tool:` row alone |
-| Release 1.2 (`signoff run --release` on every configuration) | run at `8235e2c` (release run r7): SIGNOFF PASS on all four configurations, the closed and the ECO design at both levels |
+| Specification, interface, review findings and their tests | done; the interface states the repaired design, erratum E1's check still a listed miss |
+| Full pass of both levels, the project's own checks, `make signoff` | done: release runs r3 (1.0), r5 (1.1) and r7 (1.2), record runs r4, r6 and r8 (repaired design); every step of r8 passed but the ECO levels, which passed when run again |
+| Reset crossing and scrambler repair | done at `fc5af34`, both levels laid out again (q22, t34), the ECO redone on them |
+| Late change as an ECO on the routed partition, all four instances | done, on the repaired design in record run r8 |
+| Hand-off views (`make handoff`) of the closed and the ECO design | done on record run r8's products, every check passed |
+| Release 1.2 (`signoff run --release` on every configuration) | run at `8235e2c` (release run r7): SIGNOFF PASS on all four configurations |
+| A release of the repaired design | not run |
 
 ### Open
 
@@ -147,69 +124,76 @@ The misses stand in `signoff/pending` with their figures, as rows of the
 project's own (keys `project:...`, which name no sign-off check).
 
 - Erratum E1: the transmitter reads `SKP_BLOCKS` and `SKP_LEN` in every
-  block rather than at the start (interface section 4.1). Its check is a
-  listed miss, and taking the settings at the start needs the power and
-  clock insertion of the top recovered again (record
+  block, as interface section 4.1 now states, where its earlier text had
+  them taken at the start. The check that holds the transmitter to the
+  settings of its start stays a listed miss (`make bench-erratum-e1`), and
+  taking them at the start needed the power and clock insertion of the top
+  recovered again (record
   [runs/skp_settings_at_start.rst](runs/skp_settings_at_start.rst)).
-- The placed design is 41% over the specification's estimate of 103,000
-  cells (145,016 closed, 146,968 after the ECO, release run r7): synthesis alone is 20%
-  over it, because of the deskew buffers' sync and start flops and
-  overflow queues, and layout adds repeaters on the strip-long buses, port
-  buffers and hold cells (section 11 of the plan).
+- The placed design is 42% over the specification's estimate of 103,000
+  cells (146,530 closed, 148,434 after the ECO, record run r8): synthesis
+  alone is 20% over it, because of the deskew buffers' sync and start flops
+  and overflow queues, and layout adds repeaters on the strip-long buses,
+  port buffers and hold cells (section 11 of the plan). The partition is 24
+  cells inside its own target of 30,000.
 - The kit's SRAMs have typical timing views and estimated power alone, so
   paths through them are judged with a 10% derate, and power and IR drop
-  are estimates: the SRAMs are 166.2 of the 199.8 mW, 51 mW of it the
-  specification's estimate (integration notes, section 6).
-- The top's clock latency moves by up to 47 ps from one placement to
-  another of the same scripts; the layout of releases 1.1 and 1.2 is 7.6
-  ps inside the 400 ps target, and the layout of the erratum's fix (t31)
-  came out 24.6 ps over it.
+  are estimates (integration notes, section 6).
+- The top's layout rests on chance in two places: its global route left
+  one track over on one to six gcell edges at `u_quad0`'s north-west corner
+  in most draws (five of eight here), and its clock latency moved by up to
+  61 ps between trees of the same placement (t33 to t34). The repaired
+  design is 30.6 ps inside the 400 ps insertion target.
 - Crosstalk is not analysed: the router's noise cures are off at both
   levels and the sign-off timing has no crosstalk term. The strip buses
   run up to 76.5 um beside each other on adjacent tracks (integration
-  notes, section 8).
+  notes, section 8; measured on release 1.2's layout).
 - The request-tag fault of the AXI4-Lite slave is shown only by the
-  slave's own bench, not at the block's pins; two mutants of the top's
-  draws (22, 99) and three of the partition's (1, 31, 95) survive, with
-  their reasons (section 4 of the verification document). Some meetings
-  of section 3.4 are asserted away from their cycle, and the release cycle
-  of the top's own core-clock units is not checked at the pins
-  (verification notes, section 4.2).
+  slave's own bench, and the reset split only by a bench that reaches
+  inside the design (`make bench-reset-skew`), at one delay of 200 ps.
+  Four mutants of the top's draw (20, 22, 24, 99) and two of the
+  partition's (1, 95) survive, with their reasons (section 4 of the
+  verification document). Some meetings of section 3.4 are asserted away
+  from their cycle, and the release cycle of the top's own core-clock units
+  is not checked at the pins (verification notes, section 4.2).
+- The fault entries run only at a release, so r8 did not plant them; each
+  was applied to the current sources and caught by its named run in the
+  simulator (verification notes, section 4.3).
 
 ### Targets
 
 The table gives each target of the specification against the figures of
-release run r7 at `8235e2c` (release 1.2): sign-off runs s13 (partition)
-and ts14 (top) for the closed design, es8 and tes10 for the ECO design,
-and the project's checks of the same run. Record run r6 and release
-1.1's runs r4 and r5 gave the same layouts and figures. Release 1.0's are
-in [runs/release_3.rst](runs/release_3.rst).
+record run r8 at `fc5af34` (the repaired design): sign-off runs s14
+(partition) and ts15 (top) for the closed design, es10 and tes12 for the
+ECO design, and the project's checks of the same run. Release 1.2's are
+in [runs/release_7.rst](runs/release_7.rst) and release 1.0's in
+[runs/release_3.rst](runs/release_3.rst).
 
-| Target | Limit | Closed design (r7) | ECO design (r7) |
+| Target | Limit | Closed design (r8) | ECO design (r8) |
 |---|---|---|---|
-| Partition setup at SS, 5% OCV | WNS >= 0 at 0.889 ns | +37.8 ps (s13) | +12.8 ps (es8) |
-| Partition hold at SS, TT and FF | WNS >= 0 | +4.9 ps at FF (s13) | +6.4 ps at FF (es8) |
-| Top setup at SS, func and shift | WNS >= 0 | +91.2 ps (ts14) | +91.2 ps (tes10) |
-| Top hold at SS, TT and FF | WNS >= 0 | +10.9 ps at FF (ts14) | +10.9 ps at FF (tes10) |
-| Flat timing across both levels, both modes | WNS >= 0 | setup +37.8 ps, hold +8.8 ps | setup +12.8 ps, hold +10.9 ps |
+| Partition setup at SS, 5% OCV | WNS >= 0 at 0.889 ns | +47.8 ps (s14) | +20.7 ps (es10) |
+| Partition hold at SS, TT and FF | WNS >= 0 | +9.8 ps at FF (s14) | +9.8 ps at FF (es10) |
+| Top setup at SS, func and shift | WNS >= 0 | +100.7 ps (ts15) | +100.7 ps (tes12) |
+| Top hold at SS, TT and FF | WNS >= 0 | +7.8 ps at FF (ts15) | +7.8 ps at FF (tes12) |
+| Flat timing across both levels, both modes | WNS >= 0 | setup +47.8 ps, hold +7.8 ps | setup +20.7 ps, hold +7.8 ps |
 | Transmit and receive throughput | >= 576 Gb/s | 576 Gb/s each (bench `test=workload`) | 576 Gb/s each |
 | Receive latency, latest lane | <= 10 cycles | 8 cycles | 8 cycles |
 | Read pointers loaded after last marker | <= 7 cycles | 3 cycles | 3 cycles |
-| Line and branch coverage | >= 90% | 99.4% and 98.6% (top), 99.3% and 97.5% (partition) | 99.4% and 98.6% (top), 99.3% and 97.6% (partition) |
-| Mutants caught | >= 85% | 29 of 30 (top), 28 of 30 (partition); control 19 of 20 at each level | 29 of 30 at each level; control 19 of 20 |
-| Fault entries caught | all | 15 of 15 (top), 7 of 7 (partition) | none listed for the ECO |
-| Scan shift through every chain | no bit wrong | 0 of 7,671 bits a partition, 0 of 44,499 at the top | 0 of 7,679 a partition, 0 of 44,551 at the top |
+| Line and branch coverage | >= 90% | 99.4% and 98.6% (top), 99.3% and 97.5% (partition) | 99.4% and 98.6% (top), 99.3% and 97.6% (partition), patched RTL |
+| Mutants caught | >= 85% | 27 of 30 (top), 29 of 30 (partition); control 19 of 20 at each level | 27 of 30 (top), 29 of 30 (partition); control 19 of 20 at each level |
+| Fault entries caught | all | 15 of 15 (top), 7 of 7 (partition), by hand in the simulator; not planted by r8 | none listed for the ECO |
+| Scan shift through every chain | no bit wrong | 0 of 7,671 bits a partition, 0 of 44,496 at the top | 0 of 7,679 a partition, 0 of 44,548 at the top |
 | Control outputs after reset, four-state | none unknown | 0 of 13, RTL and netlists | 0 of 13, patched RTL and netlists |
-| Partition starting utilization | 54% | 54.0% | unchanged |
+| Partition starting utilization | 54% | 54.1% | unchanged |
 | Channels between partitions | <= 12 um | 10.368 um | unchanged |
-| SLVT share | <= 35% of cells | 4.3% partition, 4.4% both levels | 4.2% partition, 4.3% both levels |
-| Static IR drop, partition share | <= 1% | 0.32% VDD, 0.36% VSS (s13) | 0.32% VDD, 0.36% VSS (es8) |
-| Static IR drop, top share and sum | <= 2%, <= 3% | 1.39% VDD, 1.61% VSS (ts14); 1.97% summed | 1.39% VDD, 1.61% VSS (tes10); 1.97% summed |
-| Power at TT, workload run | estimate | 199.8 mW | 200.0 mW |
+| SLVT share | <= 35% of cells | 4.4% partition, 5.0% both levels | 4.3% partition, 4.9% both levels |
+| Static IR drop, partition share | <= 1% | 0.37% VDD, 0.36% VSS (s14) | 0.38% VDD, 0.36% VSS (es10) |
+| Static IR drop, top share and sum | <= 2%, <= 3% | 1.38% VDD, 1.61% VSS (ts15); 1.97% summed | 1.39% VDD, 1.61% VSS (tes12); 1.97% summed |
+| Power at TT, workload run | estimate | 199.2 mW | 199.5 mW |
 | DRC and LVS | clean | clean at both levels | clean at both levels |
-| Partition cells kept in place by the ECO | >= 95% | -- | 99.99% of 31,849 (492 added, 4 removed, 12 resized, none moved) |
-| Partition cells at synthesis | nearest 22,000 (3 to 8 counters) | 27,016 at 3 counters | 27,112 resynthesized; the reference netlist of the ECO 28,071 |
-| Placed cells, both levels | about 103,000 | 145,016 (4 x 29,836 + 25,672), over the estimate | 146,968 (4 x 30,324 + 25,672) |
+| Partition cells kept in place by the ECO | >= 95% | -- | 99.99% of 31,989 (480 added, 4 removed, none resized or moved) |
+| Partition cells at synthesis | nearest 22,000 (3 to 8 counters) | 27,092 at 3 counters | the reference netlist of the ECO 28,286 |
+| Placed cells, both levels | about 103,000 | 146,530 (4 x 29,976 + 26,626), over the estimate | 148,434 (4 x 30,452 + 26,626) |
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst); the review findings and the tests
@@ -224,12 +208,12 @@ listed in [doc/images/README.rst](doc/images/README.rst).
 
 The flow needs the machine's installed tools: the team tools of
 [tools/README.rst](tools/README.rst), OpenROAD, Verilator, Yosys, KLayout and
-the sign-off command `signoff` (version 1.6d in release runs r3 to r7), which
+the sign-off command `signoff` (version 1.6d in runs r3 to r8), which
 judges every level and is the only source of a sign-off verdict.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off's lock, design, bench, coverage and (top) mutant checks, the AXI4-Lite slave's own bench, synthesis and placement of the partition with its floorplan, rail and scan targets and the rail check's bad-input case, equivalence of the placed netlist, early sign-off of both levels |
+| `bash .ci/run` | the test command: sign-off's lock, design, bench, coverage and (top) mutant checks, the AXI4-Lite slave's own bench, the reset skew bench (`make bench-reset-skew`), erratum E1's listed miss, synthesis and placement of the partition with its floorplan, rail and scan targets and the rail check's bad-input case, equivalence of the placed netlist, early sign-off of both levels |
 | `make synth` | synthesis of both levels |
 | `make pnr-route-lane_quad pnr-views` | partition layout to GDS, with its abstract and one timing view a corner |
 | `make pnr-route-treehopper` | top layout to GDS, with the routed partitions merged |
@@ -243,6 +227,7 @@ judges every level and is the only source of a sign-off verdict.
 
 A whole `make signoff` took about 2 h 16 min on this machine's 15 cores in
 release run r3, 1 h 54 min in record run r4, 1 h 55 min in release run r5,
-2 h 13 min in record run r6 and 2 h 12 min in release run r7.
+2 h 13 min in record run r6, 2 h 12 min in release run r7 and 1 h 1 min in
+record run r8.
 
 Build products go to `build/`, which may be a link to a cache folder.
