@@ -35,10 +35,12 @@ tie cell of event 14 that the configuration did not list under the name
 the repaired netlist gives it, and the top on `levels` for that reason;
 with the cell listed (commit `64c7cd6`) both were run again with
 `--record` in the same clone and build folder and read PASS, and the
-ECO design's hand-off was made again after them. The figures in this README come from record run r8 at `fc5af34`
-unless they name another run; the sign-off bars of a release (fault
-entries, figures held to the record) were not applied, since the record is
-what r8 wrote. The partition ECO's `equiv` proved 7,609 of 7,609 registers, 373 of 373
+ECO design's hand-off was made again after them. The figures in this
+README come from record run r8 at `fc5af34` (its ECO sign-off runs es10
+and tes12 at `64c7cd6`, on the same layouts) unless they name another
+run. The sign-off bars of a release (fault entries, figures held to a
+record) were not applied, since the record is what r8 wrote. The
+partition ECO's `equiv` proved 7,609 of 7,609 registers, 373 of 373
 outputs and 584 of 584 macro inputs of the final ECO netlist against the
 ECO's reference netlist. The commits after `fc5af34` list that tie cell,
 write one fault patch again without fuzz and bring the documents to r8's
