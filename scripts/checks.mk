@@ -110,12 +110,13 @@ check-axi-slave:
 # the resets. The run passes only when its last line is BENCH PASS.
 RESET_SKEW_DIR := $(CHECK_DIR)/reset_skew
 DESIGN_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/treehopper.json"))["files"]))')
+BENCH_SOURCES  := $(DESIGN_SOURCES) $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/treehopper.json"))["bench"]["files"]))')
 
 .PHONY: bench-reset-skew
 bench-reset-skew:
 	rm -rf $(RESET_SKEW_DIR)
 	mkdir -p $(RESET_SKEW_DIR)
-	@$(call sim_unit,rtl/lib/models/*.sv $(DESIGN_SOURCES) tests/cases/reset_skew_tb.sv,reset_skew_tb) \
+	@$(call sim_unit,rtl/lib/models/*.sv $(DESIGN_SOURCES) tb/treehopper_model_pkg.sv tests/cases/reset_skew_tb.sv,reset_skew_tb) \
 	  > $(RESET_SKEW_DIR)/run.log 2>&1; status=$$?; \
 	awk '/^Readies, /{figures=1} figures || /BENCH FAIL/' $(RESET_SKEW_DIR)/run.log; \
 	[ $$status -eq 0 ] && [ "$$(tail -n 1 $(RESET_SKEW_DIR)/run.log)" = "BENCH PASS" ] || \
@@ -156,7 +157,6 @@ enable-paths:
 # for another reason, so that the erratum is then taken off the lists.
 ERRATUM_E1_ARGS ?= +skp_settings_at_start
 ERRATUM_E1_DIR  := $(CHECK_DIR)/erratum_e1
-BENCH_SOURCES   := $(shell python3 -c 'import json; d = json.load(open("designs/treehopper.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
 .PHONY: bench-erratum-e1
 bench-erratum-e1:

@@ -54,7 +54,7 @@ check_placement -verbose
 # The repaired cells get their routes, which must end with no overflow. The
 # top takes up to eight draws of the router's tie-breaking: its band gcells
 # at each partition's north edge are half over the partition, and the draws
-# differ there by one track on one to five gcell edges.
+# differ there by one track on one to six gcell edges.
 set route_draws [dict get {lane_quad 4 treehopper 8} $design]
 global_route_checked $run_dir/7_groute.congestion.rpt 0 $route_draws
 estimate_parasitics -global_routing

@@ -6,7 +6,7 @@ module reset_skew_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  import treehopper_pkg::default_seed;
+  import treehopper_model_pkg::default_seed;
 
   // =========================================================================
   // Design and its pins
@@ -651,10 +651,10 @@ module reset_skew_tb;
     written_count = 0;
     for (int lane = 0; lane < 16; lane++) begin
       reg_read(A_SEED + 16'(4 * lane), data);
-      if (data[22:0] === default_seed(4'(lane))) reset_count++;
+      if (data[22:0] === default_seed(lane)) reset_count++;
       else if (data[22:0] === written_seed(lane, k)) written_count++;
       else fail($sformatf("SEED[%0d] reads 0x%06h, neither its reset value 0x%06h nor the written 0x%06h", lane,
-                          data[22:0], default_seed(4'(lane)), written_seed(lane, k)));
+                          data[22:0], default_seed(lane), written_seed(lane, k)));
     end
     check(reset_count == 16 || written_count == 16,
           $sformatf("%0d seeds reset and %0d kept", reset_count, written_count));
