@@ -173,35 +173,51 @@ their first word::
 
   BENCH FAIL scrambler: lane 0 first data word after EIEOS and SDS is 6954E777, expected 06C62675 (seed 1DBFBC, zero payload)
 
-The reset repair has a bench of its own, ``tests/cases/reset_skew_tb.sv``
+Interface section 7 has a bench of its own, ``tests/cases/reset_skew_tb.sv``
 (``make bench-reset-skew``, run by the continuous integration), because it
-reaches inside the design, which the sign-off bench may not. It delays the
-core reset as the slave's request issue and completion read it
-(``core_rst_request_n``), or the AXI4-Lite reset as the register core's
-response and drop flags read it (``axi_rst_response_n``), by 200 ps against
-the other readers. ``rst_n`` then falls 100 ps before the ``aclk`` edge at
-which a held write or read issues, and ``aresetn`` 100 ps before the
-``clk`` edge after the register core raised a response. The bench checks
-one SLVERR response, and no other, for the transfer caught by the core
-reset, the first read after the AXI4-Lite reset against its own register,
-ready changes at rising ``aclk`` edges only, and without the delay the
-ready latencies and the seed window of interface sections 3.3 and 7, in
-1,265 checks that all pass. On the sources before the repair (commit
-``d55e512``) 124 of them miss: a second write and read response, readies
-that fall 1.7 ns after an ``aclk`` edge, and the ID word returned for a
-read of ``PAY_LEN``.
+reaches inside the design, which the sign-off bench may not. Its reset
+cases delay the core reset as the slave's request issue and completion
+read it (``core_rst_request_n``), or the AXI4-Lite reset as the register
+core's response and drop flags read it (``axi_rst_response_n``), by 200 ps
+against the other readers. ``rst_n`` then falls 100 ps before the ``aclk``
+edge at which a held write or read issues, and ``aresetn`` 100 ps before
+the ``clk`` edge after the register core raised a response. The bench
+checks one SLVERR response, and no other, for the transfer caught by the
+core reset, the first read after the AXI4-Lite reset against its own
+register, ready changes at rising ``aclk`` edges only, and without the
+delay the ready latencies and the seed window of interface sections 3.3
+and 7. On the sources of commit ``d55e512`` these cases miss: a second
+write and read response, readies that fall 1.7 ns after an ``aclk`` edge,
+and the ID word returned for a read of ``PAY_LEN``; the access timing
+cases below give the same figures there as on the present sources.
+
+Its access timing cases hold the register bridge to interface section 7
+with no reset: the write that starts and the write that stops transmit in
+each of three orders (AW and W together, AW first, W first), the cycle in
+which the register core executes them (``global_write``), ``axi_bvalid``
+and the first ``phy_tx_valid``; ``STATUS`` reads taken 32, 34, 36 and 38
+cycles after the stopping write, with ``axi_rvalid`` and ``TX_BUSY``
+against section 4.1; four ``TIME_LO`` reads against the timestamp of each
+cycle; a ``LANE_CTRL`` write with the seed loader idle and one during a
+loader run (``host_issue``); and two ``ALIGN_ERROR`` reads whose bit 2 is
+set by two SKPs on receive lane 0 in the cycle that begins 5 and 4 cycles
+after the AR transfer. With the ``GATHER`` capture of ``reg_core`` moved to
+``EXECUTE`` the bench misses the ``STATUS`` read at 36 cycles and all four
+``TIME_LO`` reads; with the alignment search's read word made
+combinational it misses the ``ALIGN_ERROR`` read at 5 cycles (each edit
+in the sources for that run alone).
 
 3 Results
 =========
 
 The figures below come from the sign-off command's function checks. Those
-of the present bench on the repaired design are from record run r8
-(commit ``fc5af34``, runs s14, ts15, es9 and tes11). Those of release 1.2
-are from record run r6 (commit ``0fe0a57``, runs s12, ts13, es7 and tes9),
-which release run r7 (commit ``8235e2c``) gave again figure for figure,
-and from ``--only mutants`` runs of the same bench; the earlier ones name
-their runs. Each sign-off folder holds its
-``report.json``, the uncovered lines and ``mutants/mutants.csv``.
+of the present bench on the repaired design are from record run r8 (commit
+``fc5af34``, runs s14 and ts15, and at ``64c7cd6`` es10 and tes12). Those
+of release 1.2 are from record run r6 (commit ``0fe0a57``, runs s12, ts13,
+es7 and tes9), which release run r7 (commit ``8235e2c``) gave again figure
+for figure, and from ``--only mutants`` runs of the same bench; the earlier
+ones name their runs. Each sign-off folder holds its ``report.json``, the
+uncovered lines and ``mutants/mutants.csv``.
 
 3.1 Bench runs
 --------------
@@ -572,8 +588,8 @@ more thinly than the rest.
   written from the same text. Lanes ``n`` and ``n + 8`` share a seed, so a
   swap between them in the seed path shows only where their payloads
   differ.
-* The reset skew bench splits one group of readers from the rest, at one
-  delay of 200 ps and one reset time a case. Skew between flops inside a
+* The bench of interface section 7 splits one group of readers from the
+  rest, at one delay of 200 ps and one reset time a case. Skew between flops inside a
   group, metastability and glitches on the ready outputs are not
   simulated, and its latency figures come from simulation without cell
   delays. It reaches inside the design, so it counts for neither coverage

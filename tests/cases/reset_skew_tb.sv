@@ -1,5 +1,6 @@
 // ===========================================================================
-// reset_skew_tb.sv : one domain's reset with a reader group late
+// reset_skew_tb.sv : one domain's reset with a reader group late, and the
+// register bridge's access timing (interface section 7)
 // ===========================================================================
 
 module reset_skew_tb;
@@ -95,7 +96,12 @@ module reset_skew_tb;
   localparam bit [15:0] A_ID            = 16'h0000;
   localparam bit [15:0] A_PAY_LEN       = 16'h000C;
   localparam bit [15:0] A_ALIGN_TIMEOUT = 16'h0010;
+  localparam bit [15:0] A_CTRL          = 16'h0004;
+  localparam bit [15:0] A_STATUS        = 16'h0008;
+  localparam bit [15:0] A_ALIGN_ERROR   = 16'h0014;
+  localparam bit [15:0] A_TIME_LO       = 16'h0020;
   localparam bit [15:0] A_SEED          = 16'h0080;
+  localparam bit [15:0] A_LANE_CTRL     = 16'h4000;
   localparam bit [15:0] A_PAYLOAD       = 16'h8000;
 
   localparam bit [31:0] ID_VALUE    = 32'h5448_5043;
@@ -119,16 +125,34 @@ module reset_skew_tb;
   localparam int SEED_RESET_K_CORE = 1;
   localparam int SEED_RESET_K_AXI  = -1;
 
+  // Access timing with no other access in progress, in clk cycles from the
+  // rising aclk edge of the handshake (interface section 7), and the
+  // transmit figures of interface section 4.1 in cycles from the write's
+  // execution.
+  localparam int WRITE_EXECUTE    = 4;
+  localparam int WRITE_BVALID     = 6;
+  localparam int READ_VALUE       = 5;
+  localparam int READ_ALIGN_VALUE = 4;
+  localparam int READ_RVALID      = 8;
+  localparam int TX_CYCLE0        = 7;
+  localparam int TX_BUSY_LAST     = 36;
+
   // =========================================================================
   // Clocks and run control
   // =========================================================================
 
-  // aclk toggles on every rising edge of clk, in the same process
+  // aclk toggles on every rising edge of clk, in the same process. The
+  // process numbers the rising clk edges before it makes them, so cycle n
+  // begins with edge n, and an aclk edge is numbered by its clk edge.
+  longint clk_count;
+
   initial begin
-    clk  = 1'b0;
-    aclk = 1'b0;
+    clk       = 1'b0;
+    aclk      = 1'b0;
+    clk_count = 0;
     forever begin
       #(CLK_HIGH);
+      clk_count++;
       clk  = 1'b1;
       aclk = ~aclk;
       #(CLK_NS - CLK_HIGH);
@@ -185,6 +209,7 @@ module reset_skew_tb;
   } ready_change_t;
 
   longint        aclk_edges;
+  longint        aclk_clk_count;
   realtime       aclk_rise_ns;
   realtime       clk_rise_ns;
   event          aclk_sampled;
@@ -210,7 +235,8 @@ module reset_skew_tb;
   always @(posedge aclk) begin
     response_t response;
     aclk_edges++;
-    aclk_rise_ns = $realtime;
+    aclk_rise_ns   = $realtime;
+    aclk_clk_count = clk_count;
     aw_taken = (axi_awvalid === 1'b1) && (axi_awready === 1'b1) && (aresetn === 1'b1);
     w_taken  = (axi_wvalid === 1'b1) && (axi_wready === 1'b1) && (aresetn === 1'b1);
     ar_taken = (axi_arvalid === 1'b1) && (axi_arready === 1'b1) && (aresetn === 1'b1);
@@ -533,6 +559,12 @@ module reset_skew_tb;
     return text;
   endfunction
 
+  function automatic string list_of_long(longint values [$]);
+    int narrowed [$];
+    foreach (values[i]) narrowed.push_back(int'(values[i]));
+    return list_of(narrowed);
+  endfunction
+
   typedef enum int {CORE_ALONE, AXI_ALONE, BOTH_AT_ONCE, CORE_FIRST, AXI_FIRST} reset_order_e;
 
   // One assertion and release on an idle port, with a read of ID offered
@@ -666,6 +698,306 @@ module reset_skew_tb;
   endtask
 
   // =========================================================================
+  // Access timing with no reset
+  // =========================================================================
+
+  // Each cycle's values are taken at its falling clk edge. The register
+  // core's execution of a global write is the cycle with global_write high,
+  // of a lane register access the cycle with host_issue high.
+  bit        timing_watch;
+  longint    global_write_cycles [$];
+  longint    host_issue_cycles [$];
+  longint    bvalid_rises [$];
+  longint    rvalid_rises [$];
+  longint    tx_valid_rises [$];
+  bit [39:0] time_at [longint];
+  bit        loader_at [longint];
+  bit        interval_error_at [longint];
+  bit        bvalid_before;
+  bit        rvalid_before;
+  bit        tx_valid_before;
+
+  always @(negedge clk) begin
+    if (timing_watch) begin
+      if (dut.u_reg_core.global_write === 1'b1) global_write_cycles.push_back(clk_count);
+      if (dut.u_reg_core.host_issue === 1'b1) host_issue_cycles.push_back(clk_count);
+      if (axi_bvalid === 1'b1 && !bvalid_before) bvalid_rises.push_back(clk_count);
+      if (axi_rvalid === 1'b1 && !rvalid_before) rvalid_rises.push_back(clk_count);
+      if ((|phy_tx_valid) === 1'b1 && !tx_valid_before) tx_valid_rises.push_back(clk_count);
+      time_at[clk_count]   = dut.time_stamp;
+      interval_error_at[clk_count] = dut.u_align_search.align_error[2];
+      loader_at[clk_count] = dut.loader_busy;
+    end
+    bvalid_before   = (axi_bvalid === 1'b1);
+    rvalid_before   = (axi_rvalid === 1'b1);
+    tx_valid_before = ((|phy_tx_valid) === 1'b1);
+  end
+
+  function automatic void clear_timing();
+    global_write_cycles.delete();
+    host_issue_cycles.delete();
+    bvalid_rises.delete();
+    rvalid_rises.delete();
+    tx_valid_rises.delete();
+  endfunction
+
+  // The one entry of a list, or -1
+  function automatic longint only(longint cycles [$], string what);
+    check(cycles.size() == 1, $sformatf("%0d cycles of %s, expected 1", cycles.size(), what));
+    return (cycles.size() == 1) ? cycles[0] : -1;
+  endfunction
+
+  // A write offered with address and data together (order 0), the address
+  // an aclk cycle ahead (1) or the data an aclk cycle ahead (2). Returns the
+  // clk number of the edge that takes the later of the two, and waits for
+  // the response.
+  task automatic timed_write(bit [15:0] address, bit [31:0] data, int order, output longint handshake);
+    bit        address_done;
+    bit        data_done;
+    bit        seen;
+    response_t response;
+    slot();
+    axi_awaddr  = address;
+    axi_wdata   = data;
+    axi_wstrb   = 4'hF;
+    axi_awvalid = (order != 2);
+    axi_wvalid  = (order != 1);
+    address_done = 0;
+    data_done    = 0;
+    handshake    = -1;
+    for (int n = 0; n < 20 && handshake < 0; n++) begin
+      @(aclk_sampled);
+      if (aw_taken) address_done = 1;
+      if (w_taken) data_done = 1;
+      if (address_done && data_done) handshake = clk_count;
+      slot();
+      axi_awvalid = !address_done;
+      axi_wvalid  = !data_done;
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    check(handshake >= 0, $sformatf("write to 0x%04h not taken", address));
+    wait_response(1, 400, seen, response);
+    check(seen && response.resp == RESP_OKAY, $sformatf("write to 0x%04h got no OKAY response", address));
+  endtask
+
+  // A read whose AR is taken at clk edge number `at`, an aclk edge
+  task automatic timed_read(bit [15:0] address, longint at, output logic [31:0] data);
+    bit        seen;
+    response_t response;
+    data = 'x;
+    check(at > clk_count + 1, $sformatf("setup: read of 0x%04h asked for edge %0d at edge %0d", address, at, clk_count));
+    do slot(); while (clk_count + 1 < at);
+    axi_araddr  = address;
+    axi_arvalid = 1'b1;
+    @(aclk_sampled);
+    check(ar_taken && clk_count == at, $sformatf("read of 0x%04h not taken at edge %0d", address, at));
+    withdraw();
+    if (!ar_taken) return;
+    wait_response(0, 40, seen, response);
+    check(seen && response.resp == RESP_OKAY, $sformatf("read of 0x%04h got no OKAY response", address));
+    if (seen) data = response.data;
+  endtask
+
+  longint figure_write_execute [$];
+  longint figure_write_bvalid [$];
+  longint figure_tx_cycle0 [$];
+  longint figure_read_value [$];
+  longint figure_read_rvalid [$];
+  longint figure_lane_execute [$];
+  longint figure_lane_waiting [$];
+  longint figure_align_value [$];
+  string  figure_tx_busy [$];
+
+  // One start and stop of transmit, with all lanes enabled and no start
+  // delay, and a read of STATUS whose AR is taken `read_at` cycles after
+  // the stopping write's handshake
+  task automatic start_stop_round(int order, int read_at);
+    longint      start_edge;
+    longint      stop_edge;
+    longint      executed;
+    longint      bvalid;
+    longint      read_edge;
+    logic [31:0] status;
+    bit          busy_expected;
+
+    test_case = $sformatf("access timing, write order %0d, STATUS read %0d cycles after the stop", order, read_at);
+    clear_timing();
+    timed_write(A_CTRL, 32'h1, order, start_edge);
+    repeat (30) slot();
+    executed = only(global_write_cycles, "global_write for the start");
+    bvalid   = only(bvalid_rises, "bvalid rising for the start");
+    check(executed - start_edge == WRITE_EXECUTE,
+          $sformatf("start write executed %0d cycles after its handshake, expected %0d", executed - start_edge, WRITE_EXECUTE));
+    check(bvalid - start_edge == WRITE_BVALID,
+          $sformatf("start write's bvalid rose %0d cycles after its handshake, expected %0d", bvalid - start_edge, WRITE_BVALID));
+    check(tx_valid_rises.size() > 0 && tx_valid_rises[0] - start_edge == WRITE_EXECUTE + TX_CYCLE0,
+          $sformatf("transmit cycle 0 %0d cycles after the start write's handshake, expected %0d",
+                    (tx_valid_rises.size() > 0) ? tx_valid_rises[0] - start_edge : -1, WRITE_EXECUTE + TX_CYCLE0));
+    figure_write_execute.push_back(executed - start_edge);
+    figure_write_bvalid.push_back(bvalid - start_edge);
+    if (tx_valid_rises.size() > 0) figure_tx_cycle0.push_back(tx_valid_rises[0] - start_edge);
+
+    // Stop, and STATUS read at the asked edge
+    clear_timing();
+    timed_write(A_CTRL, 32'h0, order, stop_edge);
+    read_edge = stop_edge + read_at;
+    timed_read(A_STATUS, read_edge, status);
+    repeat (4) slot();
+    executed = only(global_write_cycles, "global_write for the stop");
+    bvalid   = only(bvalid_rises, "bvalid rising for the stop");
+    check(executed - stop_edge == WRITE_EXECUTE,
+          $sformatf("stop write executed %0d cycles after its handshake, expected %0d", executed - stop_edge, WRITE_EXECUTE));
+    check(bvalid - stop_edge == WRITE_BVALID,
+          $sformatf("stop write's bvalid rose %0d cycles after its handshake, expected %0d", bvalid - stop_edge, WRITE_BVALID));
+    check(only(rvalid_rises, "rvalid rising") - read_edge == READ_RVALID,
+          $sformatf("STATUS read's rvalid rose %0d cycles after AR, expected %0d",
+                    (rvalid_rises.size() == 1) ? rvalid_rises[0] - read_edge : -1, READ_RVALID));
+    if (rvalid_rises.size() == 1) figure_read_rvalid.push_back(rvalid_rises[0] - read_edge);
+
+    // TX_BUSY is 1 through cycle x + 36 and the read returns the value of
+    // cycle AR + 5
+    busy_expected = (read_edge + READ_VALUE) <= (stop_edge + WRITE_EXECUTE + TX_BUSY_LAST);
+    check(status[0] === busy_expected, $sformatf("STATUS read with AR %0d cycles after the stop's handshake has TX_BUSY %b, expected %b",
+                                                 read_at, status[0], busy_expected));
+    figure_tx_busy.push_back($sformatf("%0d:%b", read_at, status[0]));
+    repeat (30) slot();
+  endtask
+
+  // A SKP of four words on receive lane 0 whose first word is driven in
+  // cycle `at`
+  task automatic drive_skp(longint at);
+    while (clk_count < at) @(negedge clk);
+    for (int w = 0; w < 4; w++) begin
+      phy_rx_valid[0]   = 1'b1;
+      phy_rx_start[0]   = (w == 0);
+      phy_rx_sync[1:0]  = (w == 0) ? 2'b01 : 2'b00;
+      phy_rx_data[31:0] = (w < 3) ? 32'hAAAA_AAAA : 32'h0000_00E1;
+      @(negedge clk);
+    end
+    phy_rx_valid[0]   = 1'b0;
+    phy_rx_start[0]   = 1'b0;
+    phy_rx_sync[1:0]  = 2'b00;
+    phy_rx_data[31:0] = '0;
+  endtask
+
+  // The alignment search's share of a global read (ALIGN_ERROR here) is
+  // the value of cycle AR + 4. Two SKPs 100 cycles apart on lane 0 while
+  // the search waits set ALIGN_ERROR bit 2 in a cycle that follows the
+  // second SKP by a fixed latency, measured in the first trial; the other
+  // trials place that cycle at AR + 5 and at AR + 4. The setup checks hold
+  // the latency to the measured one.
+  task automatic alignment_field_timing();
+    longint      error_cycle;
+    longint      latency;
+    longint      read_edge;
+    longint      first_skp;
+    logic [31:0] data;
+    int          offsets [2] = '{READ_ALIGN_VALUE + 1, READ_ALIGN_VALUE};
+
+    test_case = "access timing, alignment search's fields";
+    latency = -1;
+    for (int trial = 0; trial < 3; trial++) begin
+      // The lane's SKP interval runs on over an arm, so the last trial's
+      // SKPs must be more than 512 cycles back
+      repeat (300) slot();
+      reg_write(A_ALIGN_ERROR, 32'h7);
+      reg_write(A_CTRL, 32'h2);
+      repeat (10) slot();
+      if (trial == 0) begin
+        first_skp = clk_count + 20;
+        drive_skp(first_skp);
+        drive_skp(first_skp + 100);
+        repeat (30) slot();
+        error_cycle = -1;
+        for (longint c = first_skp + 100; c < clk_count && error_cycle < 0; c++)
+          if (interval_error_at.exists(c) && interval_error_at[c] === 1'b1) error_cycle = c;
+        check(error_cycle >= 0, "setup: two SKPs 100 cycles apart set no ALIGN_ERROR bit 2");
+        if (error_cycle < 0) return;
+        latency = error_cycle - (first_skp + 100);
+      end else begin
+        read_edge = aclk_clk_count + 2 * 80;
+        first_skp = read_edge + offsets[trial - 1] - latency - 100;
+        fork
+          begin
+            drive_skp(first_skp);
+            drive_skp(first_skp + 100);
+          end
+        join_none
+        timed_read(A_ALIGN_ERROR, read_edge, data);
+        repeat (4) slot();
+        check(interval_error_at.exists(read_edge + offsets[trial - 1])
+              && interval_error_at[read_edge + offsets[trial - 1]] === 1'b1
+              && interval_error_at[read_edge + offsets[trial - 1] - 1] === 1'b0,
+              $sformatf("setup: ALIGN_ERROR bit 2 not set in cycle AR + %0d", offsets[trial - 1]));
+        check(data[2] === (offsets[trial - 1] <= READ_ALIGN_VALUE),
+              $sformatf("ALIGN_ERROR read with bit 2 set from cycle AR + %0d returned bit 2 %b, expected %b",
+                        offsets[trial - 1], data[2], offsets[trial - 1] <= READ_ALIGN_VALUE));
+        if (data[2] === 1'b1) figure_align_value.push_back(offsets[trial - 1]);
+      end
+    end
+    reg_write(A_ALIGN_ERROR, 32'h7);
+  endtask
+
+  task automatic access_timing();
+    logic [31:0] data;
+    longint      read_edge;
+    longint      lane_edge;
+    longint      issued;
+    longint      first_idle;
+    int          read_offsets [4] = '{32, 34, 36, 38};
+
+    test_case = "access timing";
+    wait_ports_open();
+    for (int n = 0; n < 100 && dut.loader_busy !== 1'b0; n++) slot();
+    check(dut.loader_busy === 1'b0, "setup: the seed loader still runs");
+    timing_watch = 1;
+
+    foreach (read_offsets[i]) start_stop_round(i % 3, read_offsets[i]);
+
+    // TIME_LO returns the timestamp of cycle AR + 5
+    test_case = "access timing, TIME_LO";
+    for (int n = 0; n < 4; n++) begin
+      clear_timing();
+      read_edge = aclk_clk_count + 2 * (2 + n);
+      timed_read(A_TIME_LO, read_edge, data);
+      check(time_at.exists(read_edge + READ_VALUE) && data === time_at[read_edge + READ_VALUE][31:0],
+            $sformatf("TIME_LO read with AR at edge %0d returned %0d; the timestamp was %0d in cycle AR + %0d",
+                      read_edge, data, time_at[read_edge + READ_VALUE][31:0], READ_VALUE));
+      for (int k = 3; k <= 7; k++)
+        if (time_at.exists(read_edge + k) && data === time_at[read_edge + k][31:0]) figure_read_value.push_back(k);
+      repeat (3 + n) slot();
+    end
+
+    // A lane register write executes at the same cycle while the seed
+    // loader is idle, and waits for it while it runs
+    test_case = "access timing, lane register";
+    clear_timing();
+    timed_write(A_LANE_CTRL, 32'h3, 0, lane_edge);
+    repeat (4) slot();
+    issued = only(host_issue_cycles, "host_issue for LANE_CTRL");
+    check(issued - lane_edge == WRITE_EXECUTE,
+          $sformatf("LANE_CTRL write with the loader idle executed %0d cycles after its handshake, expected %0d",
+                    issued - lane_edge, WRITE_EXECUTE));
+    figure_lane_execute.push_back(issued - lane_edge);
+    reg_write(A_SEED, {9'd0, default_seed(0)});
+    clear_timing();
+    timed_write(A_LANE_CTRL, 32'h3, 1, lane_edge);
+    repeat (4) slot();
+    issued = only(host_issue_cycles, "host_issue for LANE_CTRL during a loader run");
+    check(loader_at.exists(lane_edge + WRITE_EXECUTE) && loader_at[lane_edge + WRITE_EXECUTE] === 1'b1,
+          "setup: the seed loader was idle when the LANE_CTRL write reached the register core");
+    first_idle = lane_edge + WRITE_EXECUTE;
+    while (loader_at.exists(first_idle) && loader_at[first_idle] !== 1'b0) first_idle++;
+    check(issued == first_idle,
+          $sformatf("LANE_CTRL write during a loader run executed in cycle %0d after its handshake, expected %0d, the first with the loader idle",
+                    issued - lane_edge, first_idle - lane_edge));
+    figure_lane_waiting.push_back(issued - lane_edge);
+    alignment_field_timing();
+    timing_watch = 0;
+  endtask
+
+  // =========================================================================
   // Run
   // =========================================================================
 
@@ -702,6 +1034,9 @@ module reset_skew_tb;
     reg_write(A_PAY_LEN, 32'd17);
     reg_expect(A_PAY_LEN, 32'd17, "PAY_LEN");
 
+    // Access timing with no reset
+    access_timing();
+
     // Each reset alone in mid-traffic, one reader group late
     core_reset_at_issue(0);
     core_reset_at_issue(1);
@@ -724,6 +1059,18 @@ module reset_skew_tb;
     $display("FIGURE readies_low_after_both_fall        edge %s", list_of(fall_both_edges));
     $display("FIGURE readies_high_after_later_release   edge %s", list_of(rise_edges));
     $display("FIGURE first_read_taken_after_release     edge %s", list_of(first_taken_edges));
+    $display("Access timing with no other access in progress, in clk cycles from the rising aclk edge of the handshake:");
+    $display("FIGURE global_write_executed              cycle %s", list_of_long(figure_write_execute));
+    $display("FIGURE write_bvalid_rises                 cycle %s", list_of_long(figure_write_bvalid));
+    $display("FIGURE transmit_cycle_0_after_start_write cycle %s", list_of_long(figure_tx_cycle0));
+    $display("FIGURE lane_write_executed_loader_idle    cycle %s", list_of_long(figure_lane_execute));
+    $display("FIGURE lane_write_executed_loader_running cycle %s (the first with the loader idle)", list_of_long(figure_lane_waiting));
+    $display("FIGURE time_lo_returns_timestamp_of       cycle %s", list_of_long(figure_read_value));
+    $display("FIGURE align_error_read_sees_a_set_from   cycle %s", list_of_long(figure_align_value));
+    $display("FIGURE read_rvalid_rises                  cycle %s", list_of_long(figure_read_rvalid));
+    $write("FIGURE tx_busy_read_after_stop_write       ");
+    foreach (figure_tx_busy[i]) $write(" AR+%s", figure_tx_busy[i]);
+    $display("");
     $display("Seeds, one reset low for 4 clk cycles, cycle c beginning with the first rising clk edge that sees it");
     $display("high, and the other reset falling in the middle of cycle c+k (for k = -1, 200 ps after the release),");
     $display("low for 4 clk cycles:");
