@@ -547,6 +547,30 @@ domain alone drops any response from before it: the slave's outputs reset,
 and the core side finishes its access without a response. A write that
 reached the core before ``aresetn`` took effect may have been done.
 
+``aclk`` edges fall on ``clk`` edges (section 2.1), so the cycles below are
+``clk`` cycles counted from a rising ``aclk`` edge: cycle ``n`` after an
+edge is the one that begins with the nth rising ``clk`` edge after it. With
+no other access in progress, the register core executes a write to a global
+register in the cycle that begins 4 cycles after the rising ``aclk`` edge at
+which the slave has both its AW and its W transfer, and ``axi_bvalid``
+rises 6 cycles after that edge. It executes a write to a lane register in
+the same cycle if the seed loader is idle (``STATUS.LOADER_BUSY`` = 0),
+and otherwise in the first later cycle in which the loader is idle. A
+read of a global register returns the value that the register has in the
+cycle that begins 5 cycles after the rising ``aclk`` edge of its AR
+transfer, and ``axi_rvalid`` rises 8 cycles after that edge. The fields
+that the alignment search holds (``STATUS`` bits 1, 2 and 4,
+``ALIGN_ERROR`` and ``SKEW``) are read one cycle earlier, in the cycle
+that begins 4 cycles after the edge. The responses to accesses to the lane
+registers, the payload and the error log come with a free latency.
+
+So ``phy_tx_valid`` of an enabled lane with a start delay of 0 rises in
+the cycle that begins 11 cycles after the handshake of the ``CTRL`` write
+that sets ``TX_RUN`` (section 4.1). After the write that clears
+``TX_RUN``, a ``STATUS`` read whose AR transfer is taken 34 cycles after
+that write's handshake returns ``TX_BUSY`` = 1, and one taken 36 cycles
+after it returns 0.
+
 8 Registers
 ===========
 

@@ -77,7 +77,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
  ``sync`` and ``start`` with it.
  
  6.2 Alignment
-@@ -687,3 +691,42 @@
+@@ -712,3 +716,42 @@
  synchronous, so the clock source must keep the skew between ``clk`` and
  ``aclk`` at the pins within 20 ps. The constraints add this skew to the
  uncertainty of every path between the two clocks.

@@ -42,39 +42,36 @@ run. The sign-off bars of a release (fault entries, figures held to a
 record) were not applied, since the record is what r8 wrote. The
 partition ECO's `equiv` proved 7,609 of 7,609 registers, 373 of 373
 outputs and 584 of 584 macro inputs of the final ECO netlist against the
-ECO's reference netlist. The commits after `fc5af34` list that tie cell,
-write one fault patch again without fuzz and bring the documents to r8's
-figures; no layout changed.
+ECO's reference netlist. The commits after `fc5af34` change no RTL and no
+layout: they list that tie cell, write one fault patch again without fuzz,
+add the access timing checks to `make bench-reset-skew` and bring the
+documents to r8's figures.
 
-What the repair changes against release 1.2
-([runs/reset_and_scrambler.rst](runs/reset_and_scrambler.rst)):
+Changes since release 1.2 (layout and bench runs in
+[runs/reset_and_scrambler.rst](runs/reset_and_scrambler.rst)):
 
 - Resets across domains. The core reset seen on `aclk` and the AXI4-Lite
-  reset seen on `clk` were the synchronizers' outputs, which assert at
-  once, and flops of the running domain read them through different paths.
-  A write could lose its response after a core reset alone, and a stale
-  response could answer a read after an AXI4-Lite reset alone. Each copy
-  is now registered once more on its reading clock, and the AXI4-Lite
-  readies come from registers: they fall at the first `aclk` edge after a
-  reset asserts and rise at the third after the later release, one edge
-  later than before (interface section 7). `make bench-reset-skew` delays
-  one group of readers by 200 ps and misses 124 of its 1,265 checks on the
-  sources before the repair, none after.
-- Scrambler. The lanes sent the reciprocal of the PCI Express 128b/130b
-  stream from seeds of their own. They now follow the standard's Galois
-  register and per-lane seeds (interface section 3.3): lane 0's first
-  zero-payload data word is `06C62675`, where the old design sent
-  `6954E777`. Internally the lanes hold the scrambler as its next 23
-  outputs and the register core converts seeds, which keeps the partition
-  in its outline (5,424.4 um2 of cells at synthesis against 5,414.4).
+  reset seen on `clk` are each registered once more on the reading clock,
+  so all readers of one copy take it at the same edge, and the AXI4-Lite
+  readies come from registers. The readies fall at the first `aclk` edge
+  after either reset asserts and rise at the third after the later
+  release (interface section 7).
+- Scrambler. The lanes follow the PCI Express 128b/130b Galois register and
+  per-lane seeds (interface section 3.3); lane 0's first zero-payload data
+  word is `06C62675`. The lanes hold the scrambler as its next 23 outputs
+  and the register core converts seeds on write and read, which keeps the
+  partition in its 154.224 x 75.06 um outline.
 - Layout. The top's global route takes up to eight draws, and its clock
-  leaves up to 36 registers instead of 48: at 48 the new placement's leaves
-  ran at the slew limit and the latest register came at 430.2 ps at SS.
-- Documents. The interface document states the design's behaviour where
-  it was false or silent (start and stop latency, `TX_BUSY`, payload rows,
-  reserved bits, the checks' block, deskew capacity, the error log's
-  queue, reset latencies); `SKP_BLOCKS` and `SKP_LEN` are stated as read in
-  every block.
+  leaves up to 36 registers.
+- Interface document. It states the start and stop latency, `TX_BUSY`,
+  payload rows, reserved bits, the checks' block, deskew capacity, the
+  error log's queue, the reset latencies, the register core's execution
+  and read cycles at the AXI4-Lite pins (section 7), and `SKP_BLOCKS` and
+  `SKP_LEN` as read in every block.
+- `make bench-reset-skew` checks interface section 7 on the whole top:
+  each reset alone in mid-traffic with one group of readers 200 ps late,
+  the ready latencies, the seed window, and the register bridge's access
+  timing.
 
 The targets of release 1.1, against release 1.0 (release run r3),
 release 1.2 (release run r7) and the repaired design (record run r8):
@@ -215,7 +212,7 @@ judges every level and is the only source of a sign-off verdict.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off's lock, design, bench, coverage and (top) mutant checks, the AXI4-Lite slave's own bench, the reset skew bench (`make bench-reset-skew`), erratum E1's listed miss, synthesis and placement of the partition with its floorplan, rail and scan targets and the rail check's bad-input case, equivalence of the placed netlist, early sign-off of both levels |
+| `bash .ci/run` | the test command: sign-off's lock, design, bench, coverage and (top) mutant checks, the AXI4-Lite slave's own bench, the bench of interface section 7's resets and access timing (`make bench-reset-skew`), erratum E1's listed miss, synthesis and placement of the partition with its floorplan, rail and scan targets and the rail check's bad-input case, equivalence of the placed netlist, early sign-off of both levels |
 | `make synth` | synthesis of both levels |
 | `make pnr-route-lane_quad pnr-views` | partition layout to GDS, with its abstract and one timing view a corner |
 | `make pnr-route-treehopper` | top layout to GDS, with the routed partitions merged |
