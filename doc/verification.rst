@@ -595,7 +595,12 @@ more thinly than the rest.
   group, metastability and glitches on the ready outputs are not
   simulated, and its latency figures come from simulation without cell
   delays. It reaches inside the design, so it counts for neither coverage
-  nor mutants.
+  nor mutants. Its access timing cases pin a read's cycle with ``TIME_LO``
+  and ``ALIGN_ERROR`` reads alone; the cycle of the other global
+  registers' reads (``SEED``, ``LOG_PTR``, ``LOG_DROPPED``, the reversal
+  and loader bits) is stated from the RTL, the register core's capture in
+  ``GATHER``, and the execution cycle is checked for ``CTRL`` and
+  ``LANE_CTRL`` writes alone.
 * The interface document gives no latency from a register write to its
   effect. A clear or a ``SIGNATURE`` write that meets an event in one cycle
   therefore looks at the pins like one that acts a cycle earlier, and
