@@ -306,27 +306,35 @@ module reset_skew_tb;
     axi_arvalid = 1'b0;
   endtask
 
+  // Edge number (clk_count) of the last handshake of a write (the later of
+  // address and data) and of a read
+  longint write_handshake;
+  longint read_handshake;
+
   // Returns at the edge that takes the later of address and data, with the
-  // valids still up
-  task automatic offer_write(input bit [15:0] address, input bit [31:0] data, output bit taken);
+  // valids still up. Address and data are offered together (order 0), the
+  // address an aclk cycle ahead (1) or the data an aclk cycle ahead (2).
+  task automatic offer_write(input bit [15:0] address, input bit [31:0] data, output bit taken,
+                             input int order = 0);
     bit address_done = 0;
     bit data_done    = 0;
     slot();
     axi_awaddr  = address;
-    axi_awvalid = 1'b1;
+    axi_awvalid = (order != 2);
     axi_wdata   = data;
     axi_wstrb   = 4'hF;
-    axi_wvalid  = 1'b1;
+    axi_wvalid  = (order != 1);
     for (int n = 0; n < 200; n++) begin
       @(aclk_sampled);
       if (aw_taken) address_done = 1;
       if (w_taken) data_done = 1;
       if (address_done && data_done) break;
       slot();
-      if (address_done) axi_awvalid = 1'b0;
-      if (data_done) axi_wvalid = 1'b0;
+      axi_awvalid = !address_done;
+      axi_wvalid  = !data_done;
     end
     taken = address_done && data_done;
+    write_handshake = taken ? clk_count : -1;
     if (!taken) fail($sformatf("write to 0x%04h not taken", address));
   endtask
 
@@ -339,6 +347,7 @@ module reset_skew_tb;
       @(aclk_sampled);
       taken = ar_taken;
     end
+    read_handshake = taken ? clk_count : -1;
     if (!taken) fail($sformatf("read of 0x%04h not taken", address));
   endtask
 
@@ -353,11 +362,11 @@ module reset_skew_tb;
     end
   endtask
 
-  task automatic reg_write(input bit [15:0] address, input bit [31:0] data);
+  task automatic reg_write(input bit [15:0] address, input bit [31:0] data, input int order = 0);
     bit        taken;
     bit        seen;
     response_t response;
-    offer_write(address, data, taken);
+    offer_write(address, data, taken, order);
     withdraw();
     if (!taken) return;
     wait_response(1, 200, seen, response);
@@ -559,12 +568,6 @@ module reset_skew_tb;
     return text;
   endfunction
 
-  function automatic string list_of_long(longint values [$]);
-    int narrowed [$];
-    foreach (values[i]) narrowed.push_back(int'(values[i]));
-    return list_of(narrowed);
-  endfunction
-
   typedef enum int {CORE_ALONE, AXI_ALONE, BOTH_AT_ONCE, CORE_FIRST, AXI_FIRST} reset_order_e;
 
   // One assertion and release on an idle port, with a read of ID offered
@@ -747,66 +750,24 @@ module reset_skew_tb;
     return (cycles.size() == 1) ? cycles[0] : -1;
   endfunction
 
-  // A write offered with address and data together (order 0), the address
-  // an aclk cycle ahead (1) or the data an aclk cycle ahead (2). Returns the
-  // clk number of the edge that takes the later of the two, and waits for
-  // the response.
-  task automatic timed_write(bit [15:0] address, bit [31:0] data, int order, output longint handshake);
-    bit        address_done;
-    bit        data_done;
-    bit        seen;
-    response_t response;
-    slot();
-    axi_awaddr  = address;
-    axi_wdata   = data;
-    axi_wstrb   = 4'hF;
-    axi_awvalid = (order != 2);
-    axi_wvalid  = (order != 1);
-    address_done = 0;
-    data_done    = 0;
-    handshake    = -1;
-    for (int n = 0; n < 20 && handshake < 0; n++) begin
-      @(aclk_sampled);
-      if (aw_taken) address_done = 1;
-      if (w_taken) data_done = 1;
-      if (address_done && data_done) handshake = clk_count;
-      slot();
-      axi_awvalid = !address_done;
-      axi_wvalid  = !data_done;
-    end
-    axi_awvalid = 1'b0;
-    axi_wvalid  = 1'b0;
-    check(handshake >= 0, $sformatf("write to 0x%04h not taken", address));
-    wait_response(1, 400, seen, response);
-    check(seen && response.resp == RESP_OKAY, $sformatf("write to 0x%04h got no OKAY response", address));
+  // A read whose AR is taken at clk edge number `at`, an aclk edge at
+  // least two aclk cycles ahead. At a slot the next aclk edge is
+  // clk_count + 1, and reg_read offers at the slot after.
+  task automatic read_at_edge(bit [15:0] address, longint at, output logic [31:0] data);
+    do slot(); while (clk_count + 3 < at);
+    check(clk_count + 3 == at, $sformatf("setup: read of 0x%04h asked for edge %0d at edge %0d", address, at, clk_count));
+    reg_read(address, data);
+    check(read_handshake == at, $sformatf("read of 0x%04h taken at edge %0d, expected %0d", address, read_handshake, at));
   endtask
 
-  // A read whose AR is taken at clk edge number `at`, an aclk edge
-  task automatic timed_read(bit [15:0] address, longint at, output logic [31:0] data);
-    bit        seen;
-    response_t response;
-    data = 'x;
-    check(at > clk_count + 1, $sformatf("setup: read of 0x%04h asked for edge %0d at edge %0d", address, at, clk_count));
-    do slot(); while (clk_count + 1 < at);
-    axi_araddr  = address;
-    axi_arvalid = 1'b1;
-    @(aclk_sampled);
-    check(ar_taken && clk_count == at, $sformatf("read of 0x%04h not taken at edge %0d", address, at));
-    withdraw();
-    if (!ar_taken) return;
-    wait_response(0, 40, seen, response);
-    check(seen && response.resp == RESP_OKAY, $sformatf("read of 0x%04h got no OKAY response", address));
-    if (seen) data = response.data;
-  endtask
-
-  longint figure_write_execute [$];
-  longint figure_write_bvalid [$];
-  longint figure_tx_cycle0 [$];
-  longint figure_read_value [$];
-  longint figure_read_rvalid [$];
-  longint figure_lane_execute [$];
-  longint figure_lane_waiting [$];
-  longint figure_align_value [$];
+  int     figure_write_execute [$];
+  int     figure_write_bvalid [$];
+  int     figure_tx_cycle0 [$];
+  int     figure_read_value [$];
+  int     figure_read_rvalid [$];
+  int     figure_lane_execute [$];
+  int     figure_lane_waiting [$];
+  int     figure_align_value [$];
   string  figure_tx_busy [$];
 
   // One start and stop of transmit, with all lanes enabled and no start
@@ -823,7 +784,8 @@ module reset_skew_tb;
 
     test_case = $sformatf("access timing, write order %0d, STATUS read %0d cycles after the stop", order, read_at);
     clear_timing();
-    timed_write(A_CTRL, 32'h1, order, start_edge);
+    reg_write(A_CTRL, 32'h1, order);
+    start_edge = write_handshake;
     repeat (30) slot();
     executed = only(global_write_cycles, "global_write for the start");
     bvalid   = only(bvalid_rises, "bvalid rising for the start");
@@ -834,15 +796,16 @@ module reset_skew_tb;
     check(tx_valid_rises.size() > 0 && tx_valid_rises[0] - start_edge == WRITE_EXECUTE + TX_CYCLE0,
           $sformatf("transmit cycle 0 %0d cycles after the start write's handshake, expected %0d",
                     (tx_valid_rises.size() > 0) ? tx_valid_rises[0] - start_edge : -1, WRITE_EXECUTE + TX_CYCLE0));
-    figure_write_execute.push_back(executed - start_edge);
-    figure_write_bvalid.push_back(bvalid - start_edge);
-    if (tx_valid_rises.size() > 0) figure_tx_cycle0.push_back(tx_valid_rises[0] - start_edge);
+    figure_write_execute.push_back(int'(executed - start_edge));
+    figure_write_bvalid.push_back(int'(bvalid - start_edge));
+    if (tx_valid_rises.size() > 0) figure_tx_cycle0.push_back(int'(tx_valid_rises[0] - start_edge));
 
     // Stop, and STATUS read at the asked edge
     clear_timing();
-    timed_write(A_CTRL, 32'h0, order, stop_edge);
+    reg_write(A_CTRL, 32'h0, order);
+    stop_edge = write_handshake;
     read_edge = stop_edge + read_at;
-    timed_read(A_STATUS, read_edge, status);
+    read_at_edge(A_STATUS, read_edge, status);
     repeat (4) slot();
     executed = only(global_write_cycles, "global_write for the stop");
     bvalid   = only(bvalid_rises, "bvalid rising for the stop");
@@ -853,7 +816,7 @@ module reset_skew_tb;
     check(only(rvalid_rises, "rvalid rising") - read_edge == READ_RVALID,
           $sformatf("STATUS read's rvalid rose %0d cycles after AR, expected %0d",
                     (rvalid_rises.size() == 1) ? rvalid_rises[0] - read_edge : -1, READ_RVALID));
-    if (rvalid_rises.size() == 1) figure_read_rvalid.push_back(rvalid_rises[0] - read_edge);
+    if (rvalid_rises.size() == 1) figure_read_rvalid.push_back(int'(rvalid_rises[0] - read_edge));
 
     // TX_BUSY is 1 through cycle x + 36 and the read returns the value of
     // cycle AR + 5
@@ -924,7 +887,7 @@ module reset_skew_tb;
             drive_skp(first_skp + 100);
           end
         join_none
-        timed_read(A_ALIGN_ERROR, read_edge, data);
+        read_at_edge(A_ALIGN_ERROR, read_edge, data);
         repeat (4) slot();
         check(interval_error_at.exists(read_edge + offsets[trial - 1])
               && interval_error_at[read_edge + offsets[trial - 1]] === 1'b1
@@ -959,8 +922,8 @@ module reset_skew_tb;
     test_case = "access timing, TIME_LO";
     for (int n = 0; n < 4; n++) begin
       clear_timing();
-      read_edge = aclk_clk_count + 2 * (2 + n);
-      timed_read(A_TIME_LO, read_edge, data);
+      read_edge = aclk_clk_count + 2 * (3 + n);
+      read_at_edge(A_TIME_LO, read_edge, data);
       check(time_at.exists(read_edge + READ_VALUE) && data === time_at[read_edge + READ_VALUE][31:0],
             $sformatf("TIME_LO read with AR at edge %0d returned %0d; the timestamp was %0d in cycle AR + %0d",
                       read_edge, data, time_at[read_edge + READ_VALUE][31:0], READ_VALUE));
@@ -973,16 +936,18 @@ module reset_skew_tb;
     // loader is idle, and waits for it while it runs
     test_case = "access timing, lane register";
     clear_timing();
-    timed_write(A_LANE_CTRL, 32'h3, 0, lane_edge);
+    reg_write(A_LANE_CTRL, 32'h3);
+    lane_edge = write_handshake;
     repeat (4) slot();
     issued = only(host_issue_cycles, "host_issue for LANE_CTRL");
     check(issued - lane_edge == WRITE_EXECUTE,
           $sformatf("LANE_CTRL write with the loader idle executed %0d cycles after its handshake, expected %0d",
                     issued - lane_edge, WRITE_EXECUTE));
-    figure_lane_execute.push_back(issued - lane_edge);
+    figure_lane_execute.push_back(int'(issued - lane_edge));
     reg_write(A_SEED, {9'd0, default_seed(0)});
     clear_timing();
-    timed_write(A_LANE_CTRL, 32'h3, 1, lane_edge);
+    reg_write(A_LANE_CTRL, 32'h3, 1);
+    lane_edge = write_handshake;
     repeat (4) slot();
     issued = only(host_issue_cycles, "host_issue for LANE_CTRL during a loader run");
     check(loader_at.exists(lane_edge + WRITE_EXECUTE) && loader_at[lane_edge + WRITE_EXECUTE] === 1'b1,
@@ -992,7 +957,7 @@ module reset_skew_tb;
     check(issued == first_idle,
           $sformatf("LANE_CTRL write during a loader run executed in cycle %0d after its handshake, expected %0d, the first with the loader idle",
                     issued - lane_edge, first_idle - lane_edge));
-    figure_lane_waiting.push_back(issued - lane_edge);
+    figure_lane_waiting.push_back(int'(issued - lane_edge));
     alignment_field_timing();
     timing_watch = 0;
   endtask
@@ -1060,14 +1025,14 @@ module reset_skew_tb;
     $display("FIGURE readies_high_after_later_release   edge %s", list_of(rise_edges));
     $display("FIGURE first_read_taken_after_release     edge %s", list_of(first_taken_edges));
     $display("Access timing with no other access in progress, in clk cycles from the rising aclk edge of the handshake:");
-    $display("FIGURE global_write_executed              cycle %s", list_of_long(figure_write_execute));
-    $display("FIGURE write_bvalid_rises                 cycle %s", list_of_long(figure_write_bvalid));
-    $display("FIGURE transmit_cycle_0_after_start_write cycle %s", list_of_long(figure_tx_cycle0));
-    $display("FIGURE lane_write_executed_loader_idle    cycle %s", list_of_long(figure_lane_execute));
-    $display("FIGURE lane_write_executed_loader_running cycle %s (the first with the loader idle)", list_of_long(figure_lane_waiting));
-    $display("FIGURE time_lo_returns_timestamp_of       cycle %s", list_of_long(figure_read_value));
-    $display("FIGURE align_error_read_sees_a_set_from   cycle %s", list_of_long(figure_align_value));
-    $display("FIGURE read_rvalid_rises                  cycle %s", list_of_long(figure_read_rvalid));
+    $display("FIGURE global_write_executed              cycle %s", list_of(figure_write_execute));
+    $display("FIGURE write_bvalid_rises                 cycle %s", list_of(figure_write_bvalid));
+    $display("FIGURE transmit_cycle_0_after_start_write cycle %s", list_of(figure_tx_cycle0));
+    $display("FIGURE lane_write_executed_loader_idle    cycle %s", list_of(figure_lane_execute));
+    $display("FIGURE lane_write_executed_loader_running cycle %s (the first with the loader idle)", list_of(figure_lane_waiting));
+    $display("FIGURE time_lo_returns_timestamp_of       cycle %s", list_of(figure_read_value));
+    $display("FIGURE align_error_read_sees_a_set_from   cycle %s", list_of(figure_align_value));
+    $display("FIGURE read_rvalid_rises                  cycle %s", list_of(figure_read_rvalid));
     $write("FIGURE tx_busy_read_after_stop_write       ");
     foreach (figure_tx_busy[i]) $write(" AR+%s", figure_tx_busy[i]);
     $display("");
