@@ -201,13 +201,14 @@ against section 4.1; four ``TIME_LO`` reads against the timestamp of each
 cycle; a ``LANE_CTRL`` write with the seed loader idle and one during a
 loader run (``host_issue``); and two ``ALIGN_ERROR`` reads whose bit 2 is
 set by two SKPs on receive lane 0 in the cycle that begins 5 and 4 cycles
-after the AR transfer. At commit ``7671a23`` every check of the bench
+after the AR transfer. At commit ``cdd2ded`` every check of the bench
 passes (``BENCH PASS``), and the figures it prints are those of interface
 section 7. With the ``GATHER`` capture of ``reg_core`` moved to
-``EXECUTE`` the bench misses the ``STATUS`` read at 36 cycles and all four
-``TIME_LO`` reads; with the alignment search's read word made
-combinational it misses the ``ALIGN_ERROR`` read at 5 cycles (each edit
-in the sources for that run alone).
+``EXECUTE`` the bench misses the ``STATUS`` read at 36 cycles, all four
+``TIME_LO`` reads and the ``ALIGN_ERROR`` read at 4 cycles; with the
+alignment search's read word made combinational it misses the
+``ALIGN_ERROR`` read at 5 cycles (each edit in the sources for that run
+alone).
 
 3 Results
 =========
